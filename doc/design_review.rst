@@ -1,0 +1,136 @@
+===========================
+Matapedia-SDC design review
+===========================
+
+The plan of Matapedia-SDC was reviewed before any design work, against the requirements alone. The review
+worked concrete cases through the plan step by step: area and pin counts against the floorplan, timing
+budgets across the level boundary and the corners, the clock and power plans, and the design's hazards.
+It reported only faults it could show with a failing case. Every finding below was checked against the plan
+and the kit, and the Specification document now carries its fix. Later work that changes the architecture
+is reviewed the same way, and its findings go under Found later.
+
+Coverage names the bench run (``+test=NAME``, with ``+seed=2`` for the random run) or the flow step that
+exercises the fix. DR9 and DR11 rest on flow steps that have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1. Row forwarding in read-modify-write
+     - Store A writes bytes 0 to 7 and store B bytes 8 to 15 of one half line. B reads the row before A's
+       write lands and writes the whole 256-bit row back, so A's bytes are lost while their dirty bits stay
+       set. Two atomics on different words of one row fail the same way if only the ALU result is bypassed.
+     - high
+     - The merged row waiting for its write is forwarded by {set, way, half} to every later read of that
+       row, for stores and atomics alike.
+     - ``+test=stores`` and ``+test=atomics``: back-to-back stores and atomics to different bytes and words
+       of one row, checked against the reference model
+   * - DR2. Store rate on a single-port macro
+     - With read, write, read, write, each store's read meets the previous write. The best schedule without
+       reading ahead gives 0.34 stores a cycle against the 0.5 required.
+     - high
+     - Read-modify-writes go in pairs (read A, read B, write A, write B), with the forwarding of DR1.
+     - ``+test=stores``, figure ``bank_stores_per_cycle`` from a store stream to one half of one bank
+   * - DR3. Write-backs starved by a hit stream
+     - One response bus per bank carried load data, write-back beats and L2 reads. A hit every cycle leaves
+       it no free slot, so a dirty eviction waits as long as the stream lasts, or the hits lose their seven
+       cycles.
+     - high
+     - A separate ``wb_*`` bus per bank, in 128-bit transfers, carries write-back data and L2 read requests
+       in issue order.
+     - ``+test=misses``: a dirty-victim miss under a sustained hit stream, checking hit latency and that the
+       miss completes
+   * - DR4. Late returns on a port without ready
+     - A replay after a miss meets an on-time hit for the same port at S7, so one of them is late. Priority
+       alone cannot free a slot while the port issues every cycle.
+     - medium
+     - On-time hits win at S7, and a bank holding a late beat for port P makes the top withhold one S1
+       acceptance on P.
+     - ``+test=misses``: a miss on port 0, then hits to the other seven banks every cycle, figure
+       ``hit_latency_cycles``
+   * - DR5. Ordering rules that contradict each other
+     - The plan held a load of wave W at S2 while W had a store in another bank, yet let a load to another
+       line of the same bank pass the store. One program then behaved differently by bank, and the hold
+       stalled a whole port behind a miss.
+     - high
+     - Accesses to one address are performed in arrival order for every wave, a load is never held for a
+       store to another address, and ``req_store_pending`` tells the sequencer when a wave's stores are
+       performed.
+     - ``+test=ordering``: store then load to the same and to another address, in the same and in another
+       bank, with the pending bit checked against the model
+   * - DR6. Transfers accepted during reset
+     - A synchronizer built of scan flops, which have no reset pin in ASAP7, and synchronously reset ready
+       flops left ``req0_ready`` high for two edges after ``rst_n`` fell. Two requests were taken and then
+       lost.
+     - high
+     - Synchronizers of ``DFFASRHQNx1`` cells kept off the scan chains, and every ready gated by the
+       synchronized resets.
+     - ``+test=resets``: each reset alone in mid-traffic, an assertion that no handshake completes while a
+       reset is asserted, and an access in the first cycle after each reset ends
+   * - DR7. Stale L2 response after a core reset alone
+     - A read with ID 9 is outstanding when ``rst_n`` asserts. After the release the same ID goes to a new
+       miss, and the old response fills the new line with the wrong data.
+     - high
+     - The L2 link belongs to the core reset domain, and the L2 side drops outstanding responses while
+       ``rst_n`` is asserted. The Interface document states the duty and the bench's L2 model keeps it.
+     - ``+test=resets``: a core reset with reads outstanding, then misses that reuse the IDs, checked against
+       the model
+   * - DR8. Fill beats delaying hits
+     - A fill beat given priority at the macro pushed a conflict-free hit from seven cycles to eight.
+     - high
+     - The top books each fill beat into the bank's S2 slot, and a request that meets it there is a bank
+       conflict with a one-cycle wait.
+     - ``+test=misses``: hits to one half while fills for another line of the same bank arrive, figure
+       ``hit_latency_cycles``
+   * - DR9. The technology-change ECO cannot be a plain swap
+     - The kit has 61 sub-unit drive cells with the suffixes xp2, xp25, xp33, xp5, xp67 and xp75, and 35
+       functions exist only in those drives, among them ``HAxp5``, ``HB1xp67`` to ``HB4xp67``,
+       ``NAND4xp25`` and ``OAI211xp5``.
+     - high
+     - The ban matches ``xp`` and a number, fillers excepted. The ECO remaps by function, proves the result
+       equal and counts the instances added, removed and resized. The ``[frozen]`` table keeps ports, pins,
+       pin order and outline, and a project script checks macro and bank positions.
+     - The ECO run at each level, with a banned-cell count of zero, the equivalence proof and the ECO
+       sign-off. Not yet run.
+   * - DR10. Cell budget counted before placement
+     - The target counts placed cells. The 670 macro inputs of each bank need hold buffers at FF and scan
+       adds more, at least 2,300 cells a bank, which a depth set before they are counted cannot make up.
+     - medium
+     - ``STORE_QUEUE_DEPTH`` is set from the first synthesis with an allowance for placement, the clock tree
+       and hold repair, measured at the first placed run. The macro clocks are tapped about 40 ps early to
+       cut the hold buffers.
+     - The first synthesis and the first placed run, with the cells of each level given in the runs record
+   * - DR11. Clock tree that cannot be balanced
+     - With the bank clock pins on the north edges and the root at the die centre, the pins of the two rows
+       lie 6 um and 141 um from the root.
+     - medium
+     - Bank clock pins at the middle of the north edge, and an H-tree rooted at the centroid of those pins
+       with its branch points in the channels.
+     - Skew and insertion delay from the project's clock-tree script at every bank position, and the
+       flat-timing script across both levels. Not yet run.
+
+Found later
+===========
+
+Rows are added here, in the same form as above, as faults are found in later work.
+
+Smaller points folded in
+========================
+
+The review also led to these changes, which need no row:
+
+* The victim is invalidated when its miss entry is allocated, so a store cannot hit a line whose write-back
+  has already been read out.
+* The victim choice skips ways with a fill pending.
+* Each fill clears the line's dirty row, because the dirty macro holds scan data or power-up values.
+* The request ports stop taking requests as soon as a sweep command is accepted, so that the wave counters
+  can reach zero.
+* The hit and miss counts run in the core domain.
+* Vertical runs over the banks use M7, since M6 is horizontal.
+* The IR budget moved to 0.4% in the bank and 1.6% in the top, because a top share of 1.5% was judged at
+  risk.

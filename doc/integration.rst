@@ -1,0 +1,136 @@
+===============================
+Matapedia-SDC integration notes
+===============================
+
+The GPU places 48 copies of ``scache``, one for each pair of compute units. Each copy is a hardened block
+of about 400 x 330 um that contains eight identical copies of the hardened bank ``scache_bank``. Requests
+come in at the north edge, returns leave at the south edge, the L2 link is on the east edge, and the
+clocks, resets, scan and the AXI4-Lite port are on the west edge. The ports and their behaviour are in the
+Interface document. These notes cover what the chip around the block must provide.
+
+Clocks
+======
+
+``clk_axi`` must be ``clk`` divided by two, with its rising edges aligned to rising edges of ``clk``. The
+block's constraints declare it a generated clock of ``clk`` on the ``clk_axi`` port, so all paths between the
+two domains are timed as synchronous paths and there are no synchronizers between them. A chip SDC must
+declare it the same way (``create_generated_clock -divide_by 2`` with ``clk`` as its source). Taking
+``clk_axi`` from any other source, even at the same frequency, breaks the design, because its crossings would
+then be asynchronous.
+
+Both clocks arrive at the block's pins as if with the same latency. Any skew between them at the pins comes
+straight off the slack of the crossing paths, so the chip's tree should balance the two pins of each copy.
+In shift mode both clocks run at 100 MHz and no chain crosses between them.
+
+Resets
+======
+
+``rst_n`` and ``rst_axi_n`` are active low and asynchronous, and each is synchronized inside the block.
+Either may be asserted alone, and the Interface document, section Resets, gives what each does to the
+other domain. A reset pulse must last at least one period of its clock. At power-up both are held low
+until the clocks run.
+
+A core reset invalidates all lines, and dirty data is lost with it. If L2 must keep the data, software
+writes ``CTRL`` = 0x1 and waits for ``STATUS.BUSY`` to read 0 before asserting ``rst_n``.
+
+The L2 side has one duty that the block cannot take over. While ``rst_n`` is asserted it must drop all
+responses still outstanding for this copy, and it must not send any of them after the reset. The block reuses
+its five-bit read IDs after a reset, so a late response to an old read would fill a new line with the wrong
+data. The other duties of the L2 side are listed in the Interface document, section L2 link.
+
+Sequencer
+=========
+
+The block keeps accesses to one address in order, but a load is not held for a store to another address. When
+a wave needs a load to follow its stores elsewhere, for example a flag read after a buffer was written, the
+sequencer waits until ``req_store_pending`` bit W is sampled low and then issues the load. The bit rises in
+the cycle after a store or atomic is accepted, so the sequencer can sample it from the edge after the wave's
+last store and needs no delay of its own.
+
+Returns come back out of request order, so each outstanding load and atomic needs a distinct pair of wave and
+destination register. A request with an unknown opcode or a misaligned address does not return, and its
+register is not written. The sequencer must not issue one, and ``STATUS.ERROR`` should be treated as a fault.
+
+Register file
+=============
+
+The return ports have no ready. The scalar register file must take a write on each port in each cycle,
+both ports in the same cycle, and possibly for the same wave. The block gives no cycle of warning, and a
+beat that is not taken is lost.
+
+Scan
+====
+
+Scan is full and has 56 chains, shifted at 100 MHz with ``scan_en`` high and both resets held released.
+Each chain stays in one clock domain and holds at most about 1,000 flops. The four reset synchronizer
+flops are not on any chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Domain
+     - Chain
+   * - 6\ *b* + *k*, for *b* = 0 to 7 and *k* = 0 to 5
+     - ``clk``
+     - chain *k* of bank *b* (``u_bank``\ *b*)
+   * - 48 to 54
+     - ``clk``
+     - the top's core-domain chains 0 to 6
+   * - 55
+     - ``clk_axi``
+     - the top's register block chain
+
+For example, bits 18 to 23 are the six chains of bank 3. The RTL ties all ``scan_out`` bits to 0, and the
+chains exist only in the netlists after layout, which are the ones to hand to pattern generation. The chain
+lengths and the order of their flops come from the layout flow and are given in the runs record.
+
+Hand-off views
+==============
+
+The Makefile builds all views from a clean checkout and the installed tools. ``make views`` writes the
+views of the frozen design, and ``make views-eco`` writes them again after the technology-change ECO, both
+for the bank and for the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - View
+     - File, for LEVEL = ``scache_bank`` and ``scache``
+     - Notes
+   * - GDS
+     - ``LEVEL.gds``
+     - the top's includes the banks. The kit's SRAM macros have no layout and appear as empty cells.
+   * - LEF
+     - ``LEVEL.lef``
+     - abstract with pins and blockages
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing view for each corner
+   * - Netlist
+     - ``LEVEL.v``
+     - after layout, with the scan chains stitched. The top's instantiates ``scache_bank``.
+   * - SPEF
+     - ``LEVEL.spef``
+     - extracted parasitics, for flat timing
+   * - SDC
+     - ``LEVEL.sdc``
+     - constraints of both modes in ps and fF. The environment variable ``SIGNOFF_MODE`` selects
+       ``func`` (the default) or ``shift``.
+
+The frozen views go to ``build/views/frozen/LEVEL/`` and the ECO views to ``build/views/eco/LEVEL/``. The ECO
+keeps the outline, pins, macro placement and bank positions, so a chip floorplan made with the frozen LEF
+stays valid. The figures that rest on the SRAMs' typical-only views are estimates.
+
+Physical integration
+====================
+
+The block routes signals on M1 to M7 over its whole outline, and its power grid uses M8 and M9. It is fed at
+points on its M9 straps on a 50 um grid. The block takes 2% static IR drop per rail for itself, from those
+points down, so the chip's grid must budget its drop to the feed points separately.
+
+Every bank copy is identical. There is no parameter override and no logic that depends on a bank's position,
+and no bank knows its index. The top inserts the bank bits into each address that leaves for L2 and routes
+each fill by its ID, so one set of bank views serves all eight positions.
