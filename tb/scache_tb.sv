@@ -1,0 +1,2618 @@
+// Self-checking top-level testbench of scache
+`timescale 1ns / 1ps
+
+module scache_tb;
+
+  // opcodes
+  localparam logic [4:0] OP_LOAD4 = 5'h00;
+  localparam logic [4:0] OP_LOAD8 = 5'h01;
+  localparam logic [4:0] OP_LOAD16 = 5'h02;
+  localparam logic [4:0] OP_LOAD32 = 5'h03;
+  localparam logic [4:0] OP_STORE = 5'h04;
+  localparam logic [4:0] OP_SWAP32 = 5'h05;
+  localparam logic [4:0] OP_SWAP64 = 5'h06;
+  localparam logic [4:0] OP_CAS32 = 5'h07;
+  localparam logic [4:0] OP_ADD32 = 5'h10;
+  localparam logic [4:0] OP_AND32 = 5'h11;
+  localparam logic [4:0] OP_ADD64 = 5'h18;
+
+  // registers
+  localparam logic [11:0] REG_CTRL = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_ERROR_ADDR_LO = 12'h008;
+  localparam logic [11:0] REG_ERROR_ADDR_HI = 12'h00C;
+  localparam logic [11:0] REG_SWEEP_LINES = 12'h010;
+  localparam logic [11:0] REG_ID = 12'h0FC;
+  localparam logic [11:0] REG_WAVE_PENDING = 12'h100;
+  localparam logic [11:0] REG_BANK_HITS = 12'h200;
+  localparam logic [11:0] REG_BANK_MISSES = 12'h204;
+  localparam logic [31:0] ID_VALUE = 32'h5344_4301;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [31:0] CTRL_WRITEBACK = 32'h1;
+  localparam logic [31:0] CTRL_INVALIDATE = 32'h2;
+  localparam logic [31:0] CTRL_CLEAR_COUNTS = 32'h4;
+  localparam logic [31:0] STATUS_BUSY = 32'h1;
+  localparam logic [31:0] STATUS_PORTS_HELD = 32'h2;
+  localparam logic [31:0] STATUS_ERROR = 32'h100;
+
+  // bench limits
+  localparam int MAX_ERRORS = 5;
+  localparam int RETURN_TIMEOUT = 4000;
+  localparam int RESET_RELEASE_EDGES = 3;
+  localparam int PORT_REOPEN_EDGES = 16;
+  localparam int CASE_WORDS = 8192;
+
+  // clocks and resets
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic clk_axi = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_axi_n = 1'b0;
+
+  // design inputs
+  logic scan_en = 1'b0;
+  logic [71:0] scan_in = '0;
+  logic req0_valid = 1'b0;
+  logic req1_valid = 1'b0;
+  logic [39:0] req0_addr = '0;
+  logic [39:0] req1_addr = '0;
+  logic [63:0] req0_data = '0;
+  logic [63:0] req1_data = '0;
+  logic [7:0] req0_be = '0;
+  logic [7:0] req1_be = '0;
+  logic [4:0] req0_op = '0;
+  logic [4:0] req1_op = '0;
+  logic [4:0] req0_wave = '0;
+  logic [4:0] req1_wave = '0;
+  logic [6:0] req0_dest = '0;
+  logic [6:0] req1_dest = '0;
+  logic l2_req_ready = 1'b0;
+  logic l2_rsp_valid = 1'b0;
+  logic [4:0] l2_rsp_id = '0;
+  logic l2_rsp_half = 1'b0;
+  logic [255:0] l2_rsp_data = '0;
+  logic axi_awvalid = 1'b0;
+  logic [11:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_bready = 1'b0;
+  logic axi_arvalid = 1'b0;
+  logic [11:0] axi_araddr = '0;
+  logic axi_rready = 1'b0;
+
+  // design outputs
+  wire [71:0] scan_out;
+  wire req0_ready;
+  wire req1_ready;
+  wire [31:0] req_store_pending;
+  wire ret0_valid;
+  wire ret1_valid;
+  wire [4:0] ret0_wave;
+  wire [4:0] ret1_wave;
+  wire [6:0] ret0_dest;
+  wire [6:0] ret1_dest;
+  wire [255:0] ret0_data;
+  wire [255:0] ret1_data;
+  wire l2_req_valid;
+  wire l2_req_write;
+  wire [34:0] l2_req_addr;
+  wire [255:0] l2_req_data;
+  wire [31:0] l2_req_mask;
+  wire [4:0] l2_req_id;
+  wire l2_rsp_ready;
+  wire axi_awready;
+  wire axi_wready;
+  wire axi_bvalid;
+  wire [1:0] axi_bresp;
+  wire axi_arready;
+  wire axi_rvalid;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+
+  scache dut (
+    .clk(clk),
+    .clk_axi(clk_axi),
+    .rst_n(rst_n),
+    .rst_axi_n(rst_axi_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .req0_valid(req0_valid),
+    .req0_ready(req0_ready),
+    .req0_addr(req0_addr),
+    .req0_data(req0_data),
+    .req0_be(req0_be),
+    .req0_op(req0_op),
+    .req0_wave(req0_wave),
+    .req0_dest(req0_dest),
+    .req1_valid(req1_valid),
+    .req1_ready(req1_ready),
+    .req1_addr(req1_addr),
+    .req1_data(req1_data),
+    .req1_be(req1_be),
+    .req1_op(req1_op),
+    .req1_wave(req1_wave),
+    .req1_dest(req1_dest),
+    .req_store_pending(req_store_pending),
+    .ret0_valid(ret0_valid),
+    .ret0_wave(ret0_wave),
+    .ret0_dest(ret0_dest),
+    .ret0_data(ret0_data),
+    .ret1_valid(ret1_valid),
+    .ret1_wave(ret1_wave),
+    .ret1_dest(ret1_dest),
+    .ret1_data(ret1_data),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_write(l2_req_write),
+    .l2_req_addr(l2_req_addr),
+    .l2_req_data(l2_req_data),
+    .l2_req_mask(l2_req_mask),
+    .l2_req_id(l2_req_id),
+    .l2_rsp_valid(l2_rsp_valid),
+    .l2_rsp_ready(l2_rsp_ready),
+    .l2_rsp_id(l2_rsp_id),
+    .l2_rsp_half(l2_rsp_half),
+    .l2_rsp_data(l2_rsp_data),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state
+
+  string test_name = "smoke";
+  int unsigned seed = 1;
+  int unsigned rng_state = 32'h1234_5678;
+  int error_count = 0;
+  bit trace = 1'b0;
+  int unsigned edge_n = 0;
+  int unsigned max_edges = 30000;
+  bit axi_edge = 1'b0;
+  event sampled;
+
+  // reset bookkeeping, in edges of each clock
+  bit want_rst_n = 1'b0;
+  bit want_rst_axi_n = 1'b0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int axi_low_edges = 0;
+  int axi_high_edges = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR edge %0d: %s", edge_n, message);
+    if (error_count >= MAX_ERRORS) begin
+      $display("BENCH FAIL");
+      $error("%s: %0d errors", test_name, error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic int unsigned rnd();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rnd_range(int low, int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (rnd() % 100) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Memory of L2 and the reference memory seen through the cache
+
+  function automatic logic [31:0] initial_word(logic [37:0] word_address);
+    logic [31:0] product;
+    product = word_address[31:0] * 32'h9E37_79B1;
+    return product ^ 32'(word_address >> 7);
+  endfunction
+
+  function automatic logic [255:0] initial_half(logic [34:0] half);
+    logic [255:0] value;
+    /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) value[32*i+:32] = initial_word({half, 3'(i)});
+    return value;
+  endfunction
+
+  logic [255:0] l2_mem[bit [34:0]];
+  logic [255:0] ref_mem[bit [34:0]];
+  logic [31:0] written[bit [34:0]];
+
+  function automatic logic [255:0] l2_half(logic [34:0] half);
+    if (l2_mem.exists(half)) return l2_mem[half];
+    return initial_half(half);
+  endfunction
+
+  function automatic logic [255:0] ref_half(logic [34:0] half);
+    if (ref_mem.exists(half)) return ref_mem[half];
+    return l2_half(half);
+  endfunction
+
+  // Every access lies within one half-line, so it is read and written there.
+  function automatic logic [255:0] ref_read(logic [39:0] address, int size);
+    logic [255:0] half;
+    logic [255:0] value;
+    half = ref_half(address[39:5]);
+    value = '0;
+    for (int i = 0; i < size; i++) value[8*i+:8] = half[8*(int'(address[4:0])+i)+:8];
+    return value;
+  endfunction
+
+  function automatic void ref_write(logic [39:0] address, int size, logic [63:0] value,
+                                    logic [7:0] enables);
+    logic [255:0] half;
+    logic [31:0] mask;
+    half = ref_half(address[39:5]);
+    mask = written.exists(address[39:5]) ? written[address[39:5]] : '0;
+    for (int i = 0; i < size; i++) begin
+      if (enables[i]) begin
+        half[8*(int'(address[4:0])+i)+:8] = value[8*i+:8];
+        mask[int'(address[4:0])+i] = 1'b1;
+      end
+    end
+    ref_mem[address[39:5]] = half;
+    written[address[39:5]] = mask;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Opcodes
+
+  function automatic int op_size(logic [4:0] op);
+    case (op)
+      OP_LOAD4, OP_SWAP32, OP_CAS32: return 4;
+      OP_LOAD8, OP_SWAP64: return 8;
+      OP_LOAD16: return 16;
+      OP_LOAD32: return 32;
+      default: begin
+        if (op >= 5'h18) return 8;
+        if (op >= 5'h10) return 4;
+        return 0;
+      end
+    endcase
+  endfunction
+
+  function automatic bit is_bad(logic [4:0] op, logic [39:0] address);
+    int size;
+    if (op == OP_STORE) return 1'b0;
+    size = op_size(op);
+    if (size == 0) return 1'b1;
+    return (address % size) != 0;
+  endfunction
+
+  function automatic bit is_load(logic [4:0] op);
+    return op <= OP_LOAD32;
+  endfunction
+
+  function automatic bit is_atomic(logic [4:0] op);
+    return op == OP_SWAP32 || op == OP_SWAP64 || op == OP_CAS32 || op >= 5'h10;
+  endfunction
+
+  function automatic logic [63:0] atomic_result(logic [4:0] op, logic [63:0] old,
+                                                logic [63:0] operand);
+    logic [63:0] a;
+    logic [63:0] b;
+    bit wide;
+    if (op == OP_SWAP32) return {32'b0, operand[31:0]};
+    if (op == OP_SWAP64) return operand;
+    if (op == OP_CAS32) return old[31:0] == operand[31:0] ? {32'b0, operand[63:32]} : old;
+    wide = op >= 5'h18;
+    a = wide ? old : {32'b0, old[31:0]};
+    b = wide ? operand : {32'b0, operand[31:0]};
+    case (op[2:0])
+      3'd0: a = a + b;
+      3'd1: a = a & b;
+      3'd2: a = a | b;
+      3'd3: a = a ^ b;
+      3'd4: a = wide ? ($signed(a) <= $signed(b) ? a : b)
+                     : ($signed(a[31:0]) <= $signed(b[31:0]) ? a : b);
+      3'd5: a = wide ? ($signed(a) >= $signed(b) ? a : b)
+                     : ($signed(a[31:0]) >= $signed(b[31:0]) ? a : b);
+      3'd6: a = a <= b ? a : b;
+      default: a = a >= b ? a : b;
+    endcase
+    return wide ? a : {32'b0, a[31:0]};
+  endfunction
+
+  // Byte range of a request, for keeping overlapping requests out of one cycle.
+  function automatic bit overlaps(logic [4:0] op_a, logic [39:0] addr_a, logic [4:0] op_b,
+                                  logic [39:0] addr_b);
+    logic [39:0] base_a;
+    logic [39:0] base_b;
+    int size_a;
+    int size_b;
+    if (!(op_a == OP_STORE || is_atomic(op_a) || op_b == OP_STORE || is_atomic(op_b)))
+      return 1'b0;
+    size_a = op_a == OP_STORE || op_size(op_a) == 0 ? 8 : op_size(op_a);
+    size_b = op_b == OP_STORE || op_size(op_b) == 0 ? 8 : op_size(op_b);
+    base_a = addr_a & ~40'(size_a - 1);
+    base_b = addr_b & ~40'(size_b - 1);
+    return base_a < base_b + 40'(size_b) && base_b < base_a + 40'(size_a);
+  endfunction
+
+  function automatic logic [39:0] line_address(int tag, int set_index, int bank);
+    return (40'(tag) << 13) | (40'(set_index) << 9) | (40'(bank) << 6);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Request drivers
+
+  typedef struct packed {
+    logic [39:0] addr;
+    logic [63:0] data;
+    logic [7:0] be;
+    logic [4:0] op;
+    logic [4:0] wave;
+    logic [6:0] dest;
+    logic fixed_dest;
+    logic [2:0] label;
+    logic [15:0] gap;
+    logic from_case;
+    logic [1:0] case_kind;
+    logic [15:0] case_index;
+  } request_t;
+
+  request_t port_queue[2][$];
+  logic [255:0] case_words[CASE_WORDS];
+  request_t current[2];
+  bit current_valid[2] = '{1'b0, 1'b0};
+  int idle_cycles[2] = '{0, 0};
+  bit tag_busy[4096];
+  int next_dest[32];
+
+  // case-file ordering: entry k is presented once every earlier entry is accepted,
+  // or the one before it waits on the other port and touches other bytes
+  bit case_done[4096];
+  int case_next = 0;
+
+  function automatic int pick_tag(logic [4:0] wave);
+    for (int i = 0; i < 128; i++) begin
+      int dest;
+      dest = (next_dest[wave] + i) % 128;
+      if (!tag_busy[{wave, 7'(dest)}]) begin
+        next_dest[wave] = (dest + 1) % 128;
+        return dest;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit try_present(int p);
+    request_t candidate;
+    int other;
+    int dest;
+    other = 1 - p;
+    if (port_queue[p].size() == 0) return 1'b0;
+    candidate = port_queue[p][0];
+    if (idle_cycles[p] < int'(candidate.gap)) return 1'b0;
+    if (candidate.from_case) begin
+      int index;
+      index = int'(candidate.case_index);
+      if (index != case_next) begin
+        if (!(index == case_next + 1 && current_valid[other] && current[other].from_case &&
+              int'(current[other].case_index) == case_next))
+          return 1'b0;
+      end
+    end
+    if (current_valid[other] && overlaps(candidate.op, candidate.addr, current[other].op,
+                                         current[other].addr))
+      return 1'b0;
+    if (candidate.fixed_dest) begin
+      if (tag_busy[{candidate.wave, candidate.dest}]) return 1'b0;
+    end else begin
+      dest = pick_tag(candidate.wave);
+      if (dest < 0) return 1'b0;
+      candidate.dest = 7'(dest);
+    end
+    void'(port_queue[p].pop_front());
+    tag_busy[{candidate.wave, candidate.dest}] = 1'b1;
+    current[p] = candidate;
+    current_valid[p] = 1'b1;
+    return 1'b1;
+  endfunction
+
+  function automatic void drive_ports();
+    /*verilator unroll_disable*/ for (int p = 0; p < 2; p++) begin
+      if (!current_valid[p]) begin
+        if (!try_present(p)) idle_cycles[p]++;
+        else idle_cycles[p] = 0;
+      end
+    end
+    // idle ports carry junk fields, so nothing may be taken without valid
+    req0_valid = current_valid[0];
+    req0_addr = current_valid[0] ? current[0].addr : 40'({rnd(), rnd()});
+    req0_data = current_valid[0] ? current[0].data : {rnd(), rnd()};
+    req0_be = current_valid[0] ? current[0].be : rnd();
+    req0_op = current_valid[0] ? current[0].op : rnd();
+    req0_wave = current_valid[0] ? current[0].wave : rnd();
+    req0_dest = current_valid[0] ? current[0].dest : rnd();
+    req1_valid = current_valid[1];
+    req1_addr = current_valid[1] ? current[1].addr : 40'({rnd(), rnd()});
+    req1_data = current_valid[1] ? current[1].data : {rnd(), rnd()};
+    req1_be = current_valid[1] ? current[1].be : rnd();
+    req1_op = current_valid[1] ? current[1].op : rnd();
+    req1_wave = current_valid[1] ? current[1].wave : rnd();
+    req1_dest = current_valid[1] ? current[1].dest : rnd();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Line residency, as far as the bench can know it
+  //
+  // A line is surely resident once its fill has arrived and no request that might
+  // allocate a way in its set was accepted since the request that fetched it, or
+  // is still open. Only such a request can evict it, and a miss that waits in
+  // the store queue allocates late. A line not requested since the last
+  // invalidation is surely absent.
+
+  int set_epoch[128];
+  int set_lines[128];
+  int set_unresolved[128];
+  int line_unresolved[bit [33:0]];
+  int claim_epoch[bit [33:0]];
+  int sure_epoch[bit [33:0]];
+  bit line_seen[bit [33:0]];
+  int fill_count[bit [33:0]];
+  int reads_in_flight[bit [33:0]];
+
+  function automatic int set_key(logic [33:0] line);
+    return {line[2:0], line[6:3]};
+  endfunction
+
+  function automatic bit is_sure(logic [33:0] line);
+    return sure_epoch.exists(line) && sure_epoch[line] == set_epoch[set_key(line)];
+  endfunction
+
+  function automatic int fills_of(logic [33:0] line);
+    return fill_count.exists(line) ? fill_count[line] : 0;
+  endfunction
+
+  function automatic void forget_residency();
+    sure_epoch.delete();
+    claim_epoch.delete();
+    line_seen.delete();
+    for (int i = 0; i < 128; i++) begin
+      set_epoch[i]++;
+      set_lines[i] = 0;
+    end
+  endfunction
+
+  function automatic void resolve(logic [33:0] line);
+    set_unresolved[set_key(line)]--;
+    line_unresolved[line]--;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Expected returns, keyed by {wave, dest}
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [31:0] accept_edge;
+    logic port;
+    logic [2:0] bank;
+    logic [33:0] line;
+    logic clean_candidate;
+    logic sure_miss;
+    logic [31:0] fills_at_accept;
+    logic [2:0] label;
+    logic [5:0] size;
+    logic atomic;
+    logic unsure;
+    logic allocating;
+  } expect_t;
+
+  expect_t expected[4096];
+  bit expected_valid[4096];
+  int outstanding = 0;
+  int atomics_out[8];
+  int unsure_out[8];
+
+  // recent events per bank, for telling a conflict-free hit
+  localparam int REQUESTS_OF_PORT0 = 0;
+  localparam int REQUESTS_OF_PORT1 = 8;
+  localparam int FILL_BEATS = 16;
+  localparam int LATE_BEATS = 24;
+  localparam int PORT0_HELD = 32;
+  localparam int PORT1_HELD = 33;
+  localparam int L2_STALLS = 34;
+
+  // The array of event lists has a power-of-two size on purpose. Verilator 5.046
+  // loses a push_back to a queue in an array of any other size when the index
+  // is a variable, because it bounds-checks through a copy.
+  int event_edges[64][$];
+
+  // Requests of each port in acceptance order. One whose bank held two or more
+  // queued requests may wait at the head of its port until the bank is ready,
+  // which holds the port's later requests however long ago it came.
+  typedef struct packed {
+    logic [31:0] accept_edge;
+    logic [11:0] tag;
+    logic plain_hit;
+    logic returned;
+    logic on_time;
+    logic store;
+    logic risky;
+    logic [31:0] done_edge;
+  } history_t;
+  history_t port_history[2][$];
+
+  // measurements
+  int max_clean_latency = 0;
+  int clean_hits = 0;
+  int label_count[8];
+  int label_first_accept[8];
+  int label_last_accept[8];
+  int label_first_return[8];
+  int label_last_return[8];
+  int label_return_bytes[8];
+  int label_max_latency[8];
+  int label_accepts[8][$];
+
+  function automatic void clear_labels();
+    /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) begin
+      label_count[i] = 0;
+      label_first_accept[i] = -1;
+      label_last_accept[i] = -1;
+      label_first_return[i] = -1;
+      label_last_return[i] = -1;
+      label_return_bytes[i] = 0;
+      label_max_latency[i] = 0;
+      label_accepts[i].delete();
+    end
+  endfunction
+
+  // events of one kind in one bank, the last 32 edges of them
+  function automatic void note_event(int list);
+    event_edges[list].push_back(edge_n);
+    while (event_edges[list][0] < int'(edge_n) - 32) void'(event_edges[list].pop_front());
+  endfunction
+
+  function automatic bit event_near(int list, int low, int high);
+    for (int i = 0; i < event_edges[list].size(); i++)
+      if (event_edges[list][i] >= low && event_edges[list][i] <= high) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void prune_history(int p);
+    while (port_history[p].size() > 0 && int'(port_history[p][0].accept_edge) < int'(edge_n) - 256)
+      void'(port_history[p].pop_front());
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stores and atomics not known to be performed
+
+  typedef struct packed {
+    logic [4:0] wave;
+    logic [2:0] bank;
+    logic [31:0] accept_edge;
+    logic [33:0] line;
+    logic sure_miss;
+    logic [31:0] fills_at_accept;
+    logic atomic;
+    logic [2:0] dword_low;
+    logic [2:0] dword_high;
+    logic unsure;
+  } store_t;
+
+  store_t stores_open[$];
+  bit wave_maybe[32];
+  int wave_last_accept[32];
+  int wave_accepted_since_low[32];
+
+  // A bank lowers its ready before its store queue fills, so a load counts as
+  // conflict-free only while the bank holds at most one queued request.
+  function automatic int bank_occupancy(int bank);
+    int count;
+    count = atomics_out[bank] + unsure_out[bank];
+    foreach (stores_open[i]) if (stores_open[i].bank == 3'(bank) && !stores_open[i].atomic) count++;
+    return count;
+  endfunction
+
+  function automatic bit store_overlaps(int bank, logic [39:0] addr, int size);
+    foreach (stores_open[i])
+      if (stores_open[i].bank == 3'(bank) && stores_open[i].line == addr[39:6] &&
+          stores_open[i].dword_low <= addr[5:3] + 3'((size - 1) / 8) && addr[5:3] <= stores_open[i].dword_high)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit known_unperformed(store_t entry);
+    return entry.sure_miss && fills_of(entry.line) == int'(entry.fills_at_accept);
+  endfunction
+
+  function automatic int known_unperformed_count(int wave);
+    int count;
+    count = 0;
+    foreach (stores_open[i])
+      if (stores_open[i].wave == 5'(wave) && known_unperformed(stores_open[i])) count++;
+    return count;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Counters and error capture
+
+  int lookups[8];
+  int sure_hits[8];
+  int sure_misses[8];
+  bit error_flag = 1'b0;
+  logic [39:0] error_address = '0;
+  logic [4:0] error_wave = '0;
+  logic [4:0] error_op = '0;
+
+  // ---------------------------------------------------------------------------
+  // Acceptance of a request at edge_n
+
+  int handshakes = 0;
+  int last_accept_edge[2] = '{0, 0};
+
+  function automatic void accept(int p, request_t r);
+    logic [2:0] bank;
+    logic [33:0] line;
+    bit sure;
+    bit sure_miss;
+    logic [11:0] tag;
+    history_t entry;
+
+    tag = {r.wave, r.dest};
+    bank = r.addr[8:6];
+    handshakes++;
+    last_accept_edge[p] = edge_n;
+    if (trace)
+      $display("edge %0d: port %0d takes op %h addr %h data %h be %h wave %0d dest %0d", edge_n, p, r.op, r.addr,
+               r.data, r.be, r.wave, r.dest);
+    line = r.addr[39:6];
+    if (r.label != 0) begin
+      label_count[r.label]++;
+      if (label_first_accept[r.label] < 0) label_first_accept[r.label] = edge_n;
+      label_last_accept[r.label] = edge_n;
+      label_accepts[r.label].push_back(edge_n);
+    end
+    note_event((p == 0 ? REQUESTS_OF_PORT0 : REQUESTS_OF_PORT1) + int'(bank));
+
+    entry = '{accept_edge: edge_n, tag: tag, plain_hit: 1'b0, returned: 1'b0, on_time: 1'b0,
+              store: r.op == OP_STORE, risky: bank_occupancy(bank) >= 2, done_edge: 0};
+
+    if (is_bad(r.op, r.addr)) begin
+      tag_busy[tag] = 1'b0;
+      if (!error_flag) begin
+        error_address = r.addr;
+        error_wave = r.wave;
+        error_op = r.op;
+      end
+      error_flag = 1'b1;
+      if (r.from_case && r.case_kind != 2) fail($sformatf("case %0d: model expects no drop", r.case_index));
+      entry.risky = 1'b0;
+      port_history[p].push_back(entry);
+      prune_history(p);
+      if (r.from_case) case_done[int'(r.case_index)] = 1'b1;
+      return;
+    end
+
+    lookups[bank]++;
+    sure = is_sure(line);
+    sure_miss = !line_seen.exists(line);
+    line_seen[line] = 1'b1;
+    if (sure) sure_hits[bank]++;
+    if (sure_miss) sure_misses[bank]++;
+    // Victims are taken from invalid ways first, so a set evicts nothing until a
+    // fifth line has been asked for since the last invalidation. From then on a
+    // request that may allocate a way makes every other line of its set unsure.
+    if (sure_miss) set_lines[set_key(line)]++;
+    if (!sure) begin
+      set_unresolved[set_key(line)]++;
+      line_unresolved[line] = (line_unresolved.exists(line) ? line_unresolved[line] : 0) + 1;
+    end
+    if (!sure && !(claim_epoch.exists(line) && claim_epoch[line] == set_epoch[set_key(line)])) begin
+      if (set_lines[set_key(line)] > 4) set_epoch[set_key(line)]++;
+      claim_epoch[line] = set_epoch[set_key(line)];
+    end
+
+    if (r.op == OP_STORE || is_atomic(r.op)) begin
+      store_t open;
+      open = '{wave: r.wave, bank: bank, accept_edge: edge_n, line: line, sure_miss: sure_miss,
+               fills_at_accept: fills_of(line), atomic: is_atomic(r.op), dword_low: r.addr[5:3],
+               dword_high: r.addr[5:3], unsure: !sure && r.op == OP_STORE};
+      stores_open.push_back(open);
+      wave_maybe[r.wave] = 1'b1;
+      wave_last_accept[r.wave] = edge_n;
+      wave_accepted_since_low[r.wave]++;
+    end
+
+    if (r.op == OP_STORE) begin
+      ref_write({r.addr[39:3], 3'b000}, 8, r.data, r.be);
+      tag_busy[tag] = 1'b0;
+      if (r.from_case && r.case_kind != 0) fail($sformatf("case %0d: model expects a return", r.case_index));
+    end else begin
+      expect_t e;
+      logic [63:0] old;
+      int size;
+      size = op_size(r.op);
+      e = '0;
+      e.data = ref_read(r.addr, size);
+      e.accept_edge = edge_n;
+      e.port = 1'(p);
+      e.bank = bank;
+      e.line = line;
+      e.sure_miss = sure_miss;
+      e.fills_at_accept = fills_of(line);
+      e.label = r.label;
+      e.size = 6'(size);
+      e.atomic = is_atomic(r.op);
+      e.unsure = !is_atomic(r.op) && !sure;
+      e.allocating = !sure;
+      e.clean_candidate = is_load(r.op) && sure && !store_overlaps(bank, r.addr, size) &&
+                          bank_occupancy(bank) < 2;
+      if (is_atomic(r.op)) begin
+        old = e.data[63:0];
+        ref_write(r.addr, size, atomic_result(r.op, old, r.data), 8'hFF);
+        atomics_out[bank]++;
+      end else if (!sure) begin
+        unsure_out[bank]++;
+      end
+      if (r.from_case) begin
+        if (r.case_kind != 1) fail($sformatf("case %0d: model expects no return", r.case_index));
+        else if (case_words[9*int'(r.case_index)+8] != e.data)
+          fail($sformatf("case %0d: model expects %h, bench memory gives %h", r.case_index,
+                         case_words[9*int'(r.case_index)+8], e.data));
+      end
+      if (expected_valid[tag]) fail($sformatf("tag %h reused while outstanding", tag));
+      expected[tag] = e;
+      expected_valid[tag] = 1'b1;
+      outstanding++;
+      entry.plain_hit = e.clean_candidate;
+    end
+    if (r.from_case) case_done[int'(r.case_index)] = 1'b1;
+    port_history[p].push_back(entry);
+    prune_history(p);
+  endfunction
+
+  // A load counts as conflict-free when its line was surely valid, no store or
+  // atomic to its bytes was open, its bank held at most one queued request, the
+  // other port sent nothing to the bank near its slot, no fill beat or late beat
+  // of the bank fell near it, the port's own recent requests were plain hits that
+  // came back on time, and neither the port nor the L2 link had stalled lately.
+  // A port that stalls holds everything behind its head request.
+  function automatic bit conflict_free(int p, expect_t e);
+    int n;
+    n = int'(e.accept_edge);
+    if (!e.clean_candidate) return 1'b0;
+    if (event_near((p == 0 ? REQUESTS_OF_PORT1 : REQUESTS_OF_PORT0) + int'(e.bank), n - 3, n + 3)) return 1'b0;
+    if (event_near(FILL_BEATS + int'(e.bank), n - 4, n + 2)) return 1'b0;
+    if (event_near(LATE_BEATS + int'(e.bank), n + 3, n + 9)) return 1'b0;
+    if (event_near(p == 0 ? PORT0_HELD : PORT1_HELD, n - 4, n - 1)) return 1'b0;
+    if (event_near(L2_STALLS, n - 32, n + 1)) return 1'b0;
+    for (int i = 0; i < port_history[p].size(); i++) begin
+      history_t h;
+      h = port_history[p][i];
+      if (int'(h.accept_edge) >= n - 8 && int'(h.accept_edge) < n)
+        if (!(h.plain_hit && h.returned && h.on_time)) return 1'b0;
+      if (int'(h.accept_edge) < n && h.risky && (h.done_edge == 0 || int'(h.done_edge) > n)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void note_late_beat(logic [4:0] wave, logic [6:0] dest);
+    if (expected_valid[{wave, dest}] && int'(edge_n) - int'(expected[{wave, dest}].accept_edge) > 7)
+      note_event(LATE_BEATS + int'(expected[{wave, dest}].bank));
+  endfunction
+
+  function automatic void take_return(int p, logic [4:0] wave, logic [6:0] dest,
+                                      logic [255:0] data);
+    logic [11:0] tag;
+    expect_t e;
+    int latency;
+    tag = {wave, dest};
+    if (!expected_valid[tag]) begin
+      fail($sformatf("port %0d returned wave %0d dest %0d, which is not due", p, wave, dest));
+      return;
+    end
+    e = expected[tag];
+    if (trace) $display("edge %0d: port %0d returns wave %0d dest %0d data %h", edge_n, p, wave, dest, data);
+    if (int'(e.port) != p) begin
+      fail($sformatf("wave %0d dest %0d returned on port %0d, expected on port %0d", wave, dest,
+                     p, e.port));
+      return;
+    end
+    expected_valid[tag] = 1'b0;
+    tag_busy[tag] = 1'b0;
+    outstanding--;
+    latency = int'(edge_n) - int'(e.accept_edge);
+    if (data !== e.data)
+      fail($sformatf("port %0d wave %0d dest %0d returned %h, expected %h", p, wave, dest, data,
+                     e.data));
+    if (latency < 7) fail($sformatf("port %0d wave %0d dest %0d returned after %0d cycles", p,
+                                    wave, dest, latency));
+    if (e.sure_miss && fills_of(e.line) == int'(e.fills_at_accept))
+      fail($sformatf("port %0d wave %0d dest %0d missed but returned before its line was filled",
+                     p, wave, dest));
+    if (e.atomic) atomics_out[e.bank]--;
+    if (e.unsure) unsure_out[e.bank]--;
+    if (e.allocating) resolve(e.line);
+    for (int i = 0; i < port_history[p].size(); i++) begin
+      if (port_history[p][i].tag == tag && int'(port_history[p][i].accept_edge) == int'(e.accept_edge)) begin
+        port_history[p][i].returned = 1'b1;
+        port_history[p][i].on_time = latency == 7;
+        port_history[p][i].done_edge = edge_n;
+      end
+    end
+    if (conflict_free(p, e)) begin
+      clean_hits++;
+      if (latency > max_clean_latency) max_clean_latency = latency;
+      if (latency != 7)
+        fail($sformatf("conflict-free hit on port %0d (wave %0d dest %0d) took %0d cycles; bank %0d held %0d queued",
+                       p, wave, dest, latency, e.bank, bank_occupancy(e.bank)));
+    end
+    if (e.label != 0) begin
+      if (label_first_return[e.label] < 0) label_first_return[e.label] = edge_n;
+      label_last_return[e.label] = edge_n;
+      label_return_bytes[e.label] += int'(e.size);
+      if (latency > label_max_latency[e.label]) label_max_latency[e.label] = latency;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // L2 model
+
+  typedef struct packed {
+    logic [4:0] id;
+    logic [33:0] line;
+    logic [255:0] data0;
+    logic [255:0] data1;
+    logic [31:0] due0;
+    logic [31:0] due1;
+    logic sent0;
+    logic sent1;
+  } l2_read_t;
+
+  l2_read_t l2_reads[$];
+  int l2_latency_min = 4;
+  int l2_latency_max = 30;
+  int l2_ready_percent = 100;
+  bit l2_hold_line[bit [33:0]];
+  bit rsp_presented = 1'b0;
+  logic [4:0] rsp_id = '0;
+  logic rsp_half = 1'b0;
+  logic [255:0] rsp_data = '0;
+  bit l2_req_was_waiting = 1'b0;
+  logic [331:0] l2_req_waiting = '0;
+  int l2_reads_accepted = 0;
+  int l2_writes_accepted = 0;
+  int evictions_since_sweep = 0;
+
+  // sweep seen from outside
+  bit sweep_active = 1'b0;
+  bit sweep_invalidate = 1'b0;
+  bit sweep_quiet = 1'b0;
+  bit sweep_walking = 1'b0;
+  int sweep_accept_edge = 0;
+  int sweep_beats = 0;
+  int sweep_last_write_edge = -1;
+  int sweep_first_request_edge = -1;
+  int sweep_line_count = 0;
+  int sweep_dirty_halves = 0;
+  int sweep_dirty_lines = 0;
+  bit sweep_lines[bit [33:0]];
+  int last_sweep_lines = 0;
+  bit last_sweep_quiet = 1'b0;
+  int last_sweep_cycles = 0;
+  int last_sweep_beats = 0;
+  int sweeps_done = 0;
+
+  function automatic void drive_l2();
+    if (!want_rst_n) begin
+      l2_req_ready = 1'b0;
+      rsp_presented = 1'b0;
+    end else begin
+      l2_req_ready = chance(l2_ready_percent);
+      if (!rsp_presented) begin
+        int candidates[$];
+        foreach (l2_reads[i]) begin
+          if (!(l2_hold_line.exists(l2_reads[i].line) && l2_hold_line[l2_reads[i].line])) begin
+            if (!l2_reads[i].sent0 && int'(l2_reads[i].due0) <= int'(edge_n)) candidates.push_back(2 * i);
+            if (!l2_reads[i].sent1 && int'(l2_reads[i].due1) <= int'(edge_n)) candidates.push_back(2 * i + 1);
+          end
+        end
+        if (candidates.size() > 0) begin
+          int pick;
+          pick = candidates[rnd() % candidates.size()];
+          rsp_presented = 1'b1;
+          rsp_id = l2_reads[pick/2].id;
+          rsp_half = 1'(pick % 2);
+          rsp_data = rsp_half ? l2_reads[pick/2].data1 : l2_reads[pick/2].data0;
+        end
+      end
+    end
+    l2_rsp_valid = rsp_presented;
+    l2_rsp_id = rsp_presented ? rsp_id : 5'(rnd());
+    l2_rsp_half = rsp_presented ? rsp_half : 1'(rnd());
+    l2_rsp_data = rsp_presented ? rsp_data : {8{rnd()}};
+  endfunction
+
+  function automatic void take_fill_beat();
+    int index;
+    index = -1;
+    foreach (l2_reads[i]) if (l2_reads[i].id == rsp_id) index = i;
+    rsp_presented = 1'b0;
+    if (index < 0) return;
+    if (trace) $display("edge %0d: fill beat id %h half %0d", edge_n, rsp_id, rsp_half);
+    note_event(FILL_BEATS + int'(l2_reads[index].line[2:0]));
+    if (rsp_half) l2_reads[index].sent1 = 1'b1;
+    else l2_reads[index].sent0 = 1'b1;
+    if (l2_reads[index].sent0 && l2_reads[index].sent1) begin
+      logic [33:0] line;
+      int key;
+      line = l2_reads[index].line;
+      key = set_key(line);
+      fill_count[line] = fills_of(line) + 1;
+      reads_in_flight[line]--;
+      if (claim_epoch.exists(line) && claim_epoch[line] == set_epoch[key] &&
+          (set_lines[key] <= 4 || set_unresolved[key] == line_unresolved[line]))
+        sure_epoch[line] = set_epoch[key];
+      l2_reads.delete(index);
+    end
+  endfunction
+
+  function automatic void take_l2_request();
+    logic [34:0] half;
+    logic [33:0] line;
+    logic [2:0] bank;
+    half = l2_req_addr;
+    line = l2_req_addr[34:1];
+    bank = line[2:0];
+    if ($isunknown({l2_req_write, l2_req_addr, l2_req_mask, l2_req_id})) begin
+      fail("L2 request fields unknown");
+      return;
+    end
+    if (trace)
+      $display("edge %0d: L2 takes %s of half %h bank %0d id %h mask %h", edge_n, l2_req_write ? "write" : "read",
+               half, bank, l2_req_id, l2_req_mask);
+    if (l2_req_write) begin
+      logic [255:0] old;
+      logic [31:0] allowed;
+      l2_writes_accepted++;
+      if (l2_req_id !== {bank, 2'b00}) fail($sformatf("L2 write of bank %0d carries id %h", bank, l2_req_id));
+      if (l2_req_mask == 0) fail($sformatf("L2 write of half %h with an empty mask", half));
+      allowed = written.exists(half) ? written[half] : '0;
+      if ((l2_req_mask & ~allowed) != 0)
+        fail($sformatf("L2 write of half %h has mask %h, but only bytes %h were ever stored", half,
+                       l2_req_mask, allowed));
+      old = l2_half(half);
+      /*verilator unroll_disable*/ for (int i = 0; i < 32; i++) if (l2_req_mask[i]) old[8*i+:8] = l2_req_data[8*i+:8];
+      l2_mem[half] = old;
+      if (sweep_active) begin
+        sweep_walking = 1'b1;
+        sweep_beats++;
+        sweep_last_write_edge = edge_n;
+        if (!sweep_lines.exists(line)) begin
+          sweep_lines[line] = 1'b1;
+          sweep_line_count++;
+        end
+      end else begin
+        evictions_since_sweep++;
+        if (outstanding == 0 && stores_open.size() == 0)
+          fail($sformatf("L2 write of half %h with no miss and no sweep under way", half));
+      end
+    end else begin
+      l2_read_t r;
+      l2_reads_accepted++;
+      if (l2_req_addr[0] !== 1'b0) fail($sformatf("L2 read of half address %h, not a line", half));
+      if (l2_req_mask !== '0) fail($sformatf("L2 read with mask %h", l2_req_mask));
+      if (l2_req_id[4:2] !== bank) fail($sformatf("L2 read of bank %0d carries id %h", bank, l2_req_id));
+      foreach (l2_reads[i])
+        if (l2_reads[i].id == l2_req_id) fail($sformatf("L2 read id %h reused while outstanding", l2_req_id));
+      if (!line_seen.exists(line)) fail($sformatf("L2 read of line %h that no request asked for", line));
+      else if (is_sure(line)) fail($sformatf("L2 read of line %h, which is resident", line));
+      if (reads_in_flight.exists(line) && reads_in_flight[line] > 0)
+        fail($sformatf("second L2 read of line %h while one is in flight", line));
+      if (outstanding == 0 && stores_open.size() == 0) fail($sformatf("L2 read of line %h with nothing waiting for it", line));
+      r.id = l2_req_id;
+      r.line = line;
+      r.data0 = l2_half({line, 1'b0});
+      r.data1 = l2_half({line, 1'b1});
+      r.due0 = edge_n + rnd_range(l2_latency_min, l2_latency_max);
+      r.due1 = edge_n + rnd_range(l2_latency_min, l2_latency_max);
+      r.sent0 = 1'b0;
+      r.sent1 = 1'b0;
+      l2_reads.push_back(r);
+      reads_in_flight[line] = (reads_in_flight.exists(line) ? reads_in_flight[line] : 0) + 1;
+    end
+  endfunction
+
+  function automatic void sample_l2();
+    logic [331:0] fields;
+    if (rsp_presented && l2_rsp_valid && l2_rsp_ready === 1'b1) take_fill_beat();
+
+    fields = {l2_req_write, l2_req_addr, l2_req_data, l2_req_mask, l2_req_id};
+    if (rst_n && l2_req_was_waiting && !(l2_req_valid === 1'b1 && fields === l2_req_waiting))
+      fail("L2 request withdrawn or changed before it was accepted");
+    l2_req_was_waiting = 1'b0;
+    if (l2_req_valid === 1'b1 && rst_n) begin
+      if (l2_req_ready) take_l2_request();
+      else begin
+        note_event(L2_STALLS);
+        l2_req_was_waiting = 1'b1;
+        l2_req_waiting = fields;
+      end
+    end
+  endfunction
+
+  // The reference memory and L2 agree once a sweep has written every dirty byte.
+  function automatic void compare_l2_with_reference(string when);
+    bit [34:0] half;
+    int differences;
+    differences = 0;
+    if (ref_mem.first(half)) begin
+      do begin
+        if (ref_mem[half] !== l2_half(half)) begin
+          differences++;
+          if (differences <= 3)
+            $display("  half %h: L2 %h, expected %h", half, l2_half(half), ref_mem[half]);
+        end
+      end while (ref_mem.next(half));
+    end
+    if (differences > 0) fail($sformatf("%s: L2 differs from the reference in %0d half-lines", when, differences));
+  endfunction
+
+  function automatic void sweep_finish();
+    if (!sweep_active) return;
+    sweep_active = 1'b0;
+    sweep_walking = 1'b0;
+    sweeps_done++;
+    if (sweep_first_request_edge >= 0 && sweep_first_request_edge <= sweep_last_write_edge)
+      fail($sformatf("request accepted at edge %0d while the sweep wrote until edge %0d",
+                     sweep_first_request_edge, sweep_last_write_edge));
+    compare_l2_with_reference("after the sweep");
+    if (sweep_quiet && (sweep_beats != sweep_dirty_halves || sweep_line_count != sweep_dirty_lines))
+      fail($sformatf("sweep wrote %0d beats of %0d lines for %0d dirty half-lines of %0d lines", sweep_beats,
+                     sweep_line_count, sweep_dirty_halves, sweep_dirty_lines));
+    last_sweep_lines = sweep_line_count;
+    last_sweep_quiet = sweep_quiet;
+    last_sweep_beats = sweep_beats;
+    last_sweep_cycles = sweep_beats > 0 ? sweep_last_write_edge - sweep_accept_edge : 0;
+    written.delete();
+    evictions_since_sweep = 0;
+    ref_mem = l2_mem;
+    if (sweep_invalidate) forget_residency();
+  endfunction
+
+  function automatic int dirty_halves();
+    bit [34:0] half;
+    int count;
+    count = 0;
+    if (written.first(half)) begin
+      do if (written[half] != 0) count++; while (written.next(half));
+    end
+    return count;
+  endfunction
+
+  function automatic int dirty_lines();
+    bit [34:0] half;
+    bit lines[bit [33:0]];
+    if (written.first(half)) begin
+      do if (written[half] != 0) lines[half[34:1]] = 1'b1; while (written.next(half));
+    end
+    return lines.num();
+  endfunction
+
+  function automatic void sweep_start(bit invalidate);
+    sweep_active = 1'b1;
+    sweep_walking = 1'b0;
+    sweep_invalidate = invalidate;
+    sweep_accept_edge = edge_n;
+    sweep_beats = 0;
+    sweep_last_write_edge = -1;
+    sweep_first_request_edge = -1;
+    sweep_line_count = 0;
+    sweep_lines.delete();
+    sweep_quiet = outstanding == 0 && stores_open.size() == 0 && l2_reads.size() == 0 &&
+                  evictions_since_sweep == 0 && !current_valid[0] && !current_valid[1];
+    sweep_dirty_halves = dirty_halves();
+    sweep_dirty_lines = dirty_lines();
+    // no line can be counted on once an invalidating sweep is under way
+    if (invalidate) for (int i = 0; i < 128; i++) set_epoch[i]++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master on clk_axi
+
+  typedef struct packed {
+    logic write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0] strb;
+    logic [15:0] id;
+  } axi_op_t;
+
+  axi_op_t axi_queue[$];
+  axi_op_t axi_op;
+  bit axi_busy = 1'b0;
+  bit aw_done = 1'b0;
+  bit w_done = 1'b0;
+  bit ar_done = 1'b0;
+  bit write_taken = 1'b0;
+  int w_delay = 0;
+  int aw_delay = 0;
+  int axi_next_id = 0;
+  bit axi_done[int];
+  logic [31:0] axi_result[int];
+  logic [1:0] axi_resp[int];
+  bit axi_aborted[int];
+  int axi_ready_percent = 100;
+  int axi_w_delay_max = 0;
+  int ar_accept_edge = 0;
+  bit b_seen = 1'b0;
+  logic [1:0] b_last = '0;
+  bit r_seen = 1'b0;
+  logic [33:0] r_last = '0;
+
+  function automatic bit reg_mapped(logic [11:0] addr);
+    addr[1:0] = 2'b00;
+    if (addr inside {REG_CTRL, REG_STATUS, REG_ERROR_ADDR_LO, REG_ERROR_ADDR_HI, REG_SWEEP_LINES, REG_ID})
+      return 1'b1;
+    if (addr >= 12'h100 && addr < 12'h180) return 1'b1;
+    if (addr >= 12'h200 && addr < 12'h240) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void drive_axi();
+    if (!want_rst_axi_n) begin
+      if (axi_busy) begin
+        axi_done[axi_op.id] = 1'b1;
+        axi_aborted[axi_op.id] = 1'b1;
+      end
+      axi_busy = 1'b0;
+    end else if (!axi_busy && axi_queue.size() > 0) begin
+      axi_op = axi_queue.pop_front();
+      axi_busy = 1'b1;
+      aw_done = 1'b0;
+      w_done = 1'b0;
+      ar_done = 1'b0;
+      write_taken = 1'b0;
+      // the write address or the write data may come first
+      w_delay = axi_w_delay_max > 0 ? rnd_range(-axi_w_delay_max, axi_w_delay_max) : 0;
+      aw_delay = w_delay < 0 ? -w_delay : 0;
+      if (w_delay < 0) w_delay = 0;
+    end else if (axi_busy) begin
+      if (w_delay > 0) w_delay--;
+      if (aw_delay > 0) aw_delay--;
+    end
+    axi_awvalid = axi_busy && axi_op.write && !aw_done && aw_delay == 0;
+    axi_awaddr = axi_awvalid ? axi_op.addr : 12'(rnd());
+    axi_wvalid = axi_busy && axi_op.write && !w_done && w_delay == 0;
+    axi_wdata = axi_wvalid ? axi_op.data : rnd();
+    axi_wstrb = axi_wvalid ? axi_op.strb : 4'(rnd());
+    axi_arvalid = axi_busy && !axi_op.write && !ar_done;
+    axi_araddr = axi_arvalid ? axi_op.addr : 12'(rnd());
+    axi_bready = want_rst_axi_n && chance(axi_ready_percent);
+    axi_rready = want_rst_axi_n && chance(axi_ready_percent);
+  endfunction
+
+  function automatic void axi_write_effect(axi_op_t op);
+    if (op.addr[11:2] == REG_CTRL[11:2]) begin
+      if ((op.data & (CTRL_WRITEBACK | CTRL_INVALIDATE)) != 0 && !sweep_active)
+        sweep_start(op.data[1]);
+      if (op.data[2])
+        /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+          lookups[b] = 0;
+          sure_hits[b] = 0;
+          sure_misses[b] = 0;
+        end
+    end
+    if (op.addr[11:2] == REG_STATUS[11:2] && op.data[8]) error_flag = 1'b0;
+  endfunction
+
+  function automatic void sample_axi();
+    bit b_due;
+    bit r_due;
+    if (!rst_axi_n) begin
+      b_seen = 1'b0;
+      r_seen = 1'b0;
+      return;
+    end
+    if (axi_low_edges == 0 && axi_high_edges >= 4 &&
+        $isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
+      fail("AXI handshake outputs unknown");
+
+    // responses are due only after the request was taken at an earlier edge
+    b_due = axi_busy && axi_op.write && write_taken;
+    r_due = axi_busy && !axi_op.write && ar_done;
+    if (axi_bvalid === 1'b1 && !b_due) fail("bvalid with no write waiting for its response");
+    if (axi_rvalid === 1'b1 && !r_due) fail("rvalid with no read waiting for its data");
+    if (b_seen && axi_bvalid !== 1'b1) fail("bvalid dropped before bready");
+    if (b_seen && axi_bresp !== b_last) fail("bresp changed before bready");
+    if (r_seen && axi_rvalid !== 1'b1) fail("rvalid dropped before rready");
+    if (r_seen && {axi_rresp, axi_rdata} !== r_last) fail("rdata or rresp changed before rready");
+    b_seen = 1'b0;
+    r_seen = 1'b0;
+
+    if (axi_busy && axi_op.write) begin
+      if (axi_bvalid === 1'b1 && b_due) begin
+        if (axi_bready) begin
+          logic [1:0] expected_resp;
+          expected_resp = reg_mapped(axi_op.addr) ? RESP_OKAY : RESP_SLVERR;
+          if (axi_bresp !== expected_resp)
+            fail($sformatf("write of %h answered %b, expected %b", axi_op.addr, axi_bresp, expected_resp));
+          axi_resp[axi_op.id] = axi_bresp;
+          axi_done[axi_op.id] = 1'b1;
+          axi_busy = 1'b0;
+        end else begin
+          b_seen = 1'b1;
+          b_last = axi_bresp;
+        end
+      end
+      if (axi_busy) begin
+        if (axi_awvalid && axi_awready === 1'b1) aw_done = 1'b1;
+        if (axi_wvalid && axi_wready === 1'b1) w_done = 1'b1;
+        if (aw_done && w_done && !write_taken) begin
+          write_taken = 1'b1;
+          if (!rst_n) fail("AXI write taken while the core domain is in reset");
+          axi_write_effect(axi_op);
+        end
+      end
+    end else if (axi_busy) begin
+      if (axi_rvalid === 1'b1 && r_due) begin
+        if (axi_rready) begin
+          logic [1:0] expected_resp;
+          expected_resp = reg_mapped(axi_op.addr) ? RESP_OKAY : RESP_SLVERR;
+          if (axi_rresp !== expected_resp)
+            fail($sformatf("read of %h answered %b, expected %b", axi_op.addr, axi_rresp, expected_resp));
+          if (!reg_mapped(axi_op.addr) && axi_rdata !== 0)
+            fail($sformatf("read of unmapped %h returned %h", axi_op.addr, axi_rdata));
+          if (axi_op.addr[11:2] == REG_CTRL[11:2] && axi_rdata !== 0) fail($sformatf("CTRL read %h", axi_rdata));
+          if (axi_op.addr[11:2] == REG_ID[11:2] && axi_rdata !== ID_VALUE) fail($sformatf("ID read %h", axi_rdata));
+          if ($isunknown(axi_rdata)) fail($sformatf("read of %h returned unknown bits", axi_op.addr));
+          axi_result[axi_op.id] = axi_rdata;
+          axi_resp[axi_op.id] = axi_rresp;
+          axi_done[axi_op.id] = 1'b1;
+          axi_busy = 1'b0;
+        end else begin
+          r_seen = 1'b1;
+          r_last = {axi_rresp, axi_rdata};
+        end
+      end
+      if (axi_busy && axi_arvalid && axi_arready === 1'b1) begin
+        if (!rst_n) fail("AXI read taken while the core domain is in reset");
+        ar_done = 1'b1;
+        ar_accept_edge = edge_n;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core reset as the bench sees it: the cache forgets every unswept store
+
+  int core_release_edge = 0;
+  int axi_release_edge = 0;
+  int core_resets = 0;
+
+  function automatic void core_reset_effects();
+    core_resets++;
+    for (int t = 0; t < 4096; t++) begin
+      if (expected_valid[t]) tag_busy[t] = 1'b0;
+      expected_valid[t] = 1'b0;
+    end
+    outstanding = 0;
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      atomics_out[b] = 0;
+      unsure_out[b] = 0;
+      lookups[b] = 0;
+      sure_hits[b] = 0;
+      sure_misses[b] = 0;
+      event_edges[REQUESTS_OF_PORT0 + b].delete();
+      event_edges[REQUESTS_OF_PORT1 + b].delete();
+      event_edges[FILL_BEATS + b].delete();
+      event_edges[LATE_BEATS + b].delete();
+    end
+    port_history[0].delete();
+    port_history[1].delete();
+    l2_reads.delete();
+    reads_in_flight.delete();
+    rsp_presented = 1'b0;
+    l2_req_was_waiting = 1'b0;
+    ref_mem = l2_mem;
+    written.delete();
+    evictions_since_sweep = 0;
+    forget_residency();
+    stores_open.delete();
+    line_unresolved.delete();
+    for (int i = 0; i < 128; i++) set_unresolved[i] = 0;
+    /*verilator unroll_disable*/ for (int w = 0; w < 32; w++) begin
+      wave_maybe[w] = 1'b0;
+      wave_accepted_since_low[w] = 0;
+    end
+    error_flag = 1'b0;
+    error_address = '0;
+    error_wave = '0;
+    error_op = '0;
+    sweep_active = 1'b0;
+    sweep_walking = 1'b0;
+    last_sweep_lines = 0;
+  endfunction
+
+  // Outputs fixed while a reset is asserted
+  function automatic void check_reset_outputs();
+    if (!rst_n) begin
+      if (req0_ready !== 1'b0 || req1_ready !== 1'b0) fail("request port ready while rst_n is asserted");
+      if (l2_rsp_ready !== 1'b0) fail("l2_rsp_ready while rst_n is asserted");
+      if (core_low_edges >= 2) begin
+        if (ret0_valid !== 1'b0 || ret1_valid !== 1'b0) fail("return valid while rst_n is asserted");
+        if (l2_req_valid !== 1'b0) fail("l2_req_valid while rst_n is asserted");
+        if (req_store_pending !== '0) fail("req_store_pending not zero while rst_n is asserted");
+      end
+    end else if (core_high_edges > RESET_RELEASE_EDGES) begin
+      if (l2_rsp_ready !== 1'b1) fail("l2_rsp_ready low out of reset");
+      if ($isunknown({req0_ready, req1_ready, ret0_valid, ret1_valid, l2_req_valid, req_store_pending}))
+        fail("core handshake outputs unknown");
+    end
+    if (axi_edge) begin
+      if (!rst_axi_n || !rst_n) begin
+        if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+          fail($sformatf("AXI ready while %s is asserted", rst_n ? "rst_axi_n" : "rst_n"));
+      end
+      if (!rst_axi_n && axi_low_edges >= 2) begin
+        if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) fail("AXI response valid while rst_axi_n is asserted");
+      end
+    end
+  endfunction
+
+  // DR6: no transfer at an edge where the reset behind the port is asserted
+  request_in_reset: assert property (@(posedge clk) !rst_n |-> !(req0_valid && req0_ready) && !(req1_valid && req1_ready))
+    else fail("request port transfer while rst_n is asserted");
+  register_in_reset: assert property (@(posedge clk_axi) !(rst_n && rst_axi_n) |->
+                                      !(axi_awvalid && axi_awready) && !(axi_wvalid && axi_wready) &&
+                                      !(axi_arvalid && axi_arready))
+    else fail("AXI transfer while a reset is asserted");
+
+  // ---------------------------------------------------------------------------
+  // Store pending bits
+
+  function automatic void check_pending();
+    /*verilator unroll_disable*/ for (int w = 0; w < 32; w++) begin
+      bit high;
+      high = req_store_pending[w] === 1'b1;
+      foreach (stores_open[i])
+        if (stores_open[i].wave == 5'(w) && int'(stores_open[i].accept_edge) + 1 == int'(edge_n) && !high)
+          fail($sformatf("req_store_pending[%0d] low in the cycle after a store of the wave", w));
+      if (high && !wave_maybe[w]) fail($sformatf("req_store_pending[%0d] high with no store of the wave open", w));
+      if (!high && wave_maybe[w] && int'(edge_n) > wave_last_accept[w]) begin
+        if (known_unperformed_count(w) > 0)
+          fail($sformatf("req_store_pending[%0d] fell while a store of the wave waits for its line", w));
+        for (int i = stores_open.size() - 1; i >= 0; i--)
+          if (stores_open[i].wave == 5'(w)) begin
+            if (stores_open[i].unsure) resolve(stores_open[i].line);
+            stores_open.delete(i);
+          end
+        for (int p = 0; p < 2; p++)
+          for (int i = 0; i < port_history[p].size(); i++)
+            if (port_history[p][i].store && port_history[p][i].tag[11:7] == 5'(w) && port_history[p][i].done_edge == 0)
+              port_history[p][i].done_edge = edge_n;
+        wave_maybe[w] = 1'b0;
+        wave_accepted_since_low[w] = 0;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // One clock cycle: drive at the falling edge, sample a quarter period before
+  // the rising edge, when every output has settled
+
+  function automatic void drive();
+    rst_n = want_rst_n;
+    if (axi_edge) rst_axi_n = want_rst_axi_n;
+    drive_ports();
+    drive_l2();
+    if (axi_edge) drive_axi();
+  endfunction
+
+  function automatic void sample();
+    if (rst_n) begin
+      core_high_edges++;
+      core_low_edges = 0;
+      if (core_high_edges == 1) core_release_edge = edge_n;
+    end else begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+    if (axi_edge) begin
+      if (rst_axi_n) begin
+        axi_high_edges++;
+        axi_low_edges = 0;
+        if (axi_high_edges == 1) axi_release_edge = edge_n;
+      end else begin
+        axi_low_edges++;
+        axi_high_edges = 0;
+      end
+    end
+
+    // nothing is judged before the first edge, where the reset has acted
+    if (edge_n > 1) check_reset_outputs();
+
+    // a beat sampled at the first edge in reset counts as given; late beats of
+    // both ports are noted before any return is judged
+    if (rst_n || core_low_edges == 1) begin
+      if (ret0_valid === 1'b1) note_late_beat(ret0_wave, ret0_dest);
+      if (ret1_valid === 1'b1) note_late_beat(ret1_wave, ret1_dest);
+      if (ret0_valid === 1'b1) take_return(0, ret0_wave, ret0_dest, ret0_data);
+      if (ret1_valid === 1'b1) take_return(1, ret1_wave, ret1_dest, ret1_data);
+    end
+    if (!rst_n && core_low_edges == 1) core_reset_effects();
+
+    sample_l2();
+
+    // acceptances
+    for (int p = 0; p < 2; p++) begin
+      bit ready;
+      ready = p == 0 ? req0_ready === 1'b1 : req1_ready === 1'b1;
+      if (!ready && rst_n) note_event(p == 0 ? PORT0_HELD : PORT1_HELD);
+      if (current_valid[p] && ready) begin
+        if (sweep_active && int'(edge_n) > sweep_accept_edge + 1) begin
+          if (sweep_first_request_edge < 0) sweep_first_request_edge = edge_n;
+          // ports reopen only once the sweep is over
+          sweep_finish();
+        end
+        accept(p, current[p]);
+        current_valid[p] = 1'b0;
+      end
+    end
+    if (case_next < 4096) while (case_done[case_next]) begin
+      case_next++;
+      if (case_next >= 4096) break;
+    end
+
+    if (axi_edge) sample_axi();
+    if (rst_n && core_high_edges > 1) check_pending();
+
+    // watchdog
+    if (edge_n > max_edges) begin
+      $display("ERROR edge %0d: watchdog, run %s has not finished", edge_n, test_name);
+      $display("BENCH FAIL");
+      $error("watchdog");
+      $finish;
+    end
+    if (edge_n % 64 == 0) foreach (expected_valid[t]) begin
+      if (expected_valid[t] && int'(edge_n) - int'(expected[t].accept_edge) > RETURN_TIMEOUT) begin
+        fail($sformatf("wave %0d dest %0d never returned", t[11:7], t[6:0]));
+        expected_valid[t] = 1'b0;
+        outstanding--;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Test helpers
+
+  task automatic step(int cycles = 1);
+    repeat (cycles) @(sampled);
+  endtask
+
+  function automatic void push(int p, logic [4:0] op, logic [39:0] addr, logic [63:0] data = '0,
+                               logic [7:0] be = '0, int wave = -1, int label = 0, int gap = 0);
+    request_t r;
+    r = '0;
+    r.addr = addr;
+    r.data = data;
+    r.be = be;
+    r.op = op;
+    r.wave = wave < 0 ? 5'(rnd()) : 5'(wave);
+    r.label = 3'(label);
+    r.gap = 16'(gap);
+    port_queue[p].push_back(r);
+  endfunction
+
+  function automatic logic [39:0] la(int tag, int set_index, int bank);
+    return line_address(tag, set_index, bank);
+  endfunction
+
+  function automatic bit ports_idle();
+    return port_queue[0].size() == 0 && port_queue[1].size() == 0 && !current_valid[0] &&
+           !current_valid[1];
+  endfunction
+
+  // Waiting and checking tasks run in one service process, called through the
+  // small wrappers below. Verilator inlines a task at every call site, and the
+  // bench builds several times faster with one copy of each.
+
+  typedef enum int {
+    SERVICE_NONE,
+    SERVICE_WAIT_PORTS,
+    SERVICE_DRAIN,
+    SERVICE_WAIT_PENDING,
+    SERVICE_EXPECT_REGISTER,
+    SERVICE_CHECK_REGISTERS,
+    SERVICE_CHECK_WAVES,
+    SERVICE_SWEEP,
+    SERVICE_WAIT_SWEEP
+  } service_t;
+
+  service_t service_kind = SERVICE_NONE;
+  string service_what = "";
+  int service_number = 0;
+  logic [31:0] service_value = '0;
+  logic [31:0] service_mask = '0;
+
+  task automatic service(service_t kind, string what, int number, logic [31:0] value = '0,
+                         logic [31:0] mask = '0);
+    service_what = what;
+    service_number = number;
+    service_value = value;
+    service_mask = mask;
+    service_kind = kind;
+    while (service_kind != SERVICE_NONE) @(sampled);
+  endtask
+
+  task automatic wait_ports(int timeout = 20000);
+    service(SERVICE_WAIT_PORTS, "", timeout);
+  endtask
+
+  task automatic drain(int timeout = 20000);
+    service(SERVICE_DRAIN, "", timeout);
+  endtask
+
+  task automatic wait_pending_low(int wave);
+    service(SERVICE_WAIT_PENDING, "", wave);
+  endtask
+
+  task automatic expect_register(logic [11:0] addr, logic [31:0] value, logic [31:0] mask, string what);
+    service(SERVICE_EXPECT_REGISTER, what, int'(addr), value, mask);
+  endtask
+
+  task automatic check_registers(string what);
+    service(SERVICE_CHECK_REGISTERS, what, 0);
+  endtask
+
+  task automatic check_wave_registers(string what);
+    service(SERVICE_CHECK_WAVES, what, 0);
+  endtask
+
+  task automatic run_sweep(logic [31:0] command, string what);
+    service(SERVICE_SWEEP, what, 0, command);
+  endtask
+
+  task automatic wait_sweep(string what);
+    service(SERVICE_WAIT_SWEEP, what, 0);
+  endtask
+
+  task automatic axi_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                            output logic [31:0] result, output logic [1:0] resp);
+    axi_op_t op;
+    op.write = write;
+    op.addr = addr;
+    op.data = data;
+    op.strb = strb;
+    op.id = 16'(axi_next_id);
+    axi_next_id++;
+    axi_queue.push_back(op);
+    while (!axi_done.exists(int'(op.id))) @(sampled);
+    result = axi_result.exists(int'(op.id)) ? axi_result[int'(op.id)] : '0;
+    resp = axi_resp.exists(int'(op.id)) ? axi_resp[int'(op.id)] : '0;
+    axi_done.delete(int'(op.id));
+  endtask
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    logic [31:0] result;
+    logic [1:0] resp;
+    axi_access(1'b1, addr, data, strb, result, resp);
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_access(1'b0, addr, '0, '0, data, resp);
+  endtask
+
+  task automatic do_wait_ports(int timeout);
+    int start;
+    start = edge_n;
+    while (!ports_idle()) begin
+      step();
+      if (int'(edge_n) - start > timeout) begin
+        fail("requests were not accepted in time");
+        return;
+      end
+    end
+  endtask
+
+  task automatic do_drain(int timeout);
+    int start;
+    start = edge_n;
+    while (!(ports_idle() && outstanding == 0 && stores_open.size() == 0 && l2_reads.size() == 0 &&
+             l2_req_valid === 1'b0 && req_store_pending === '0)) begin
+      step();
+      if (int'(edge_n) - start > timeout) begin
+        fail($sformatf("not quiet after %0d cycles: %0d returns due, %0d stores open, %0d L2 reads, %0d/%0d queued",
+                       timeout, outstanding, stores_open.size(), l2_reads.size(), port_queue[0].size(),
+                       port_queue[1].size()));
+        return;
+      end
+    end
+    step(4);
+  endtask
+
+  task automatic do_wait_pending(int wave);
+    int start;
+    start = edge_n;
+    while (wave_maybe[wave]) begin
+      step();
+      if (int'(edge_n) - start > 5000) begin
+        fail($sformatf("req_store_pending[%0d] stayed high", wave));
+        return;
+      end
+    end
+  endtask
+
+  task automatic do_expect_register(logic [11:0] addr, logic [31:0] value, logic [31:0] mask, string what);
+    logic [31:0] data;
+    axi_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data & mask, value & mask));
+  endtask
+
+  // STATUS, ERROR_ADDR and the counters, with the ports quiet
+  task automatic do_check_registers(string what);
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [31:0] status;
+    axi_read(REG_STATUS, status);
+    if (status !== (error_flag ? STATUS_ERROR : 0))
+      fail($sformatf("%s: STATUS reads %h with ERROR expected %0d", what, status, error_flag));
+    do_expect_register(REG_ERROR_ADDR_LO, error_address[31:0], '1, what);
+    do_expect_register(REG_ERROR_ADDR_HI, {11'b0, error_op, 3'b0, error_wave, error_address[39:32]}, '1, what);
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      axi_read(REG_BANK_HITS + 12'(8 * b), hits);
+      axi_read(REG_BANK_MISSES + 12'(8 * b), misses);
+      if (hits + misses != lookups[b] || hits < sure_hits[b] || misses < sure_misses[b])
+        fail($sformatf("%s: bank %0d counts %0d hits and %0d misses; expected %0d lookups, at least %0d hits and %0d misses",
+                       what, b, hits, misses, lookups[b], sure_hits[b], sure_misses[b]));
+    end
+  endtask
+
+  task automatic do_check_waves(string what);
+    logic [31:0] value;
+    /*verilator unroll_disable*/ for (int w = 0; w < 32; w++) begin
+      int low;
+      int high;
+      low = known_unperformed_count(w);
+      high = wave_accepted_since_low[w];
+      axi_read(REG_WAVE_PENDING + 12'(4 * w), value);
+      if (int'(value) < low || int'(value) > high)
+        fail($sformatf("%s: WAVE_PENDING[%0d] reads %0d, expected %0d to %0d", what, w, value, low, high));
+    end
+  endtask
+
+  task automatic do_wait_sweep(string what);
+    logic [31:0] status;
+    logic [31:0] lines;
+    int start;
+    start = edge_n;
+    do begin
+      axi_read(REG_STATUS, status);
+      if (status[0] && !status[1]) fail($sformatf("%s: STATUS %h is BUSY without PORTS_HELD", what, status));
+      if (int'(edge_n) - start > 20000) begin
+        fail($sformatf("%s: sweep never finished", what));
+        break;
+      end
+    end while (status[0]);
+    sweep_finish();
+    axi_read(REG_SWEEP_LINES, lines);
+    if (last_sweep_quiet && int'(lines) != last_sweep_lines)
+      fail($sformatf("%s: SWEEP_LINES reads %0d, the sweep wrote %0d lines", what, lines, last_sweep_lines));
+  endtask
+
+  task automatic serve();
+    forever begin
+      @(sampled);
+      case (service_kind)
+        SERVICE_WAIT_PORTS: do_wait_ports(service_number);
+        SERVICE_DRAIN: do_drain(service_number);
+        SERVICE_WAIT_PENDING: do_wait_pending(service_number);
+        SERVICE_EXPECT_REGISTER: do_expect_register(12'(service_number), service_value, service_mask, service_what);
+        SERVICE_CHECK_REGISTERS: do_check_registers(service_what);
+        SERVICE_CHECK_WAVES: do_check_waves(service_what);
+        SERVICE_SWEEP: begin
+          axi_write(REG_CTRL, service_value);
+          do_wait_sweep(service_what);
+        end
+        SERVICE_WAIT_SWEEP: do_wait_sweep(service_what);
+        default: ;
+      endcase
+      service_kind = SERVICE_NONE;
+    end
+  endtask
+
+  // case files: nine words a request, see the model
+
+  task automatic push_case_file(string path);
+    int count;
+    for (int i = 0; i < CASE_WORDS; i++) case_words[i] = '1;
+    $readmemh(path, case_words);
+    for (int i = 0; i < 4096; i++) case_done[i] = 1'b0;
+    case_next = 0;
+    count = 0;
+    for (int k = 0; 9 * k + 8 < CASE_WORDS; k++) begin
+      request_t r;
+      int p;
+      if (case_words[9*k] === '1) break;
+      p = int'(case_words[9*k][0]);
+      r = '0;
+      r.op = case_words[9*k+1][4:0];
+      r.wave = case_words[9*k+2][4:0];
+      r.dest = case_words[9*k+3][6:0];
+      r.be = case_words[9*k+4][7:0];
+      r.addr = case_words[9*k+5][39:0];
+      r.data = case_words[9*k+6][63:0];
+      r.case_kind = case_words[9*k+7][1:0];
+      r.fixed_dest = 1'b1;
+      r.from_case = 1'b1;
+      r.case_index = 16'(k);
+      port_queue[p].push_back(r);
+      count++;
+    end
+    if (count == 0) fail($sformatf("case file %s holds no request", path));
+  endtask
+
+  // random traffic
+  int hot_tags = 2;
+  int hot_set_low = 0;
+  int hot_set_high = 11;
+  int cold_tag_low = 2;
+  int cold_tag_high = 9;
+  int cold_set_low = 12;
+  int cold_set_high = 15;
+
+  function automatic void push_random(int p, int load_percent, int store_percent, int atomic_percent,
+                                      int cold_percent, int bad_percent, int gap_max, int label = 0);
+    logic [39:0] addr;
+    logic [4:0] op;
+    int pick;
+    int size;
+    bit cold;
+    cold = chance(cold_percent);
+    addr = cold ? la(rnd_range(cold_tag_low, cold_tag_high), rnd_range(cold_set_low, cold_set_high), rnd_range(0, 7))
+                : la(rnd_range(0, hot_tags - 1), rnd_range(hot_set_low, hot_set_high), rnd_range(0, 7));
+    addr = addr + 40'(rnd() % 64);
+    pick = rnd_range(0, 99);
+    if (pick < load_percent) op = 5'(rnd_range(0, 3));
+    else if (pick < load_percent + store_percent) op = OP_STORE;
+    else if (pick < load_percent + store_percent + atomic_percent) begin
+      int choice;
+      choice = rnd_range(0, 18);
+      op = choice < 3 ? 5'(5 + choice) : 5'(16 + choice - 3);
+    end else op = OP_LOAD8;
+    size = op_size(op);
+    if (size > 0 && !chance(bad_percent)) addr = addr & ~40'(size - 1);
+    if (chance(bad_percent)) op = 5'(rnd_range(8, 15));
+    push(p, op, addr, {rnd(), rnd()}, chance(10) ? 8'h00 : chance(30) ? 8'hFF : 8'(rnd()), -1, label,
+         gap_max > 0 ? rnd_range(0, gap_max) : 0);
+  endfunction
+
+  function automatic real rate(int count, int first, int last);
+    if (count < 2 || last <= first) return 0.0;
+    return real'(count - 1) / real'(last - first);
+  endfunction
+
+  // Acceptances per cycle once the queues that absorb the start of a stream are
+  // full. A steady stream repeats a short pattern of gaps, and 48 gaps hold a
+  // whole number of any pattern of 1, 2, 3, 4, 6, 8, 12, 16, 24 or 48 requests,
+  // so the figure does not depend on where the window starts.
+  function automatic real sustained_rate(int label, int skip);
+    if (label_accepts[label].size() < skip + 49) return 0.0;
+    return 48.0 / real'(label_accepts[label][skip + 48] - label_accepts[label][skip]);
+  endfunction
+
+  // The latency figure means something only over enough conflict-free hits.
+  function automatic void report_hit_latency(int least);
+    if (clean_hits < least) fail($sformatf("only %0d conflict-free hits were seen, %0d needed", clean_hits, least));
+    else $display("FIGURE hit_latency_cycles %0d", max_clean_latency);
+  endfunction
+
+  task automatic final_checks();
+    drain();
+    check_registers("end of run");
+    check_wave_registers("end of run");
+    run_sweep(CTRL_WRITEBACK, "closing sweep");
+    drain();
+  endtask
+
+  task automatic finish_run();
+    $display("run %s: %0d edges, %0d requests, %0d L2 reads, %0d L2 writes, %0d conflict-free hits, %0d sweeps, %0d core resets",
+             test_name, edge_n, handshakes, l2_reads_accepted, l2_writes_accepted, clean_hits, sweeps_done, core_resets);
+    if (error_count == 0 && ports_idle() && outstanding == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      if (outstanding != 0) $display("ERROR: %0d returns never arrived", outstanding);
+      $display("BENCH FAIL");
+      $error("%s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic start_run();
+    want_rst_n = 1'b0;
+    want_rst_axi_n = 1'b0;
+    step(10);
+    want_rst_n = 1'b1;
+    want_rst_axi_n = 1'b1;
+    step(8);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  //
+  // Short loops carry Verilator's unroll_disable mark. Unrolled, with the calls
+  // inside them inlined, they made the build many times larger and slower.
+
+  task automatic test_smoke();
+    logic [39:0] line;
+    logic [31:0] id;
+    axi_read(REG_ID, id);
+
+    // a miss in every bank, then hits
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) push(b % 2, OP_LOAD32, la(1, 0, b) + 40'(32 * (b / 4)));
+    drain();
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) push(b % 2, OP_LOAD8, la(1, 0, b) + 40'(8 * b));
+    drain();
+
+    // store, then the load and an atomic on the other port
+    line = la(1, 0, 3);
+    push(0, OP_STORE, line + 8, 64'h1122_3344_5566_7788, 8'hFF, 4);
+    push(1, OP_LOAD8, line + 8, '0, '0, 5, 0, 2);
+    push(1, OP_ADD32, line + 12, 64'h10, '0, 5);
+    push(0, OP_LOAD16, line, '0, '0, 6, 0, 4);
+    drain();
+  endtask
+
+  task automatic test_hits();
+    // every line used below is fetched first
+    /*verilator unroll_disable*/ for (int i = 0; i < 32; i++) push(i % 2, OP_LOAD32, la(2, i / 8, i % 8));
+    drain();
+
+    // each load size at each aligned offset of both halves
+    /*verilator unroll_disable*/ for (int i = 0; i < 32; i++) begin
+      int b;
+      int size;
+      b = i / 4;
+      size = 4 << (i % 4);
+      /*verilator unroll_disable*/ for (int offset = 0; offset < 64; offset += size)
+        push(b % 2, 5'(i % 4), la(2, b % 4, b) + 40'(offset));
+    end
+    drain();
+
+    // one bank, one port, a load every cycle
+    clear_labels();
+    for (int i = 0; i < 96; i++) push(0, OP_LOAD32, la(2, i % 4, 3) + 40'(32 * ((i / 4) % 2)), '0, '0, -1, 1);
+    drain();
+
+    // both ports, conflict-free, two 32-byte loads a cycle
+    for (int i = 0; i < 160; i++) begin
+      push(0, OP_LOAD32, la(2, (i / 4) % 4, i % 4) + 40'(32 * (i % 2)), '0, '0, -1, 2);
+      push(1, OP_LOAD32, la(2, (i / 4) % 4, 4 + i % 4) + 40'(32 * ((i + 1) % 2)), '0, '0, -1, 2);
+    end
+    drain();
+
+    $display("FIGURE bank_loads_per_cycle %0.3f", sustained_rate(1, 32));
+    if (label_first_return[2] >= 0)
+      $display("FIGURE return_bytes_per_cycle %0.1f",
+               real'(label_return_bytes[2]) / real'(label_last_return[2] - label_first_return[2] + 1));
+    report_hit_latency(400);
+  endtask
+
+  task automatic test_stores();
+    logic [39:0] row;
+    /*verilator unroll_disable*/ for (int s = 0; s < 4; s++) begin
+      push(0, OP_LOAD4, la(3, s, 5));
+      push(1, OP_LOAD4, la(3, s, 2));
+    end
+    drain();
+
+    // DR1: back-to-back stores to different bytes and words of one row
+    row = la(3, 0, 5);
+    push(0, OP_STORE, row + 0, 64'hA0A1_A2A3_A4A5_A6A7, 8'h0F, 1);
+    push(0, OP_STORE, row + 0, 64'hB0B1_B2B3_B4B5_B6B7, 8'hF0, 1);
+    push(0, OP_STORE, row + 8, 64'hC0C1_C2C3_C4C5_C6C7, 8'hFF, 1);
+    push(0, OP_STORE, row + 16, 64'hD0D1_D2D3_D4D5_D6D7, 8'h81, 1);
+    push(0, OP_STORE, row + 24, 64'hE0E1_E2E3_E4E5_E6E7, 8'h7E, 1);
+    push(0, OP_STORE, row + 8, 64'hF0F1_F2F3_F4F5_F6F7, 8'h3C, 1);
+    push(0, OP_LOAD32, row, '0, '0, 1);
+    drain();
+    /*verilator unroll_disable*/ for (int i = 0; i < 16; i++) push(i % 2, OP_STORE, row + 40'(32 + 8 * (i % 4)), {rnd(), rnd()}, 8'(1 << (i % 8)), 2);
+    push(0, OP_LOAD32, row + 32);
+    drain();
+
+    // DR2: stores to one half of one bank, one every two cycles at best
+    clear_labels();
+    for (int i = 0; i < 128; i++) push(0, OP_STORE, la(3, i % 4, 5) + 40'(8 * ((i / 4) % 4)), {rnd(), rnd()}, 8'(rnd() | 1), i % 32, 3);
+    drain();
+    /*verilator unroll_disable*/ for (int s = 0; s < 4; s++) push(1, OP_LOAD32, la(3, s, 5));
+    drain();
+    $display("FIGURE bank_stores_per_cycle %0.3f", sustained_rate(3, 64));
+
+    // an empty byte enable changes nothing, yet counts as pending
+    push(0, OP_STORE, row + 40, 64'hFFFF_FFFF_FFFF_FFFF, 8'h00, 9);
+    push(1, OP_LOAD8, row + 40, '0, '0, 9, 0, 3);
+    drain();
+
+    // the same bytes from both ports, one after the other: the later store wins
+    /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) push(i % 2, OP_STORE, la(3, 1, 2) + 40'(8 * (i % 2)), {rnd(), rnd()}, 8'hFF, 10 + i % 2);
+    push(0, OP_LOAD16, la(3, 1, 2));
+    drain();
+
+    // every bank from both ports at full rate
+    for (int i = 0; i < 128; i++) begin
+      push(0, OP_STORE, la(3, i % 4, i % 4) + 40'(8 * (i % 8)), {rnd(), rnd()}, 8'(rnd()), i % 32);
+      push(1, OP_STORE, la(3, i % 4, 4 + i % 4) + 40'(8 * (i % 8)), {rnd(), rnd()}, 8'(rnd()), (i + 7) % 32);
+    end
+    /*verilator unroll_disable*/ for (int i = 0; i < 32; i++) push(i / 16, OP_LOAD32, la(3, i % 4, i / 4) + 40'(32 * (i % 2)));
+    drain();
+  endtask
+
+  task automatic test_atomics();
+    logic [39:0] row;
+    logic [63:0] edges[6];
+    push_case_file("tests/cases/atomics.hex");
+    drain();
+
+    // DR1: atomics back to back on different words of one row, then on one word
+    row = la(5, 1, 6) + 32;
+    /*verilator unroll_disable*/ for (int w = 0; w < 8; w++) push(w % 2, 5'(OP_ADD32 + w % 8), row + 40'(4 * w), {rnd(), rnd()});
+    /*verilator unroll_disable*/ for (int d = 0; d < 4; d++) push(d % 2, 5'(OP_ADD64 + d), row + 40'(8 * d), {rnd(), rnd()});
+    /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) push(0, OP_ADD32, row + 4, 64'(i + 1));
+    push(1, OP_LOAD32, row);
+    drain();
+
+    // every atomic opcode against the signed and unsigned edges
+    edges = '{64'h0, 64'h1, 64'h7FFF_FFFF, 64'h8000_0000, 64'hFFFF_FFFF_FFFF_FFFF, 64'h8000_0000_0000_0000};
+    /*verilator unroll_disable*/ for (int op = 5; op < 32; op++) begin
+      if (op >= 8 && op < 16) continue;
+      /*verilator unroll_disable*/ for (int k = 0; k < 18; k++) begin
+          logic [39:0] addr;
+          int i;
+          int j;
+          i = k / 3;
+          j = 2 * (k % 3);
+          addr = la(6, op % 16, op % 8) + 40'(8 * i);
+          push(i % 2, op >= 24 || op == 6 ? OP_SWAP64 : OP_SWAP32, addr, edges[i]);
+          push(i % 2, 5'(op), addr, op == 7 ? {edges[j][31:0], (j == 0 ? edges[i][31:0] : edges[j+1][31:0])} : edges[j]);
+          push(i % 2, OP_LOAD8, addr);
+        end
+    end
+    drain();
+  endtask
+
+  task automatic test_ordering();
+    logic [39:0] a;
+    logic [39:0] held;
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) push(b % 2, OP_LOAD32, la(7, 2, b));
+    drain();
+
+    // DR5: store then load, same address, other port, next cycle
+    a = la(7, 2, 1) + 16;
+    push(0, OP_STORE, a, {rnd(), rnd()}, 8'hFF, 3);
+    push(1, OP_LOAD8, a, '0, '0, 3);
+    drain();
+
+    // DR5: store then load of another word of the line, same port
+    push(0, OP_STORE, a, {rnd(), rnd()}, 8'hF0, 3);
+    push(0, OP_LOAD8, a + 8, '0, '0, 3);
+    // DR5: store then load in another bank, which is not held
+    clear_labels();
+    push(0, OP_STORE, a + 8, {rnd(), rnd()}, 8'h0F, 3);
+    push(1, OP_LOAD8, la(7, 2, 2) + 24, '0, '0, 3, 7, 1);
+    wait_ports();
+    wait_pending_low(3);
+    step(10);
+    if (label_max_latency[7] != 7)
+      fail($sformatf("a load behind a store to another bank took %0d cycles", label_max_latency[7]));
+    push(1, OP_LOAD16, a);
+    drain();
+
+    // DR5: a store that misses while L2 holds its line keeps the bit up, and
+    // loads elsewhere go on
+    held = la(20, 3, 4);
+    l2_hold_line[held[39:6]] = 1'b1;
+    push(0, OP_STORE, held + 8, {rnd(), rnd()}, 8'hFF, 7);
+    push(1, OP_STORE, held + 16, {rnd(), rnd()}, 8'h3C, 7);
+    push(1, OP_LOAD8, held + 8, '0, '0, 8);
+    /*verilator unroll_disable*/ for (int i = 0; i < 48; i++) push(i % 2, OP_LOAD8, la(7, 2, i % 2 == 0 ? i % 4 : 5 + i % 3) + 40'(8 * (i % 8)), '0, '0, 8);
+    wait_ports();
+    step(40);
+    check_wave_registers("store waiting for its line");
+    if (req_store_pending[7] !== 1'b1) fail("req_store_pending[7] low while its store waits for L2");
+    l2_hold_line.delete();
+    wait_pending_low(7);
+    push(0, OP_LOAD16, held + 8, '0, '0, 7);
+    drain();
+
+    // part of a doubleword stored, the whole doubleword loaded
+    push(0, OP_STORE, a, {rnd(), rnd()}, 8'h0F, 11);
+    push(1, OP_LOAD8, a, '0, '0, 11);
+    push(1, OP_STORE, a + 4, {rnd(), rnd()}, 8'hC0, 12);
+    push(0, OP_LOAD4, a + 4, '0, '0, 12);
+    // store and atomic on one word, then the load
+    push(0, OP_STORE, a, {rnd(), rnd()}, 8'hFF, 13);
+    push(1, OP_ADD32, a, 64'h1, '0, 13);
+    push(0, OP_LOAD8, a, '0, '0, 13);
+    drain();
+
+    // a load that misses, then a store to its bytes: the load sees the old value
+    held = la(21, 3, 4);
+    push(0, OP_LOAD8, held, '0, '0, 14);
+    push(1, OP_STORE, held, {rnd(), rnd()}, 8'hFF, 14);
+    push(1, OP_LOAD8, held, '0, '0, 15);
+    drain();
+
+    // stores of many waves to many banks, each checked against its bit
+    /*verilator unroll_disable*/ for (int i = 0; i < 64; i++) begin
+      push(i % 2, OP_STORE, la(7, 2, i % 8) + 40'(8 * (i % 8)), {rnd(), rnd()}, 8'(rnd()), i % 32);
+      push(i % 2, OP_LOAD8, la(7, 2, (i + 3) % 8) + 40'(8 * ((i + 1) % 8)), '0, '0, i % 32);
+    end
+    drain();
+  endtask
+
+  task automatic test_misses();
+    // store misses to distinct lines of one bank: the store queue sets the rate
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    clear_labels();
+    for (int i = 0; i < 64; i++)
+      push(0, OP_STORE, la(40 + i / 16, i % 16, 7) + 40'(8 * (i % 8)), {rnd(), rnd()}, 8'hFF, i % 32, 6);
+    drain();
+    $display("FIGURE store_rate_under_misses %0.3f", sustained_rate(6, 12));
+
+    // misses with dirty victims, beats in any order
+    l2_latency_min = 4;
+    l2_latency_max = 60;
+    cold_tag_low = 50;
+    cold_tag_high = 56;
+    cold_set_low = 0;
+    cold_set_high = 2;
+    for (int i = 0; i < 300; i++) begin
+      push_random(0, 60, 30, 10, 100, 0, 2);
+      push_random(1, 60, 30, 10, 100, 0, 2);
+    end
+    drain();
+
+    // DR3: a dirty-victim miss under a sustained hit stream
+    /*verilator unroll_disable*/ for (int t = 0; t < 4; t++) push(1, OP_STORE, la(60 + t, 5, 2) + 8, {rnd(), rnd()}, 8'hFF);
+    /*verilator unroll_disable*/ for (int b = 0; b < 3; b++) push(0, OP_LOAD32, la(60, 6, b));
+    drain();
+    clear_labels();
+    for (int i = 0; i < 200; i++) push(0, OP_LOAD32, la(60, 6, 2) + 40'(32 * (i % 2)), '0, '0, -1, 4);
+    step(20);
+    push(1, OP_LOAD32, la(64, 5, 2), '0, '0, -1, 5);
+    drain();
+    $display("DR3 same-bank stream: longest hit %0d cycles, miss returned at edge %0d, stream accepted until edge %0d",
+             label_max_latency[4], label_last_return[5], label_last_accept[4]);
+    if (label_last_return[5] < 0 || label_last_return[5] > label_last_accept[4])
+      fail("DR3: the dirty-victim miss did not complete under the hit stream");
+    clear_labels();
+    for (int i = 0; i < 200; i++) push(0, OP_LOAD32, la(60, 6, i % 2) + 40'(32 * ((i / 2) % 2)), '0, '0, -1, 4);
+    step(20);
+    push(1, OP_LOAD32, la(65, 5, 2), '0, '0, -1, 5);
+    drain();
+    if (label_last_return[5] < 0 || label_last_return[5] > label_last_accept[4])
+      fail("DR3: the dirty-victim miss did not complete under a hit stream to other banks");
+
+    // DR4: a miss on port 0, then hits to the other seven banks every cycle
+    /*verilator unroll_disable*/ for (int b = 1; b < 8; b++) push(1, OP_LOAD32, la(71, 7, b));
+    drain();
+    clear_labels();
+    push(0, OP_LOAD32, la(70, 7, 0), '0, '0, -1, 5);
+    for (int i = 0; i < 140; i++) push(0, OP_LOAD32, la(71, 7, 1 + i % 7) + 40'(32 * ((i / 7) % 2)), '0, '0, -1, 4);
+    drain();
+    if (label_last_return[5] < 0 || label_last_return[5] > label_last_accept[4])
+      fail("DR4: the miss on port 0 did not return while the port stayed busy");
+
+    // DR8: hits to one half while fills for other lines of the bank arrive
+    /*verilator unroll_disable*/ for (int t = 0; t < 2; t++) push(0, OP_LOAD32, la(80 + t, 1, 6));
+    drain();
+    for (int i = 0; i < 240; i++) push(0, OP_LOAD32, la(80 + i % 2, 1, 6), '0, '0, -1, 4);
+    /*verilator unroll_disable*/ for (int i = 0; i < 16; i++) begin
+      step(12);
+      push(1, OP_LOAD8, la(90 + i / 4, 2 + i % 4, 6) + 40'(8 * (i % 8)));
+    end
+    drain();
+    report_hit_latency(100);
+  endtask
+
+  task automatic test_sweep();
+    logic [31:0] status;
+    int reads_before;
+    l2_latency_min = 8;
+    l2_latency_max = 24;
+
+    // every byte of 512 lines dirty
+    for (int i = 0; i < 2048; i++) begin
+      int t;
+      int s;
+      int d;
+      int b;
+      t = i / 512;
+      s = (i / 32) % 16;
+      d = (i / 4) % 8;
+      b = i % 4;
+      push(0, OP_STORE, la(256 + t, s, b) + 40'(8 * d), {rnd(), rnd()}, 8'hFF, (t * 16 + s) % 32);
+      push(1, OP_STORE, la(256 + t, s, 4 + b) + 40'(8 * d), {rnd(), rnd()}, 8'hFF, (t * 16 + s + 1) % 32);
+    end
+    drain(60000);
+    if (evictions_since_sweep != 0) fail($sformatf("%0d write-backs while 512 lines were filled", evictions_since_sweep));
+    if (dirty_halves() != 1024) fail($sformatf("%0d dirty half-lines instead of 1024", dirty_halves()));
+
+    // the measured sweep, with requests waiting on both ports and a command
+    // written while it runs, which is ignored
+    axi_write(REG_CTRL, CTRL_WRITEBACK);
+    expect_register(REG_STATUS, STATUS_BUSY | STATUS_PORTS_HELD, STATUS_BUSY | STATUS_PORTS_HELD, "sweep running");
+    /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) begin
+      push(0, OP_LOAD32, la(256 + i, i, i));
+      push(1, OP_LOAD32, la(256 + i, i, 4 + i));
+    end
+    axi_write(REG_CTRL, CTRL_INVALIDATE);
+    wait_sweep("measured sweep");
+    if (last_sweep_beats != 1024 || last_sweep_lines != 512)
+      fail($sformatf("the measured sweep wrote %0d beats of %0d lines, not 1024 of 512", last_sweep_beats, last_sweep_lines));
+    if (sweep_first_request_edge < 0 || sweep_first_request_edge - sweep_last_write_edge > PORT_REOPEN_EDGES)
+      fail($sformatf("ports reopened at edge %0d after the last beat at edge %0d", sweep_first_request_edge, sweep_last_write_edge));
+    $display("FIGURE sweep_cycles %0d", last_sweep_cycles);
+    drain();
+
+    // swept lines stay valid and clean
+    reads_before = l2_reads_accepted;
+    /*verilator unroll_disable*/ for (int i = 0; i < 64; i++) push(i % 2, OP_LOAD32, la(256 + i % 4, (i / 4) % 16, (i % 2) * 4 + (i / 2) % 4) + 40'(32 * (i % 2)));
+    drain();
+    if (l2_reads_accepted != reads_before) fail("lines were fetched again after a write-back sweep");
+
+    // half 1 of some lines dirty, then write back and invalidate (bit 1 wins)
+    /*verilator unroll_disable*/ for (int i = 0; i < 40; i++) push(i % 2, OP_STORE, la(256 + i % 4, i % 16, i % 8) + 40'(32 + 8 * (i % 4)), {rnd(), rnd()}, 8'(rnd() | 1));
+    drain();
+    axi_write(REG_CTRL, CTRL_WRITEBACK | CTRL_INVALIDATE);
+    axi_write(REG_CTRL, CTRL_CLEAR_COUNTS);
+    wait_sweep("invalidating sweep");
+    check_registers("counts cleared during a sweep");
+
+    // every line is gone, so each load fetches
+    reads_before = l2_reads_accepted;
+    /*verilator unroll_disable*/ for (int i = 0; i < 16; i++) push(i % 2, OP_LOAD32, la(256 + i % 4, i, i % 8));
+    drain();
+    if (l2_reads_accepted - reads_before != 16)
+      fail($sformatf("%0d fetches for 16 lines after an invalidating sweep", l2_reads_accepted - reads_before));
+
+    // a sweep with nothing dirty
+    run_sweep(CTRL_WRITEBACK, "empty sweep");
+    if (last_sweep_lines != 0) fail("an empty sweep wrote lines");
+
+    // counts cleared, then counted again
+    axi_write(REG_CTRL, CTRL_CLEAR_COUNTS);
+    step(8);
+    check_registers("counts cleared");
+    /*verilator unroll_disable*/ for (int i = 0; i < 16; i++) push(i % 2, OP_LOAD8, la(256 + i % 4, i, i % 8));
+    drain();
+    check_registers("counts after clearing");
+  endtask
+
+  task automatic test_resets();
+    int count;
+    int pushed_at;
+    axi_op_t op;
+
+    // DR7: rst_n alone with reads outstanding at L2, then misses that reuse the ids
+    l2_latency_min = 60;
+    l2_latency_max = 90;
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      push(b % 2, OP_LOAD32, la(100, 1, b));
+      push(b % 2, OP_LOAD32, la(101, 1, b));
+    end
+    for (int i = 0; i < 400 && l2_reads.size() < 12; i++) step();
+    if (l2_reads.size() < 12) fail("DR7: fewer than 12 reads outstanding before the reset");
+
+    // DR6: requests and an AXI read held through the reset, taken once it ends
+    want_rst_n = 1'b0;
+    step();
+    push(0, OP_LOAD8, la(102, 1, 0));
+    push(1, OP_STORE, la(102, 1, 1), {rnd(), rnd()}, 8'hFF, 2);
+    op = '{write: 1'b0, addr: REG_ID, data: 32'h0, strb: 4'h0, id: 16'(axi_next_id)};
+    axi_next_id++;
+    axi_queue.push_back(op);
+    step(6);
+    want_rst_n = 1'b1;
+    step(6);
+    /*verilator unroll_disable*/ for (int p = 0; p < 2; p++)
+      if (current_valid[p] || last_accept_edge[p] > core_release_edge + RESET_RELEASE_EDGES)
+        fail($sformatf("port %0d took its first request %0d edges after rst_n rose", p,
+                       last_accept_edge[p] - core_release_edge));
+    l2_latency_min = 4;
+    l2_latency_max = 20;
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      push(b % 2, OP_LOAD32, la(103, 1, b));
+      push(b % 2, OP_LOAD32, la(104, 1, b));
+      push(1 - b % 2, OP_LOAD32, la(100, 1, b));
+    end
+    drain();
+    if (!axi_done.exists(int'(op.id))) fail("AXI read held through rst_n never completed");
+    axi_done.delete(int'(op.id));
+
+    // DR6: rst_n alone in the middle of mixed traffic
+    for (int i = 0; i < 200; i++) begin
+      push_random(0, 60, 25, 10, 20, 0, 1);
+      push_random(1, 60, 25, 10, 20, 0, 1);
+    end
+    step(rnd_range(60, 120));
+    want_rst_n = 1'b0;
+    step(3);
+    want_rst_n = 1'b1;
+    step(5);
+    /*verilator unroll_disable*/ for (int p = 0; p < 2; p++)
+      if (current_valid[p] && port_queue[p].size() > 0 && last_accept_edge[p] < core_release_edge)
+        fail($sformatf("port %0d took nothing within %0d edges after rst_n rose", p, RESET_RELEASE_EDGES));
+    drain();
+
+    // DR6: rst_axi_n alone while the ports are busy and an AXI read waits
+    push(0, 5'h09, la(105, 1, 3) + 2, '0, '0, 21);
+    drain();
+    check_registers("before rst_axi_n");
+    for (int i = 0; i < 200; i++) begin
+      push(0, OP_LOAD8, la(103, 1, i % 4) + 40'(8 * (i % 8)));
+      push(1, OP_LOAD8, la(104, 1, 4 + i % 4) + 40'(8 * (i % 8)));
+    end
+    op = '{write: 1'b0, addr: REG_BANK_HITS, data: 32'h0, strb: 4'h0, id: 16'(axi_next_id)};
+    axi_next_id++;
+    axi_queue.push_back(op);
+    step(20);
+    count = handshakes;
+    want_rst_axi_n = 1'b0;
+    step(8);
+    if (handshakes - count < 4) fail("request ports stalled while rst_axi_n was asserted");
+    want_rst_axi_n = 1'b1;
+    step(2);
+    pushed_at = edge_n;
+    op = '{write: 1'b0, addr: REG_ID, data: 32'h0, strb: 4'h0, id: 16'(axi_next_id)};
+    axi_next_id++;
+    axi_queue.push_back(op);
+    for (int i = 0; i < 100 && !axi_done.exists(int'(op.id)); i++) step();
+    if (!axi_done.exists(int'(op.id))) fail("AXI read after rst_axi_n never completed");
+    else if (ar_accept_edge > axi_release_edge + 2 * RESET_RELEASE_EDGES)
+      fail($sformatf("AXI read after rst_axi_n taken %0d edges after the release", ar_accept_edge - axi_release_edge));
+    axi_done.delete(int'(op.id));
+    axi_queue.delete();
+    axi_done.delete();
+    drain();
+    check_registers("after rst_axi_n");
+
+    // rst_axi_n during a sweep: the sweep finishes
+    for (int i = 0; i < 128; i++) push(i % 2, OP_STORE, la(110 + i % 4, i % 16, i % 8) + 40'(8 * (i % 8)), {rnd(), rnd()}, 8'hFF);
+    drain();
+    axi_write(REG_CTRL, CTRL_WRITEBACK);
+    for (int i = 0; i < 2000 && !sweep_walking; i++) step();
+    want_rst_axi_n = 1'b0;
+    step(6);
+    want_rst_axi_n = 1'b1;
+    step(4);
+    wait_sweep("sweep across rst_axi_n");
+    drain();
+
+    // a CTRL write taken just before rst_axi_n still starts its sweep
+    for (int i = 0; i < 64; i++) push(i % 2, OP_STORE, la(115 + i % 4, i % 16, i % 8) + 40'(8 * (i % 8)), {rnd(), rnd()}, 8'hFF);
+    drain();
+    op = '{write: 1'b1, addr: REG_CTRL, data: CTRL_WRITEBACK, strb: 4'hF, id: 16'(axi_next_id)};
+    axi_next_id++;
+    axi_queue.push_back(op);
+    for (int i = 0; i < 100 && !sweep_active; i++) step();
+    if (!sweep_active) fail("CTRL write before rst_axi_n was not taken");
+    want_rst_axi_n = 1'b0;
+    step(6);
+    want_rst_axi_n = 1'b1;
+    step(4);
+    wait_sweep("sweep started just before rst_axi_n");
+    axi_done.delete();
+    drain();
+
+    // an AXI read taken just before rst_n is still answered
+    op = '{write: 1'b0, addr: REG_SWEEP_LINES, data: 32'h0, strb: 4'h0, id: 16'(axi_next_id)};
+    axi_next_id++;
+    axi_queue.push_back(op);
+    for (int i = 0; i < 100 && !ar_done; i++) step();
+    want_rst_n = 1'b0;
+    step(6);
+    want_rst_n = 1'b1;
+    for (int i = 0; i < 100 && !axi_done.exists(int'(op.id)); i++) step();
+    if (!axi_done.exists(int'(op.id))) fail("AXI read taken before rst_n was never answered");
+    axi_done.delete();
+    expect_register(REG_SWEEP_LINES, 32'h0, '1, "SWEEP_LINES after rst_n");
+    check_registers("after rst_n");
+
+    // rst_n during a sweep: the sweep is abandoned and the ports reopen
+    for (int i = 0; i < 256; i++) push(i % 2, OP_STORE, la(120 + i % 4, i % 16, i % 8) + 40'(8 * (i % 8)), {rnd(), rnd()}, 8'hFF);
+    drain();
+    axi_write(REG_CTRL, CTRL_WRITEBACK);
+    for (int i = 0; i < 2000 && !sweep_walking; i++) step();
+    step(20);
+    want_rst_n = 1'b0;
+    step(4);
+    want_rst_n = 1'b1;
+    step(6);
+    check_registers("after rst_n during a sweep");
+    /*verilator unroll_disable*/ for (int i = 0; i < 32; i++) push(i % 2, OP_LOAD32, la(120 + i % 4, i % 16, i % 8));
+    drain();
+  endtask
+
+  task automatic test_errors();
+    logic [39:0] far;
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [11:0] unmapped[10];
+    push_case_file("tests/cases/opcodes.hex");
+    drain();
+    check_registers("after every opcode");
+
+    // STATUS.ERROR is cleared by a one in bit 8 only, whatever the strobes say
+    axi_write(REG_STATUS, 32'h0);
+    expect_register(REG_STATUS, STATUS_ERROR, STATUS_ERROR, "STATUS written with zero");
+    axi_write(REG_STATUS, STATUS_ERROR, 4'b0000);
+    step(8);
+    expect_register(REG_STATUS, 32'h0, STATUS_ERROR, "STATUS.ERROR cleared");
+
+    // the register is chosen by addr[11:2], and wstrb is ignored
+    axi_read(REG_ID | 12'h3, value);
+    push(0, OP_LOAD8, la(31, 1, 1) + 1, '0, '0, 23);
+    drain();
+    axi_access(1'b1, REG_STATUS | 12'h2, STATUS_ERROR, 4'b0001, value, resp);
+    step(8);
+    expect_register(REG_STATUS | 12'h1, 32'h0, '1, "STATUS.ERROR cleared through offset 0x006");
+
+    // two bad requests at one edge: port 0's is captured
+    push(0, OP_LOAD16, la(31, 2, 2) + 8, '0, '0, 24);
+    push(1, OP_SWAP64, la(31, 3, 3) + 4, '0, '0, 25);
+    drain();
+    check_registers("after two bad requests together");
+    axi_write(REG_STATUS, STATUS_ERROR);
+    step(8);
+
+    // a misaligned atomic to a line never used: no fetch, no return, captured
+    far = la(27'h5A5_A5A5, 9, 3);
+    push(1, OP_ADD64, far + 4, 64'h1, '0, 19);
+    push(0, 5'h0B, far + 8, '0, '0, 17);
+    push(0, OP_LOAD16, far + 24, '0, '0, 18);
+    drain();
+    check_registers("after a misaligned atomic");
+
+    // unknown opcodes from both ports
+    /*verilator unroll_disable*/ for (int op = 8; op < 16; op++) push(op % 2, 5'(op), la(30, op, op % 8) + 40'(op), {rnd(), rnd()}, 8'hFF, op);
+    drain();
+    check_registers("after unknown opcodes");
+
+    // every register, and writes to the read-only ones
+    expect_register(REG_SWEEP_LINES, 32'h0, '1, "SWEEP_LINES before any sweep");
+    check_wave_registers("idle");
+    unmapped = '{12'h014, 12'h018, 12'h0F8, 12'h180, 12'h1FC, 12'h240, 12'h3FC, 12'h800, 12'hFFC, 12'h0F0};
+    /*verilator unroll_disable*/ for (int i = 0; i < 10; i++) begin
+      axi_access(1'b0, unmapped[i], '0, '0, value, resp);
+      axi_access(1'b1, unmapped[i], {rnd()}, 4'hF, value, resp);
+    end
+    axi_write(REG_ID, 32'h0);
+    axi_write(REG_SWEEP_LINES, 32'hFFFF);
+    axi_write(REG_ERROR_ADDR_LO, 32'h1234);
+    axi_write(REG_WAVE_PENDING + 12'h0C, 32'h7);
+    axi_write(REG_BANK_HITS + 12'h10, 32'h55);
+    axi_read(REG_ID, value);
+    expect_register(REG_SWEEP_LINES, 32'h0, '1, "SWEEP_LINES after a write");
+    check_wave_registers("after writes to WAVE_PENDING");
+    check_registers("after writes to read-only registers");
+
+    // exact counts in one bank
+    axi_write(REG_CTRL, CTRL_CLEAR_COUNTS);
+    step(8);
+    /*verilator unroll_disable*/ for (int i = 0; i < 5; i++) begin
+      push(i % 2, OP_LOAD8, la(200 + i, 4 + i, 3));
+      drain();
+    end
+    /*verilator unroll_disable*/ for (int i = 0; i < 7; i++) push(i % 2, OP_LOAD8, la(200 + i % 5, 4 + i % 5, 3) + 40'(8 * i));
+    push(0, OP_STORE, la(200, 4, 3) + 16, {rnd(), rnd()}, 8'hFF);
+    push(1, OP_SWAP32, la(201, 5, 3) + 16, {rnd(), rnd()});
+    drain();
+    expect_register(REG_BANK_HITS + 12'(8 * 3), 32'd9, '1, "BANK_HITS[3]");
+    expect_register(REG_BANK_MISSES + 12'(8 * 3), 32'd5, '1, "BANK_MISSES[3]");
+    check_registers("exact counts");
+
+    // WAVE_PENDING counts exactly while L2 holds the line
+    far = la(210, 5, 6);
+    l2_hold_line[far[39:6]] = 1'b1;
+    /*verilator unroll_disable*/ for (int i = 0; i < 3; i++) push(i % 2, OP_STORE, far + 40'(8 * i), {rnd(), rnd()}, 8'hFF, 9);
+    push(0, OP_AND32, far + 32, {rnd(), rnd()}, '0, 9);
+    wait_ports();
+    step(30);
+    check_wave_registers("four stores waiting for their line");
+    l2_hold_line.delete();
+    drain();
+  endtask
+
+  task automatic test_backpressure();
+    l2_ready_percent = 30;
+    l2_latency_min = 2;
+    l2_latency_max = 90;
+    axi_ready_percent = 40;
+    axi_w_delay_max = 3;
+    hot_set_low = 4;
+    hot_set_high = 11;
+    cold_tag_low = 30;
+    cold_tag_high = 37;
+    cold_set_low = 0;
+    cold_set_high = 3;
+    for (int i = 0; i < 400; i++) begin
+      push_random(0, 55, 30, 10, 40, 0, 3);
+      push_random(1, 55, 30, 10, 40, 0, 3);
+    end
+    fork
+      begin
+        logic [31:0] value;
+        /*verilator unroll_disable*/ for (int i = 0; i < 24; i++) begin
+          axi_read(i % 2 ? REG_ID : REG_STATUS, value);
+          if (i % 2 == 0 && value[1:0] != 0) fail($sformatf("STATUS %h with no sweep", value));
+        end
+      end
+    join_none
+    wait_ports(40000);
+
+    // L2 takes nothing for a while
+    l2_ready_percent = 0;
+    /*verilator unroll_disable*/ for (int i = 0; i < 60; i++) begin
+      push_random(0, 50, 40, 10, 80, 0, 1);
+      push_random(1, 50, 40, 10, 80, 0, 1);
+    end
+    step(300);
+    l2_ready_percent = 30;
+    drain(40000);
+  endtask
+
+  task automatic test_workload();
+    int start_edge;
+    // the hot lines are fetched first; the cold sets take the misses
+    for (int i = 0; i < 8 * hot_tags * (hot_set_high + 1); i++) push(i % 8 / 4, OP_LOAD32, la(i / 8 % hot_tags, i / 8 / hot_tags, i % 8));
+    drain();
+    clear_labels();
+    start_edge = edge_n;
+    $display("FIGURE workload_start_ns %0d", int'($realtime));
+    for (int i = 0; i < 2500; i++) begin
+      push_random(0, 85, 7, 3, 5, 0, 0, 1);
+      push_random(1, 85, 7, 3, 5, 0, 0, 1);
+    end
+    wait_ports(40000);
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    drain();
+    $display("FIGURE workload_requests_per_cycle %0.3f",
+             real'(label_count[1]) / real'(label_last_accept[1] - label_first_accept[1] + 1));
+    report_hit_latency(50);
+  endtask
+
+  task automatic test_random();
+    l2_latency_min = 1;
+    l2_latency_max = 50;
+    l2_ready_percent = 70;
+    axi_ready_percent = 60;
+    hot_tags = 3;
+    hot_set_low = 0;
+    hot_set_high = 1;
+    cold_tag_low = 3;
+    cold_tag_high = 8;
+    cold_set_low = 0;
+    cold_set_high = 1;
+    /*verilator unroll_disable*/ for (int phase = 0; phase < 4; phase++) begin
+      for (int i = 0; i < 250; i++) begin
+        push_random(0, 50, 30, 15, 30, 3, 2);
+        push_random(1, 50, 30, 15, 30, 3, 2);
+      end
+      step(rnd_range(100, 300));
+      if (phase == 1) run_sweep(chance(50) ? CTRL_WRITEBACK : CTRL_INVALIDATE, "sweep under traffic");
+      if (phase == 2) begin
+        want_rst_n = 1'b0;
+        step(rnd_range(1, 4));
+        want_rst_n = 1'b1;
+      end
+      wait_ports(40000);
+    end
+    drain(40000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clocks, the cycle engine and the run
+
+  function automatic int unsigned name_hash(string name);
+    int unsigned h;
+    h = 32'h811C_9DC5;
+    for (int i = 0; i < name.len(); i++) h = (h ^ name[i]) * 32'h0100_0193;
+    return h;
+  endfunction
+
+  function automatic void init_state();
+    for (int t = 0; t < 4096; t++) begin
+      tag_busy[t] = 1'b0;
+      expected_valid[t] = 1'b0;
+      case_done[t] = 1'b0;
+    end
+    /*verilator unroll_disable*/ for (int w = 0; w < 32; w++) begin
+      next_dest[w] = 0;
+      wave_maybe[w] = 1'b0;
+      wave_last_accept[w] = 0;
+      wave_accepted_since_low[w] = 0;
+    end
+    for (int i = 0; i < 128; i++) begin
+      set_epoch[i] = 0;
+      set_lines[i] = 0;
+      set_unresolved[i] = 0;
+    end
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      atomics_out[b] = 0;
+      unsure_out[b] = 0;
+      lookups[b] = 0;
+      sure_hits[b] = 0;
+      sure_misses[b] = 0;
+    end
+    clear_labels();
+  endfunction
+
+  initial begin : run
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    rng_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ name_hash(test_name);
+    if (rng_state == 0) rng_state = 1;
+    init_state();
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = 1'b1;
+        clk_axi = ~clk_axi;
+        #(period_ns / 2.0);
+        clk = 1'b0;
+      end
+      forever begin
+        @(negedge clk);
+        edge_n++;
+        axi_edge = clk_axi == 1'b0;
+        drive();
+        #(period_ns / 4.0);
+        sample();
+        ->sampled;
+      end
+      serve();
+    join_none
+
+    start_run();
+    case (test_name)
+      "smoke": test_smoke();
+      "hits": test_hits();
+      "stores": test_stores();
+      "atomics": test_atomics();
+      "ordering": test_ordering();
+      "misses": test_misses();
+      "sweep": test_sweep();
+      "resets": test_resets();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "workload": test_workload();
+      "random": test_random();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+endmodule
