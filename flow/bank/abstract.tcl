@@ -1,0 +1,23 @@
+# Abstract views of the placed bank for the top: LEF, and a timing view of one corner (BANK_CORNER)
+
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+
+set out $::env(BANK_OUT)
+set corner $::env(BANK_CORNER)
+set views $out/abstract
+file mkdir $views
+
+read_kit_liberty $corner
+read_db $out/placed.odb
+if {![info exists ::env(BANK_TIMING_VIEW)]} {
+    error "abstract: BANK_TIMING_VIEW must be set, so that the constraints leave out the input drivers"
+}
+read_sdc_strict constraints/scache_bank.sdc
+source [kit_dir]/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name scache_bank_$corner -cell_name scache_bank $views/scache_bank_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/scache_bank.lef
+}
