@@ -9,6 +9,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/top/top.mk
 -include scripts/checks.mk
+-include model/model.mk
 
 # Bank
 BANK := build/scache_bank
