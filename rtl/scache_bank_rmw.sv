@@ -146,7 +146,12 @@ module scache_bank_rmw #(
     end else begin
       old_row = read_row0;
     end
-    old_dword = old_row[64*merge_word[2:1] +: 64];
+    old_dword = '0;
+    for (int dword = 0; dword < 4; dword++) begin
+      if (merge_word[2:1] == 2'(dword)) begin
+        old_dword = old_row[64*dword +: 64];
+      end
+    end
   end
 
   scache_bank_atomic_alu u_alu (
@@ -166,8 +171,13 @@ module scache_bank_rmw #(
     end else begin
       new_dword = atomic_dword;
     end
+    // One select a doubleword, since Yosys turns a variable part-select on the left into shifts that simulate wrongly
     new_row = old_row;
-    new_row[64*merge_word[2:1] +: 64] = new_dword;
+    for (int dword = 0; dword < 4; dword++) begin
+      if (merge_word[2:1] == 2'(dword)) begin
+        new_row[64*dword +: 64] = new_dword;
+      end
+    end
   end
 
   // write of the oldest buffer
