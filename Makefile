@@ -76,3 +76,8 @@ eq-bank: $(BANK)/placed.def
 
 early-bank: $(BANK)/placed.def
 	signoff run signoff/scache_bank.toml --early $(BANK)/placed.def
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

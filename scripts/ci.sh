@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Landing checks: function at both levels, the bank flow through placement with its equivalence check,
+# early sign-off of every level, and the floorplan, scan and reset checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name: PASS ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name: FAIL ($((SECONDS - start)) s)"
+    fi
+    grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:|equivalence:|---|fault |RESET X)" "$log" | head -60 || true
+    if [ "${failures[-1]:-}" = "$name" ]; then
+        tail -25 "$log"
+    fi
+}
+
+mkdir -p build/ci
+
+# Function: bench on the RTL and mutants, the bank tested where it stands
+step function-bank signoff run signoff/scache_bank.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_function_bank
+step function-top signoff run signoff/scache.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_function_top
+
+# Bank flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro or an unconnected supply, then equivalence of its netlist with the RTL
+step flow-bank make ci-bank THREADS="$jobs"
+step equivalence-bank make eq-bank THREADS="$jobs"
+step early-bank signoff run signoff/scache_bank.toml --early build/scache_bank/placed.def -j "$jobs" --out build/signoff/ci_early_bank
+
+# Top through placement on the placed bank's views, and its early sign-off
+step flow-top make abstract-bank place-top THREADS="$jobs"
+step early-top signoff run signoff/scache.toml --early build/scache/placed.def -j "$jobs" --out build/signoff/ci_early_top
+
+# Floorplan and scan targets, four-state reset simulation, and the faults each check must catch
+step floorplan-bank make check-floorplan-bank
+step floorplan-top make check-floorplan-top
+step reset-x make check-reset-x
+step check-faults make check-faults
+
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
