@@ -34,6 +34,14 @@ synthesize = mkdir -p $(2) && env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) S
 # Layout: $(PNR_RUN) SCRIPT runs one stage script in a session of its own.
 PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 
+# Options of the layout tool beyond OpenROAD's, which the bank's stages take from the environment with
+# the values they give: the default fanout limit of repair, the bound on the clock tree's skew, a tree of
+# buffers without inverters, and hold repair that leaves alone the ends that already meet the margin.
+export PNR_DEFAULT_FANOUT = -default_max_fanout
+export PNR_TREE_SKEW = -max_skew
+export PNR_TREE_BUFFERS = -no_inverters
+export PNR_HOLD_MISSED = -hold_missed_only
+
 # Simulation
 SIMULATE = poppy sim
 VERILATE = poppy verilate
