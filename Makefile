@@ -16,21 +16,26 @@ BANK := build/scache_bank
 BANK_RTL ?= $(wildcard rtl/scache_bank*.sv)
 BANK_SOURCES = $(BANK_RTL) rtl/scache_clock_gate.sv rtl/scache_data_ram.sv rtl/scache_dirty_ram.sv
 BANK_SDC := constraints/scache_bank.sdc
-BANK_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl
+BANK_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/options.tcl
 BANK_ENV = BANK_OUT=$(BANK) BANK_NETLIST=$(BANK)/synth.v
 
-.PHONY: bank synth-bank floorplan-bank place-bank groute-bank abstract-bank image-bank ci-bank eq-bank early-bank
+.PHONY: bank synth-bank floorplan-bank place-bank cts-bank groute-bank route-bank gds-bank views-bank \
+        abstract-bank image-bank signoff-bank ci-bank eq-bank early-bank
 
-bank: place-bank groute-bank abstract-bank image-bank
+bank: gds-bank views-bank image-bank
 
 ci-bank: place-bank
 
 synth-bank: $(BANK)/synth.v
 floorplan-bank: $(BANK)/floorplan.odb
 place-bank: $(BANK)/placed.def
-groute-bank: $(BANK)/reports/groute.rpt
-abstract-bank: $(BANK)/abstract/scache_bank.lef $(foreach corner,SS TT FF,$(BANK)/abstract/scache_bank_$(corner).lib)
-image-bank: runs/scache_bank_placed.png
+cts-bank: $(BANK)/cts.odb
+groute-bank: $(BANK)/groute.odb
+route-bank: $(BANK)/final.def
+gds-bank: $(BANK)/final.gds
+views-bank: $(BANK)/abstract/scache_bank.lef $(foreach corner,SS TT FF,$(BANK)/abstract/scache_bank_$(corner).lib)
+abstract-bank: views-bank
+image-bank: runs/scache_bank_placed.png runs/scache_bank_routed.png
 
 # The sources are copied first, so that the equivalence check proves the netlist against the very text
 # that synthesis read, even while the RTL is being edited.
@@ -52,14 +57,39 @@ $(BANK)/placed.def: $(BANK)/floorplan.odb flow/bank/place.tcl $(BANK_COMMON) $(B
 	$(BANK_ENV) $(PNR_RUN) flow/bank/place.tcl > $(BANK)/place.log 2>&1 || { tail -30 $(BANK)/place.log; exit 1; }
 	grep -E "^(place|macros|supplies|scan|check_setup):" $(BANK)/place.log
 
-$(BANK)/reports/groute.rpt: $(BANK)/placed.def flow/bank/groute.tcl
+# Clock tree, global route, detailed route and finish, each from the database of the stage before
+$(BANK)/cts.odb: $(BANK)/placed.def flow/bank/cts.tcl flow/bank/macro_clock.tcl $(BANK_COMMON) $(BANK_SDC)
+	$(BANK_ENV) $(PNR_RUN) flow/bank/cts.tcl > $(BANK)/cts.log 2>&1 || { tail -30 $(BANK)/cts.log; exit 1; }
+	grep -E "^(cts|macro clocks: .* fed|scan: chain [0-9]+ of)" $(BANK)/cts.log
+
+$(BANK)/groute.odb: $(BANK)/cts.odb flow/bank/groute.tcl flow/bank/macro_clock.tcl $(BANK_COMMON)
 	$(BANK_ENV) $(PNR_RUN) flow/bank/groute.tcl > $(BANK)/groute.log 2>&1 || { tail -30 $(BANK)/groute.log; exit 1; }
-	cat $@
+	grep -E "^(groute|macro clocks: .* fed)" $(BANK)/groute.log
+
+$(BANK)/routed.odb: $(BANK)/groute.odb flow/bank/route.tcl
+	$(BANK_ENV) $(PNR_RUN) flow/bank/route.tcl > $(BANK)/route.log 2>&1 || { tail -30 $(BANK)/route.log; exit 1; }
+	grep -E "^route:" $(BANK)/route.log
+
+$(BANK)/final.def: $(BANK)/routed.odb flow/bank/finish.tcl
+	$(BANK_ENV) $(PNR_RUN) flow/bank/finish.tcl > $(BANK)/finish.log 2>&1 || { tail -30 $(BANK)/finish.log; exit 1; }
+	grep -E "^final:" $(BANK)/finish.log
+
+# The macros ship no layout, so they stay empty cells in the GDS.
+BANK_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
+BANK_CELL_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+    asap7sc7p5t_28_R_220121a.gds)
+
+$(BANK)/final.gds: $(BANK)/final.def flow/bank/stream.py
+	klayout -zz -r flow/bank/stream.py -rd layout_def=$< -rd top=scache_bank -rd gds=$@ -rd lefs="$(BANK_LEFS)" \
+	    -rd cells="$(BANK_CELL_GDS)" -rd black_boxes='fake(ram|regfile).*' > $(BANK)/stream.log 2>&1 \
+	    || { tail -30 $(BANK)/stream.log; exit 1; }
+	tail -4 $(BANK)/stream.log
 
 # One session a corner, so that each view has its own corner's delays alone.
-$(BANK)/abstract/scache_bank_%.lib: $(BANK)/placed.def flow/bank/abstract.tcl
+$(BANK)/abstract/scache_bank_%.lib: $(BANK)/final.def flow/bank/views.tcl
 	mkdir -p $(BANK)/abstract
-	$(BANK_ENV) BANK_CORNER=$* BANK_TIMING_VIEW=1 $(PNR_RUN) flow/bank/abstract.tcl > $(BANK)/abstract/$*.log 2>&1 \
+	$(BANK_ENV) BANK_CORNER=$* BANK_TIMING_VIEW=1 $(PNR_RUN) flow/bank/views.tcl > $(BANK)/abstract/$*.log 2>&1 \
 	    || { tail -30 $(BANK)/abstract/$*.log; exit 1; }
 
 $(BANK)/abstract/scache_bank.lef: $(BANK)/abstract/scache_bank_SS.lib
@@ -69,6 +99,17 @@ runs/scache_bank_placed.png: $(BANK)/placed.def flow/bank/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_splash -exit flow/bank/image.tcl > $(BANK)/image.log 2>&1 \
 	    || { tail -30 $(BANK)/image.log; exit 1; }
 	test -s $@ && test $$(stat -c %s $@) -lt 300000
+
+runs/scache_bank_routed.png: $(BANK)/final.def flow/bank/image.tcl
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_splash -exit flow/bank/image.tcl > $(BANK)/image_routed.log 2>&1 \
+	    || { tail -30 $(BANK)/image_routed.log; exit 1; }
+	test -s $@ && test $$(stat -c %s $@) -lt 300000
+
+# Whole sign-off of the bank; build/signoff/scache_bank/report.json holds the verdict and the figures.
+SIGNOFF_JOBS ?= 8
+signoff-bank: $(BANK)/final.gds
+	signoff run signoff/scache_bank.toml -j $(SIGNOFF_JOBS)
 
 # Equivalence of the placed netlist, scan stitched, with the RTL in functional operation
 eq-bank: $(BANK)/placed.def

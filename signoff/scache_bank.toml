@@ -61,6 +61,11 @@ model = ["rtl/memory/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/memory/fakeregfile_64x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]"]
+reason = "every access that reaches a bank is at least four bytes wide and aligned (a store names its doubleword and byte enables, and the top drops misaligned loads and atomics at S1), so the bank reads req_addr[36:2] alone"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

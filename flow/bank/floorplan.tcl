@@ -39,7 +39,9 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # Macros
 # The data macros stand one above the other on the west edge and the dirty macro below them at the south
 # edge. All three are mirrored (MY), which brings their pins, all on the left edge of the master, round to
-# face the logic. Heights snap to the M4 pitch, so every pin lands on a track.
+# face the logic. Heights snap to the M4 pitch, so every pin lands on a track. The macros stand two M4
+# pitches apart: abutted, the lowest pin of the upper data macro (0.048 um above its edge) broke the
+# 0.072 um spacing of M4 to the obstruction of the macro below.
 set block [ord::get_db_block]
 proc macros_of {master} {
     lsort -dictionary [lmap inst [get_cells -filter "ref_name == $master"] {get_full_name $inst}]
@@ -54,12 +56,13 @@ set pitch 0.048
 proc snap_up {value pitch} {
     expr {ceil($value / $pitch - 1e-6) * $pitch}
 }
+set macro_gap [expr {2 * $pitch}]
 set y [snap_up $margin $pitch]
 foreach name [concat $dirty $data] {
     set master [[$block findInst $name] getMaster]
     place_macro -macro_name $name -location [list $margin $y] -orientation MY -exact
     [$block findInst $name] setPlacementStatus FIRM
-    set y [snap_up [expr {$y + [micron [$master getHeight]]}] $pitch]
+    set y [snap_up [expr {$y + [micron [$master getHeight]] + $macro_gap}] $pitch]
 }
 set stack_top $y
 set pin_edge [expr {$margin + [micron [[[$block findInst [lindex $data 0]] getMaster] getWidth]]}]
@@ -88,7 +91,8 @@ proc port_names {patterns} {
     return $names
 }
 set clock_x [expr {$pitch * round($die_width / 2 / $pitch) + 0.012}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.048 0.4} -force_to_die_boundary
+# The pin is of the least M5 width, since the width table of M5 allows no width between 0.024 and 0.12 um.
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.4} -force_to_die_boundary
 
 # The scan ports stand in pairs spread over the logic east of the macros, one pair a chain, so that each
 # chain can run down its own stripe of the bank and back to its pair.
@@ -119,6 +123,11 @@ swap_scan_flops scan_en
 # M1 and M2 rails along the rows, and M5 straps over the whole core that are the bank's supply pins. The
 # top joins the straps from M6. The straps cross the macros' M4 supply bars, which is where the macros
 # take their supply.
+# The straps stand in pairs, VDD 0.24 um east of VSS, one pair every 2.7 um, with a VDD strap over the
+# middle of the dirty macro. With one strap of each net every 5.4 um the static drop reached 0.85%
+# against the bank's 0.4%, at the dirty macro (7 mW in 8.4 um of width) and at the macros' clock
+# buffers, whose row ends lay 3 to 4 um from the nearest strap with vias. Evenly spread at 2.7 um, the
+# straps still left 0.48% on VDD at the dirty macro, whose current the analysis takes in at its middle.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -126,7 +135,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name bank -voltage_domains CORE -pins M5
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.12 -pitch 2.7 -offset 1.24
 add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_64x64} -halo {2 2 2 2}

@@ -4,6 +4,7 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/options.tcl
 
 set out $::env(BANK_OUT)
 set platform [kit_dir]
@@ -30,10 +31,11 @@ write_def $out/global_placed.def
 # gives the timing views one cell at each pin. scan_en, rst_n and the wide selects reach hundreds of pins,
 # so the repair keeps every net under a fanout of 24, which builds each of them into a buffer tree.
 buffer_ports
-set_opt_config -default_max_fanout 24
+set_opt_config {*}[tool_option PNR_DEFAULT_FANOUT 24]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+kit_placement_padding
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -51,7 +53,6 @@ file mkdir $reports
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/place_limits.rpt
-report_failing_paths -format tsv -slack_max 0 -file $reports/place_failing.tsv
 report_design_area
 puts [format "place: worst setup slack %.1f ps, total negative slack %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 puts [format "place: worst hold slack %.1f ps" [worst_slack -min]]

@@ -204,3 +204,123 @@ proc check_scan_chains {chains} {
         error "scan: $missing scan flops are on no chain"
     }
 }
+
+# The SI pins that a net reaches directly or through buffers and inverters
+proc scan_loads {net} {
+    set front [list $net]
+    set found {}
+    while {[llength $front]} {
+        set current [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $iterm
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend front $out
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Removes the buffers and inverters that drive nothing, and then what fed only them.
+proc remove_dead_buffers {} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+
+# Orders each chain again once the clock tree stands, so that the flops on one leaf net of the tree
+# follow each other. A chain keeps its flops, and its leaf groups keep the order of the location
+# stitching. A shift path between flops of one leaf has no skew and no derate between launch and
+# capture, so it needs no hold buffer. Each SI is joined straight to the QN net of its new predecessor,
+# the first to the net that fed the old first flop, and the path to scan_out moves to the new last flop.
+# Buffers that then feed nothing are removed.
+proc order_scan_chains_by_clock {chains} {
+    set block [ord::get_db_block]
+
+    # Present order and ends of each chain
+    set orders {}
+    set heads {}
+    set tails {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set loads [scan_loads [net_of_port scan_in\[$chain\]]]
+        set head [[lindex $loads 0] getNet]
+        set flops {}
+        while {[llength $loads] == 1} {
+            set flop [[lindex $loads 0] getInst]
+            lappend flops $flop
+            set loads [scan_loads [[$flop findITerm QN] getNet]]
+        }
+        if {[llength $loads] > 1 || ![llength $flops]} {
+            error "scan: chain $chain forks or is empty after [llength $flops] flops"
+        }
+
+        # The path to scan_out is cut where its buffers stop being its own.
+        set tail [$block findBTerm scan_out\[$chain\]]
+        while 1 {
+            set net [$tail getNet]
+            set driver [$net getFirstDriverInst]
+            set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]] || $loads > 1} break
+            set tail [$driver findITerm A]
+        }
+        lappend orders $flops
+        lappend heads $head
+        lappend tails $tail
+    }
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set flops [lindex $orders $chain]
+        set groups [dict create]
+        set rank 0
+        foreach flop $flops {
+            dict lappend groups [[$flop findITerm CLK] getNet] [list $rank $flop]
+            incr rank
+        }
+        set keyed {}
+        dict for {leaf members} $groups {
+            set sum 0
+            foreach member $members {
+                incr sum [lindex $member 0]
+            }
+            lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+        }
+
+        set previous [lindex $heads $chain]
+        foreach entry [lsort -real -index 0 $keyed] {
+            foreach member [lindex $entry 1] {
+                set flop [lindex $member 1]
+                set pin [$flop findITerm SI]
+                $pin disconnect
+                $pin connect $previous
+                set previous [[$flop findITerm QN] getNet]
+            }
+        }
+        set tail [lindex $tails $chain]
+        $tail disconnect
+        $tail connect $previous
+        puts "scan: chain $chain of [llength $flops] flops in [dict size $groups] leaf groups"
+    }
+    puts "scan: [remove_dead_buffers] buffers left without loads removed"
+}
