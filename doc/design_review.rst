@@ -9,8 +9,10 @@ It reported only faults it could show with a failing case. Every finding below w
 and the kit, and the Specification document now carries its fix. Later work that changes the architecture
 is reviewed the same way, and its findings go under Found later.
 
-Coverage names the bench run (``+test=NAME``, with ``+seed=2`` for the random run) or the flow step that
-exercises the fix. DR9 and DR11 rest on flow steps that have not been run yet.
+Coverage names the bench run (``+test=NAME``, with ``+seed=2`` for the random run), the model run or the
+flow run that exercises the fix, and its result. Flow runs are named as in the runs record. The bench results
+are from the twelve runs on the RTL, which all pass. DR9 and DR11 rest on flow steps that have not been run
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +31,14 @@ exercises the fix. DR9 and DR11 rest on flow steps that have not been run yet.
      - The merged row waiting for its write is forwarded by {set, way, half} to every later read of that
        row, for stores and atomics alike.
      - ``+test=stores`` and ``+test=atomics``: back-to-back stores and atomics to different bytes and words
-       of one row, checked against the reference model
+       of one row, checked against the reference model. Both pass.
    * - DR2. Store rate on a single-port macro
      - With read, write, read, write, each store's read meets the previous write. The best schedule without
        reading ahead gives 0.34 stores a cycle against the 0.5 required.
      - high
      - Read-modify-writes go in pairs (read A, read B, write A, write B), with the forwarding of DR1.
-     - ``+test=stores``, figure ``bank_stores_per_cycle`` from a store stream to one half of one bank
+     - ``+test=stores``, figure ``bank_stores_per_cycle`` from a store stream to one half of one bank.
+       Passes with 0.500.
    * - DR3. Write-backs starved by a hit stream
      - One response bus per bank carried load data, write-back beats and L2 reads. A hit every cycle leaves
        it no free slot, so a dirty eviction waits as long as the stream lasts, or the hits lose their seven
@@ -44,7 +47,7 @@ exercises the fix. DR9 and DR11 rest on flow steps that have not been run yet.
      - A separate ``wb_*`` bus per bank, in 128-bit transfers, carries write-back data and L2 read requests
        in issue order.
      - ``+test=misses``: a dirty-victim miss under a sustained hit stream, checking hit latency and that the
-       miss completes
+       miss completes. Passes, and ``hit_latency_cycles`` is 7 in the misses and hits runs.
    * - DR4. Late returns on a port without ready
      - A replay after a miss meets an on-time hit for the same port at S7, so one of them is late. Priority
        alone cannot free a slot while the port issues every cycle.
@@ -52,7 +55,7 @@ exercises the fix. DR9 and DR11 rest on flow steps that have not been run yet.
      - On-time hits win at S7, and a bank holding a late beat for port P makes the top withhold one S1
        acceptance on P.
      - ``+test=misses``: a miss on port 0, then hits to the other seven banks every cycle, figure
-       ``hit_latency_cycles``
+       ``hit_latency_cycles``. Passes with 7, as does ``+test=hits``.
    * - DR5. Ordering rules that contradict each other
      - The plan held a load of wave W at S2 while W had a store in another bank, yet let a load to another
        line of the same bank pass the store. One program then behaved differently by bank, and the hold
@@ -62,16 +65,17 @@ exercises the fix. DR9 and DR11 rest on flow steps that have not been run yet.
        store to another address, and ``req_store_pending`` tells the sequencer when a wave's stores are
        performed.
      - ``+test=ordering``: store then load to the same and to another address, in the same and in another
-       bank, with the pending bit checked against the model
+       bank, with the pending bit checked against the model. Passes.
    * - DR6. Transfers accepted during reset
      - A synchronizer built of scan flops, which have no reset pin in ASAP7, and synchronously reset ready
        flops left ``req0_ready`` high for two edges after ``rst_n`` fell. Two requests were taken and then
        lost.
      - high
      - Synchronizers of ``DFFASRHQNx1`` cells kept off the scan chains, and every ready gated by the
-       synchronized resets.
+       synchronized resets. The AXI readies take the core reset through a third synchronizer, on
+       ``clk_axi``.
      - ``+test=resets``: each reset alone in mid-traffic, an assertion that no handshake completes while a
-       reset is asserted, and an access in the first cycle after each reset ends
+       reset is asserted, and an access in the first cycle after each reset ends. Passes.
    * - DR7. Stale L2 response after a core reset alone
      - A read with ID 9 is outstanding when ``rst_n`` asserts. After the release the same ID goes to a new
        miss, and the old response fills the new line with the wrong data.
@@ -79,14 +83,14 @@ exercises the fix. DR9 and DR11 rest on flow steps that have not been run yet.
      - The L2 link belongs to the core reset domain, and the L2 side drops outstanding responses while
        ``rst_n`` is asserted. The Interface document states the duty and the bench's L2 model keeps it.
      - ``+test=resets``: a core reset with reads outstanding, then misses that reuse the IDs, checked against
-       the model
+       the model. Passes.
    * - DR8. Fill beats delaying hits
      - A fill beat given priority at the macro pushed a conflict-free hit from seven cycles to eight.
      - high
      - The top books each fill beat into the bank's S2 slot, and a request that meets it there is a bank
        conflict with a one-cycle wait.
      - ``+test=misses``: hits to one half while fills for another line of the same bank arrive, figure
-       ``hit_latency_cycles``
+       ``hit_latency_cycles``. Passes with 7, as does ``+test=hits``.
    * - DR9. The technology-change ECO cannot be a plain swap
      - The kit has 61 sub-unit drive cells with the suffixes xp2, xp25, xp33, xp5, xp67 and xp75, and 35
        functions exist only in those drives, among them ``HAxp5``, ``HB1xp67`` to ``HB4xp67``,
@@ -104,7 +108,10 @@ exercises the fix. DR9 and DR11 rest on flow steps that have not been run yet.
      - ``STORE_QUEUE_DEPTH`` is set from the first synthesis with an allowance for placement, the clock tree
        and hold repair, measured at the first placed run. The macro clocks are tapped about 40 ps early to
        cut the hold buffers.
-     - The first synthesis and the first placed run, with the cells of each level given in the runs record
+     - The first synthesis (runs record, Bank: first synthesis, outline and placement) and the first routed
+       bank (runs record, Bank: clock tree, route, GDS and sign-off). The routed bank has 493 hold buffers
+       and none on a macro input, and its placement adds 3,640 cells to its synthesis, which is the
+       allowance used to set ``STORE_QUEUE_DEPTH`` to 4. Passes.
    * - DR11. Clock tree that cannot be balanced
      - With the bank clock pins on the north edges and the root at the die centre, the pins of the two rows
        lie 6 um and 141 um from the root.
@@ -112,12 +119,45 @@ exercises the fix. DR9 and DR11 rest on flow steps that have not been run yet.
      - Bank clock pins at the middle of the north edge, and an H-tree rooted at the centroid of those pins
        with its branch points in the channels.
      - Skew and insertion delay from the project's clock-tree script at every bank position, and the
-       flat-timing script across both levels. Not yet run.
+       flat-timing script across both levels. Not yet run, because the top's clock tree and flat timing
+       have not been run.
 
 Found later
 ===========
 
 Rows are added here, in the same form as above, as faults are found in later work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR12. Victim chosen under an in-flight read-modify-write
+     - A store to a line that has just been filled issues its read. In the same cycle a waiting miss to
+       another line of the set takes the store's way as its victim, because the planned rule skipped only
+       ways with a fill pending. Two cycles later the store writes its merged row into a way that now
+       belongs to the new line, so either the store's data or the new line's fill is lost. The pipeline
+       model found it.
+     - high
+     - A way is busy, and never a victim, while a miss entry holds it or a hit to its line still waits in
+       the store queue, which includes a read-modify-write between its read and its write.
+     - The pipeline model runs ``pipeline`` and ``pipeline-wide``, which pass with the rule, and the variant
+       ``pipeline-victim-with-rmw``, which must fail with ``store written into a line that has left the
+       cache``. No directed bench case exists for it.
+   * - DR13. Control outputs unknown after reset
+     - In the four-state simulation, with the valids low and every data and address input unknown,
+       ``req_store_pending`` and ``l2_req_write`` were still unknown after both resets were released. A
+       wave count left non-zero by the reset never returns to zero, so a wave that waits for its bit would
+       wait forever.
+     - high
+     - The wave counts' clock gate is opened while ``rst_n`` is asserted, so the gated count flops take
+       their reset. The kind of each beat in the L2 link's buffer, which drives ``l2_req_write``, is held
+       in a flop with a reset.
+     - The four-state reset simulation (``make check-reset-x``), which passes on the RTL.
 
 Smaller points folded in
 ========================

@@ -3,7 +3,7 @@ Matapedia-SDC integration notes
 ===============================
 
 The GPU places 48 copies of ``scache``, one for each pair of compute units. Each copy is a hardened block
-of about 400 x 330 um that contains eight identical copies of the hardened bank ``scache_bank``. Requests
+of 426.1 x 354.2 um that contains eight identical copies of the hardened bank ``scache_bank``. Requests
 come in at the north edge, returns leave at the south edge, the L2 link is on the east edge, and the
 clocks, resets, scan and the AXI4-Lite port are on the west edge. The ports and their behaviour are in the
 Interface document. These notes cover what the chip around the block must provide.
@@ -13,8 +13,8 @@ Clocks
 
 ``clk_axi`` must be ``clk`` divided by two, with its rising edges aligned to rising edges of ``clk``. The
 block's constraints declare it a generated clock of ``clk`` on the ``clk_axi`` port, so all paths between the
-two domains are timed as synchronous paths and there are no synchronizers between them. A chip SDC must
-declare it the same way (``create_generated_clock -divide_by 2`` with ``clk`` as its source). Taking
+two domains are timed as synchronous paths and no signal crosses between them through a synchronizer. A chip
+SDC must declare it the same way (``create_generated_clock -divide_by 2`` with ``clk`` as its source). Taking
 ``clk_axi`` from any other source, even at the same frequency, breaks the design, because its crossings would
 then be asynchronous.
 
@@ -25,10 +25,12 @@ In shift mode both clocks run at 100 MHz and no chain crosses between them.
 Resets
 ======
 
-``rst_n`` and ``rst_axi_n`` are active low and asynchronous, and each is synchronized inside the block.
-Either may be asserted alone, and the Interface document, section Resets, gives what each does to the
-other domain. A reset pulse must last at least one period of its clock. At power-up both are held low
-until the clocks run.
+``rst_n`` and ``rst_axi_n`` are active low and asynchronous, and the block synchronizes them with three
+two-flop synchronizers: ``rst_n`` on ``clk``, ``rst_axi_n`` on ``clk_axi``, and ``rst_n`` once more on
+``clk_axi`` for the AXI ready outputs. So after ``rst_n`` rises the request ports open within 3 edges of
+``clk``, and the AXI port within 2 edges of ``clk_axi``. Either reset may be asserted alone, and the Interface
+document, section Resets, gives what each does to the other domain. A reset pulse must last at least one
+period of its clock. At power-up both are held low until the clocks run.
 
 A core reset invalidates all lines, and dirty data is lost with it. If L2 must keep the data, software
 writes ``CTRL`` = 0x1 and waits for ``STATUS.BUSY`` to read 0 before asserting ``rst_n``.
@@ -61,30 +63,36 @@ beat that is not taken is lost.
 Scan
 ====
 
-Scan is full and has 56 chains, shifted at 100 MHz with ``scan_en`` high and both resets held released.
-Each chain stays in one clock domain and holds at most about 1,000 flops. The four reset synchronizer
-flops are not on any chain.
+Scan is full and has 72 chains, shifted at 100 MHz with ``scan_en`` high and both resets held released.
+Each chain stays in one clock domain. The six reset synchronizer flops are not on any chain. The block's
+constraints give ``scan_in`` and ``scan_out`` 40% of the ``clk`` period as input and output delay, which is
+4 ns in shift, and the tester's timing must fit in the rest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 15 40 15
 
    * - ``scan_in`` and ``scan_out`` bits
      - Domain
      - Chain
-   * - 6\ *b* + *k*, for *b* = 0 to 7 and *k* = 0 to 5
+     - Flops
+   * - 8\ *b* + *k*, for *b* = 0 to 7 and *k* = 0 to 7
      - ``clk``
      - chain *k* of bank *b* (``u_bank``\ *b*)
-   * - 48 to 54
+     - 880 to 886
+   * - 64 to 70
      - ``clk``
      - the top's core-domain chains 0 to 6
-   * - 55
+     - 732 to 733
+   * - 71
      - ``clk_axi``
      - the top's register block chain
+     - 72
 
-For example, bits 18 to 23 are the six chains of bank 3. The RTL ties all ``scan_out`` bits to 0, and the
-chains exist only in the netlists after layout, which are the ones to hand to pattern generation. The chain
-lengths and the order of their flops come from the layout flow and are given in the runs record.
+For example, bits 24 to 31 are the eight chains of bank 3. The RTL ties all ``scan_out`` bits to 0, and the
+chains exist only in the netlists after layout, which are the ones to hand to pattern generation. The order
+of the flops in each chain comes from the layout flow, which orders the bank's chains again by clock leaf
+after the clock tree is built.
 
 Hand-off views
 ==============

@@ -186,7 +186,7 @@ West edge, control, clocks and scan
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 56
+     - 72
      - scan chains, listed in the Integration notes
    * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
      - in, out, in
@@ -220,8 +220,9 @@ Handshake
 A request transfers at a rising edge of ``clk`` where ``reqP_valid`` and ``reqP_ready`` are both high. As on
 AXI, the sequencer holds ``valid`` and all fields steady from the cycle ``valid`` rises until the transfer,
 and does not wait for ``ready`` before raising ``valid``. ``ready`` may fall without a transfer. It is low
-while the port's two-entry input buffer is full, for one cycle for each late beat that waits for the port,
-while a sweep holds the ports, and while the core domain is in reset.
+while the port's two-entry input buffer is full, for one cycle for each late beat that waits for the port
+(at most once in three cycles), while a sweep holds the ports (see Sweep), and while the core domain is in
+reset. It rises in the cycle the core reset synchronizer releases.
 
 A request entering at port P returns at port P. Returns are matched to requests by wave and destination, and
 the cache does not check them, so the sequencer gives each outstanding load and atomic a distinct pair.
@@ -311,12 +312,12 @@ store or an atomic makes one late.
 Bad requests
 ------------
 
-A request with an unknown opcode, or a load or atomic whose address is not a multiple of its size, is
-accepted and then dropped. It has no effect on the cache, on ``req_store_pending`` or on any register count,
-and it does not return. Instead ``STATUS.ERROR`` is set, and if it was clear, ``ERROR_ADDR_LO`` and
-``ERROR_ADDR_HI`` capture the request. If two bad requests are accepted at one edge while ``ERROR`` is clear,
-port 0's is captured. A bad request accepted at the edge where a clearing write takes effect sets ``ERROR``
-again and is captured.
+A request with an unknown opcode, or a load or atomic whose address is not a multiple of its size, is accepted
+and then dropped. It has no effect on the cache, on ``req_store_pending`` or on any register count, and it
+does not return. Instead ``STATUS.ERROR`` is set one ``clk`` edge after the acceptance, and if it was clear,
+``ERROR_ADDR_LO`` and ``ERROR_ADDR_HI`` capture the request. Bad requests are taken in acceptance order, so if
+two are accepted at one edge while ``ERROR`` is clear, port 0's is captured. A bad request accepted at the
+edge where a clearing write takes effect sets ``ERROR`` again and is captured.
 
 Latency and throughput
 ======================
@@ -327,9 +328,12 @@ A load returns exactly 7 cycles after acceptance (accepted at edge *n*, ``retP_v
 * its line is valid and not waiting for a fill
 * its bank is ready, and no other slot wins the bank in the cycle after acceptance (a request of the other
   port, a fill beat, a late-beat grant or a sweep line)
-* no store or atomic to any of its bytes is queued in the bank
+* no older store or atomic to any of its bytes is still waiting to be written in the bank
 
-Each such conflict costs the load one cycle. Atomics, loads behind a queued store to the same bytes, and
+Each such conflict costs the load one cycle. A bank also drops its ready for one cycle after three cycles in
+which its queued stores, replays or evictions found no free macro cycle, so that a steady load stream cannot
+starve them, and a load that this delays counts as meeting a conflict too. A queued store delays no load to
+other bytes of its line. Atomics, loads behind a queued store to the same bytes, and
 loads that miss return later than 7 cycles as late beats. A miss has no upper bound, since it waits for L2.
 While a late beat waits for port P, the cache withholds one acceptance on port P to make room for it, so
 each late beat costs its port one request slot.
@@ -461,7 +465,8 @@ L2 link
 The cache holds ``l2_req_valid`` and all ``l2_req_*`` fields steady from the cycle ``valid`` rises until L2
 accepts it, except that a core reset removes the request. A miss reads the whole line with one read request.
 A dirty line is written back as one write beat for each half that has a dirty byte, with the mask of its dirty
-bytes, and a half with no dirty byte is skipped. The data of bytes whose mask bit is 0 is undefined.
+bytes, and a half with no dirty byte is skipped. The data of bytes whose mask bit is 0 is undefined, and so is
+``l2_req_data`` for a read. ``l2_req_write`` and ``l2_req_mask`` are 0 while no request is held.
 
 The cache keeps these orders at the link:
 
@@ -484,13 +489,15 @@ Registers
 =========
 
 The register block is an AXI4-Lite slave on ``clk_axi`` with a 12-bit address and 32-bit data. It accepts
-write address and write data in either order or together, performs the write when it has both, and then
-responds. The register is selected by ``addr[11:2]``, and ``addr[1:0]`` is ignored. ``wstrb`` is ignored as
-well, so each write is a whole-register write.
+write address and write data in either order or together, performs the write at the edge where it has both
+and the write response channel is free, and then responds. It takes one read at a time and gives its data
+one ``clk_axi`` cycle after the address. The register is selected by ``addr[11:2]``, and ``addr[1:0]`` is
+ignored. ``wstrb`` is ignored as well, so each write is a whole-register write.
 
 A mapped offset answers OKAY (2'b00). A write to a read-only register is ignored. An unmapped offset
 answers SLVERR (2'b10), with read data 0, and a write to it is ignored. The handshakes stall, with
-``axi_awready``, ``axi_wready`` and ``axi_arready`` low, while either reset is active.
+``axi_awready``, ``axi_wready`` and ``axi_arready`` low, while either reset is active and until its
+synchronizer on ``clk_axi`` releases (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -562,11 +569,11 @@ Field rules:
   no effect.
 * ``SWEEP_LINES`` is cleared when a sweep command is accepted, counts during the sweep and holds its final
   value once ``BUSY`` is 0.
-* ``WAVE_PENDING[W]`` counts the same events as ``req_store_pending[W]``. The bit is high while the count is
-  not zero, though the two may differ by a cycle.
+* ``WAVE_PENDING[W]`` counts the same events as ``req_store_pending[W]``, in an 8-bit count read
+  zero-extended. The bit is high while the count is not zero, though the two may differ by a cycle.
 * ``BANK_HITS`` and ``BANK_MISSES`` count loads, stores and atomics once each, at their lookup in the bank.
   A request that finds its line waiting for a fill counts as a miss. Replays, sweep lines and dropped bad
-  requests are not counted. Both counts wrap at 2\ :sup:`32`.
+  requests are not counted. A count reads one cycle behind its lookup, and both counts wrap at 2\ :sup:`32`.
 
 All registers but ``ID`` hold core-domain state. ``rst_n`` returns each to its reset value, and
 ``rst_axi_n`` changes none of them.
@@ -577,10 +584,11 @@ Sweep
 The request ports close when a sweep command is accepted. A request can still be accepted at the ``clk`` edge
 that completes the ``CTRL`` write and at the next one, and ``req0_ready`` and ``req1_ready`` are low at each
 edge from the second one after it until the sweep ends. The cache waits until all stores and atomics are
-performed and all banks are idle, while loads already accepted return as usual. Then it writes back each line
-that has a dirty byte, as on the L2 link above, in any order of lines and halves. No reads go to L2 during a
-sweep. ``BUSY`` and ``PORTS_HELD`` fall, and the ports reopen, when L2 has accepted the last beat. A sweep
-with no dirty line sends nothing and ends after the walk.
+performed and all banks have been idle for four cycles in a row, while loads already accepted return as
+usual. Then it writes back each line that has a dirty byte, as on the L2 link above, in any order of lines,
+with half 0 of a line before its half 1. No reads go to L2 during a sweep. The sweep ends once L2 has accepted
+the last beat and the banks have been idle for four cycles again. ``BUSY`` and ``PORTS_HELD`` fall, and the
+ports reopen, at that edge. A sweep with no dirty line sends nothing and ends after the walk.
 
 Example. Before the sweep, port 0 has stored 8 bytes at 0x2AC8 (``be`` = 0xFF), and port 1 has stored
 ``be`` = 0x0F at 0x4000 and ``be`` = 0xF0 at 0x4038. No other line is dirty. Software writes ``CTRL`` =
@@ -631,7 +639,9 @@ AXI port takes none while the core domain is in reset either.
      - ``ret0_valid``, ``ret1_valid``, ``l2_req_valid``, ``req_store_pending``
      - ``axi_bvalid``, ``axi_rvalid``
    * - Until
-     - the synchronizer releases, at most 3 rising edges of ``clk`` after ``rst_n`` rises
+     - the core synchronizer releases, at most 3 rising edges of ``clk`` after ``rst_n`` rises. The AXI
+       readies follow a copy of ``rst_n`` synchronized to ``clk_axi`` and rise within 2 rising edges of
+       ``clk_axi`` after ``rst_n`` rises.
      - the synchronizer releases, at most 3 rising edges of ``clk_axi`` after ``rst_axi_n`` rises
    * - Lost
      - all lines (they become invalid, dirty data included), queued and in-flight requests, returns not yet

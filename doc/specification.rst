@@ -20,22 +20,24 @@ the register block.
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Placed cells
      - Macros
    * - Partition
      - ``scache_bank``
      - ``u_bank0`` to ``u_bank7``
-     - about 24,000 each
+     - about 21,400 each (17,805 after synthesis)
      - two ``fakeram7_64x256``, one ``fakeregfile_64x64``
    * - Top
      - ``scache``
      - one
-     - about 17,000 of its own
+     - about 37,000 of its own (20,350 after synthesis)
      - none of its own
 
-Together that is about 210,000 placed cells and 24 macros. The eight banks are one hardened block with no
-parameter override, and no bank knows its index. The ports, the registers and the outcome of each case where
-requests meet are specified in the Interface document. Here we describe how the design produces them.
+Together that is about 210,000 placed cells and 24 macros. The bank's figure is the synthesis at
+``STORE_QUEUE_DEPTH`` = 4 plus the placement allowance measured on the first routed bank, as derived in Store
+queue sizing. The eight banks are one hardened block with no parameter override, and no bank knows its index.
+The ports, the registers and the outcome of each case where requests meet are specified in the Interface
+document. Here we describe how the design produces them.
 
 Address map
 ===========
@@ -112,9 +114,10 @@ encodings, sizes and alignment and the format of the returned data. What each on
 
 Memory is little-endian, so the byte at the lowest address is the least significant byte of a value. An
 atomic is one read-modify-write in the bank, so no other access reaches its bytes between its read and
-its write. A store marks the bytes of its byte enables dirty, even where their value does not change, and
-a store with no byte enable marks nothing. An atomic marks its 4 or 8 bytes dirty, a CAS32 that fails
-included, because its row is written back in either case.
+its write. A store marks the bytes of its byte enables dirty, even where their value does not change. A
+store with no byte enable marks nothing and leaves the line's dirty summary bit alone, but it is still
+performed and reported like any other store. An atomic marks its 4 or 8 bytes dirty, even when the value
+is unchanged and for a CAS32 that fails, because its row is written back in either case.
 
 Pipeline
 ========
@@ -154,17 +157,18 @@ and no combinational path crosses the bank boundary in either direction.
      - top, south strip
      - return crossbar from eight banks to two ports, into the output register
 
-A request accepted at edge *n* is in the S1 register after *n*, in the bank's S2 register after *n+1* and
-in S3 after *n+2*. The macro captures its row at *n+3*, S5 holds the row after *n+4*, S6 the aligned
-bytes after *n+5*, and the output register after *n+6*, so the register file samples the return at
-*n+7*. Hit latency is therefore exactly seven cycles, which is also the cache's limit, so no stage is
-spare.
+A request accepted at edge *n* is in the S1 skid after *n*, in the bank's S2 register after *n+1* and
+in S3 after *n+2*. The bank launches the macro read in that cycle, the macro captures its row at *n+3*,
+S5 holds the rows of both data macros after *n+4*, ``rsp_*`` holds the aligned bytes after *n+5*, and
+the output register after *n+6*, so the register file samples the return at *n+7*. Hit latency is
+therefore exactly seven cycles, which is also the cache's limit, so no stage is spare.
 
 Two things add cycles. A bank conflict is a request that meets another slot for the same bank in S2 (the other
-port, a fill beat, a late-beat grant or a sweep line). The losing request waits in S1 for a cycle, and its
-port waits behind it, because each port keeps its order. The other is a late beat. Atomics, loads that wait
-behind a queued store to the same bytes, and loads that miss cannot return on time and come back as late
-beats. The grant mechanism below brings late beats out without delaying an on-time hit.
+port, a fill beat, a late-beat grant or a sweep line), or finds the bank's ``req_ready`` low for the one
+cycle that the bank keeps for its own queued work (see Store queue). The losing request waits in S1 for a
+cycle, and its port waits behind it, because each port keeps its order. The other is a late beat. Atomics,
+loads that wait behind a queued store to the same bytes, and loads that miss cannot return on time and come
+back as late beats. The grant mechanism below brings late beats out without delaying an on-time hit.
 
 Bank
 ====
@@ -200,12 +204,23 @@ the sweep skip clean lines without reading the dirty macro.
 Store queue
 -----------
 
-A request that cannot return on time waits in the store queue: stores, atomics, a load that overlaps a queued
-store or atomic, and a request that misses. The queue has ``STORE_QUEUE_DEPTH`` entries (default 8, legal 4 to
-12). Entries for one line are handled strictly in arrival order, and entries for different lines may go out of
-order, which keeps stores to hit lines flowing while another line waits for L2. When the queue cannot take
-another entry the bank lowers ``req_ready`` early enough to absorb the slots that the top has already
-launched.
+A request that cannot return on time waits in the store queue: stores, atomics, a request that misses, and
+a load whose bytes overlap an older store or atomic that is not yet written. A load to other bytes of the same
+line returns on time, and a load never waits behind an older load. The queue has ``STORE_QUEUE_DEPTH`` entries
+(default 4, legal 4 to 12, see Store queue sizing).
+
+Entries for one line keep their arrival order. An entry issues only after every older entry of its line has
+issued, and a queued load only after all of those have left the queue. Entries for different lines go in any
+order, round-robin within each half with the halves taken in turn, which keeps stores to hit lines flowing
+while another line waits for L2. A store or atomic leaves the queue in the cycle its row is written, which is
+the cycle it is performed.
+
+``req_ready`` is high only when the store queue can take every port request already in S2 and S3 plus one
+more, and the sweep queue likewise, so the bank absorbs every slot that the top has launched. The bank also
+lowers ``req_ready`` for one cycle after three cycles in which its queued work (read-modify-writes, replays,
+victim read-outs and allocation retries) had something to do but the pipeline held the macros it needed. A
+steady load stream therefore cannot starve the queue. The request that this delays by a cycle counts as a
+bank conflict.
 
 Read-modify-write
 -----------------
@@ -217,12 +232,20 @@ That sustains one store or atomic every two cycles.
 
 Pairing opens a hazard. If store A writes bytes 0 to 7 and store B bytes 8 to 15 of the same row, B reads
 the row before A's write lands and would write A's bytes back stale. So the merged row that waits for its
-write is forwarded, by {set, way, half}, to every later read of that row until it is written, for stores
-and atomics alike. Loads, fills and sweep reads have the macro first in any cycle, and the read-modify-write
-engine, replays and victim reads use the free slots.
+write is forwarded, by {set, way, half}, to every read of that row launched after the row's own read and
+before its write lands, for stores and atomics alike. That covers loads, replays, victim read-outs, sweep
+reads and the next read-modify-write. Merged rows of one macro are written oldest first.
 
-A store or atomic is performed when its merged row is written. The bank then pulses ``done_valid`` with
-the wave, one per cycle, queuing them when several are performed together.
+The S4 slot has the macros first. A load claims its half's data macro in its S4 cycle whether it hits or
+not, and a fill beat claims its half's data macro and the dirty macro's write port. Every other user takes
+only an unclaimed macro, one operation a cycle, in this order:
+
+#. a victim or sweep line read-out (both data macros and the dirty row)
+#. the oldest merged row waiting for its write
+#. one entry of the store queue (a read-modify-write read or a replay)
+
+A store or atomic is performed when its merged row is written. The bank pulses ``done_valid`` with the
+wave one edge later, at most one a cycle, queuing them when several are performed together.
 
 Atomic ALU and bypass
 ---------------------
@@ -236,21 +259,31 @@ values as late beats.
 Miss queue and victim choice
 ----------------------------
 
-A request whose line is not valid allocates one of four miss entries, unless its line already has one,
-in which case it waits in that entry. The victim is an invalid way of the set if there is one, else the
-pseudo-LRU way, and a way with a fill pending is skipped. The victim is invalidated at allocation,
-so a later store cannot hit a line whose write-back has already been read out. When all four entries are
-busy, or all four ways of the set have a fill pending, the new miss stays in the store queue and allocates
-later. Stores fetch the whole line first (fetch on write). Hits to other lines go on under a miss.
+A request whose line is not valid allocates one of four miss entries, unless its line already has one, in
+which case it waits in that entry. The victim is the lowest invalid way of the set that is not busy, else the
+pseudo-LRU way, stepping round the busy ways at each level of the tree. A way is busy while a miss entry holds
+it or while a hit to its line still waits in the store queue, which includes a read-modify-write between its
+read and its write. Without that last rule, a miss could take the way of a line whose store had read its row,
+and the store would then write its merged row into a line that had left the cache. The pipeline model found
+this case (Design review, DR12).
+
+Every port request that hits makes its way the most recent, and so does each victim at allocation. The
+victim is invalidated and its dirty summary bit cleared at allocation, so a later store cannot hit a line
+whose write-back has already been read out. A miss that finds no free way or a full miss queue stays in the
+store queue and allocates later, the oldest waiting first and one a cycle. Stores fetch the whole line first
+(fetch on write). Hits to other lines go on under a miss.
 
 Write-back, fill and replay
 ---------------------------
 
-A dirty victim is read out (both halves and its dirty row) and written back on the bank's ``wb_*`` bus
-before the read request for the new line goes out on the same bus. The bus is a valid/ready stream in
-issue order, separate from the load returns, so a sustained hit stream cannot starve write-backs. Each
-half with a dirty byte leaves as two 128-bit parts, bytes 0 to 15 of the half first, each with its 16-bit
-byte mask. A half with no dirty byte is skipped, and a clean victim sends nothing.
+A dirty victim is read out (both halves and its dirty row) and written back on the bank's ``wb_*`` bus,
+and the read request for the new line enters the bus only after the victim's last write-back transfer. The
+bus is a valid/ready stream in issue order, separate from the load returns, so a sustained hit stream cannot
+starve write-backs. Half 0 goes before half 1. Each half with a dirty byte leaves as two 128-bit parts,
+bytes 0 to 15 of the half first, each with its 16-bit byte mask, and both parts are sent even when one of
+them has a mask of 0. A half with no dirty byte is skipped, and a clean victim sends nothing. A read request
+carries 0 in ``wb_half``, ``wb_part``, ``wb_data`` and ``wb_mask``, and a write-back part carries 0 in
+``wb_entry``. When ``rst_n`` asserts, transfers that L2 has not accepted are lost with the dirty lines.
 
 L2 answers a read with two beats, one per half, which reach the bank as fill slots in S2. Each fill beat
 writes its half's macro in its pipeline slot and clears the line's dirty row, because the dirty macro
@@ -260,20 +293,23 @@ and the requests waiting for it replay in arrival order.
 Late beats and grants
 ---------------------
 
-A late beat waits in a two-entry skid at S6, and ``late_valid[P]`` is high while one for port P waits. The
-bank sends it only when the top grants a slot. A grant is a kind-3 slot naming port P, and it carries no
-request, so the bank puts the oldest late beat for port P on ``rsp_*`` three edges later, exactly where an
-on-time load would have been. A grant that finds no late beat leaves its slot empty. So the bank has at most
-one beat for any cycle.
+A late beat waits in a two-entry skid at S6, whose entries both ports share. ``late_valid[P]`` is high while
+one for port P waits, and it follows the skid one edge later. The bank sends a late beat only when the top
+grants a slot. A grant is a kind-3 slot naming port P, and it carries no request. When the grant reaches S6,
+three edges after S3, the bank loads the oldest late beat for port P into ``rsp_*``, exactly where an on-time
+load would have been. A grant that finds no late beat leaves its slot empty. So the bank has at most one beat
+for any cycle. A replayed load or an atomic issues from the store queue only when the skid has room for its
+beat, counting the beats already on their way, so a late beat never waits in front of the skid.
 
 Sweep lines
 -----------
 
-A sweep slot names a line {set, way} and whether to invalidate it. A line with its dirty summary bit set
-is read in that one slot (both data macros and the dirty row) and written back like a victim, then marked
-clean. With invalidate set the line also becomes invalid, dirty or not. A clean line produces no
-transfer. The bank lowers ``req_ready`` so that its ``wb_*`` buffer cannot overflow, since one dirty line
-gives up to four transfers.
+A sweep slot names a line {set, way} and whether to invalidate it. The line is looked up in S4. A clean
+line produces no transfer, and with invalidate set it becomes invalid at the lookup. A line with its dirty
+summary bit set goes to a two-entry sweep queue. From there it is read out like a victim (both data macros
+and the dirty row), its dirty row is cleared in the same cycle, its summary bit is cleared, and it becomes
+invalid if asked. Its halves are then written back like a victim's, up to four transfers for one line. The
+bank's ``req_ready`` also covers the sweep queue (see Store queue).
 
 Bank ports
 ----------
@@ -294,8 +330,9 @@ All bank outputs are driven by flops. The bank uses the top's synchronized core 
      -
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 6
-     - the bank's chains. ``scan_out`` is tied to 0 in the RTL and the layout flow stitches the chains.
+     - 8
+     - the bank's chains (``BANK_SCAN_CHAINS``). ``scan_out`` is tied to 0 in the RTL and the layout flow
+       stitches the chains.
    * - ``req_ready``
      - out
      - 1
@@ -308,7 +345,8 @@ All bank outputs are driven by flops. The bank uses the top's synchronized core 
    * - ``req_kind``
      - in
      - 2
-     - 0 port request, 1 fill beat, 2 sweep line, 3 late-beat grant
+     - 0 port request, 1 fill beat, 2 sweep line, 3 late-beat grant. A kind-1 slot with ``fill_valid``
+       low is ignored.
    * - ``req_port``
      - in
      - 1
@@ -340,8 +378,8 @@ All bank outputs are driven by flops. The bank uses the top's synchronized core 
    * - ``stat_hit``, ``stat_miss``
      - out
      - 1, 1
-     - one pulse per port request at its tag lookup: line valid, or not valid or waiting in the miss
-       queue. Replays do not count again.
+     - one pulse per port request, one edge after its tag lookup: line valid, or not valid or waiting in
+       the miss queue. Replays and allocation retries do not count again.
    * - ``wb_valid``, ``wb_ready``
      - out, in
      - 1, 1
@@ -365,8 +403,8 @@ All bank outputs are driven by flops. The bank uses the top's synchronized core 
    * - ``idle``
      - out
      - 1
-     - nothing valid in the pipeline, the store queue, the miss queue, the late skid or the ``wb_*``
-       buffer
+     - registered. Nothing valid in the S2 slot, the pipeline, the store, miss or sweep queue, the late
+       skid, the ``wb_*`` buffer or the output registers. It resets to 1.
 
 Top
 ===
@@ -376,10 +414,15 @@ Request ports
 
 Each port has an S1 register with a two-entry skid, so ``ready`` is a flop and the sequencer sees no
 combinational path from the cache. S1 decodes the opcode, checks the alignment and selects the bank from
-``addr[8:6]``. A request with an unknown opcode or a misaligned address is accepted and dropped here, and
-the first one after ``STATUS.ERROR`` was last clear is captured for software. ``ready`` is low while the
-skid is full, while a sweep holds the ports, for a cycle that the late-beat throttle withholds, and while
-the core domain is in reset.
+``addr[8:6]``. A request with an unknown opcode or a misaligned address is flagged at acceptance and
+dropped when it reaches the head of the skid. ``STATUS.ERROR`` and the error capture are set one edge after
+the acceptance, in acceptance order and port 0 first within an edge, so the capture holds the first bad
+request after ``ERROR`` was last clear.
+
+``ready`` is a flop ANDed with the synchronized core reset, so it rises in the cycle the synchronizer
+releases. It is low while the skid is full, for one cycle for each acceptance that the late-beat throttle
+withholds, and from the second ``clk`` edge after the edge that completes a sweep command's ``CTRL`` write
+until ``BUSY`` falls. A request can therefore still be accepted at the handshake edge and at the next one.
 
 Request crossbar
 ----------------
@@ -389,23 +432,30 @@ S2 gives each bank one slot a cycle, in this order of priority:
 #. a fill beat, booked for the L2 response that has arrived
 #. a late-beat grant
 #. a sweep line
-#. the port requests, the older first, with ties alternating between the ports
+#. the head requests of the ports
 
-Port requests and sweep lines go only to a bank whose ``req_ready`` is high. A port whose head request
-loses waits, and so does everything behind it, which keeps each port in order and so keeps two accesses
-to one address from one port in order. Two requests from the two ports reach the bank in acceptance order,
-because the older one wins. Booking the fill beat here, rather than at the macro, is what keeps a fill from
-pushing a hit that is already in the bank past seven cycles.
+Port requests and sweep lines go only to a bank whose ``req_ready`` is high. A port whose head request loses
+waits, and so does everything behind it, which keeps each port in order and so keeps two accesses to one
+address from one port in order. A head never enters bank *b* while the other port still holds an older request
+for bank *b*, older meaning accepted at an earlier edge, so requests from the two ports reach a bank in
+acceptance order. Two heads accepted at the same edge for one bank take turns, by one tie flag shared by all
+banks. A fill beat or a grant that takes the slot is a bank conflict for the head it displaces. Booking the
+fill beat here, rather than at the macro, is what keeps a fill from pushing a hit that is already in the bank
+past seven cycles.
 
 Late-beat throttle
 ------------------
 
-When a bank shows ``late_valid[P]``, the top withholds one S1 acceptance on port P. That leaves a cycle in
-which port P launches nothing from S2, and in that cycle the top sends the bank a grant for port P if the
-bank's slot is free. The beat then takes the return slot that the withheld request would have used,
-so on-time hits are not delayed, and each late beat costs its port one acceptance. Banks with late
-beats for the same port are served in turn. The throttle leaves enough cycles between two grants to one
-bank and port for ``late_valid`` to follow.
+When some bank shows ``late_valid[P]``, the top withholds one S1 acceptance on port P, at most once every
+three cycles. That leaves a cycle in which port P launches nothing from S2, and in that cycle the top sends
+the bank a grant for port P if the bank's slot is free. The beat then takes the return slot that the withheld
+request would have used, so on-time hits are not delayed, and each late beat costs its port one acceptance.
+
+A grant for port P goes out when P's skid is empty or its head is a bad request that leaves anyway. The top
+can also hold, for one more cycle, a head that stalled in the previous cycle and grant in its place. Otherwise
+a port whose head waits on a full bank could keep that bank's late beats from ever leaving. Banks with late
+beats for the same port are served round-robin. A bank and port get at most one grant in six edges, which is
+how long a grant takes to show in ``late_valid``.
 
 Ordering counters
 -----------------
@@ -413,9 +463,11 @@ Ordering counters
 For each of the 32 waves a counter holds the stores and atomics accepted and not yet performed. It counts
 up for each one accepted at S1 and not dropped, and down for each ``done_valid`` of the wave, of which the
 eight banks can give eight in a cycle. ``req_store_pending[W]`` is high while wave W's counter is not zero.
-It rises in the cycle after the accepting edge, so the bit is set from the handshake itself rather than
-from the S1 register. The counters are wide enough for everything that can be outstanding with
-``STORE_QUEUE_DEPTH`` at 12.
+It is sampled high at the edge after the accepting edge, because it is set from the handshake itself rather
+than from the S1 register, and it falls two edges after the bank's ``done_valid`` pulse. The counters are 8
+bits wide. With ``STORE_QUEUE_DEPTH`` at 12, a wave can have at most 15 stores and atomics in each bank (12 in
+the queue and 3 in the pipeline) and 14 in the top's skids, S2 and done registers, which is 8 x 15 + 14 = 134.
+``WAVE_PENDING`` reads a counter zero-extended and can differ from the pending bit by a cycle.
 
 The cache keeps accesses to one address in order, but it does not hold a load for a store to another address,
 because that would stall a whole port behind a miss. When a load must follow a wave's stores to other
@@ -433,22 +485,30 @@ L2 link
 -------
 
 The link collects each bank's ``wb_*`` stream in issue order, joins the two 128-bit parts of a half into
-one 256-bit write beat with its 32-bit mask, and inserts the bank bits into the address. Write beats go
-ahead of read requests, and a bank's read does not overtake an earlier write-back of that bank, so a line is
-always written back before it is read again. Banks take turns within each class. The link holds
-``l2_req_*`` steady until L2 accepts it. Response beats are routed by ``l2_rsp_id[4:2]`` to their bank as
-fill slots, with ``l2_rsp_id[1:0]`` as the miss entry.
+one 256-bit write beat with its 32-bit mask, and inserts the bank bits into the address. Requests wait in a
+circular buffer of three beats whose head drives ``l2_req_*``. In each cycle one bank may open a beat (with
+the first part of a half or with a read request) and one bank may close its beat (with the second part), so
+two banks together fill one beat a cycle. Both choices are made a cycle ahead, because ``wb_ready`` is a flop.
+Write beats are opened ahead of read requests, banks take turns round-robin, and each bank's own order is
+kept, so a bank's read never overtakes an earlier write-back of that bank and a line is always written back
+before it is read again.
+
+The link holds ``l2_req_*`` steady until L2 accepts it. ``l2_req_data`` is undefined for a read, and
+``l2_req_write`` and ``l2_req_mask`` are 0 while the buffer holds no beat. Response beats are registered at
+the port and booked into their bank's S2 slot at the next edge, routed by ``l2_rsp_id[4:2]``, with
+``l2_rsp_id[1:0]`` as the miss entry. One fill register, shared by all eight banks, carries the data.
 
 Write-back and invalidate engine
 --------------------------------
 
 Software starts the engine with a write to ``CTRL``, which asks to write back all dirty lines, or to write
 them back and then invalidate all lines. From the accepted command on, the request ports take no new request.
-The engine waits until all wave counters are zero and all banks are idle, then walks the 64 lines of all eight
-banks in parallel. Its read side, in the north strip, issues sweep lines into the banks through S2 as their
-``req_ready`` allows. Its write side, in the south strip, is a circular beat buffer in front of the L2 link,
-written at one pointer from the banks' joined beats and read at another by the link. This split into read and
-write command streams with circular pointers and write-over-read priority follows Yu, Chen, Sun and Wu,
+The engine starts once the wave counters are zero, the skids and S2 are empty and every bank is idle, for
+four cycles in a row. It then issues lines {set, way} 0 to 63 to all eight banks in parallel, through S2 and
+as fast as each bank's ``req_ready`` allows. That read side sits in the north strip. The write side is the
+L2 link's circular buffer in the south strip, written at one pointer from the banks' joined beats and read
+at another by L2. This split into read and write command streams with circular pointers and write-over-read
+priority follows Yu, Chen, Sun and Wu,
 *Design and Implementation of the Parallel Transmission Mechanism in the Direct Memory Access Controller*,
 sections 3.3 and 3.4.
 
@@ -457,11 +517,13 @@ to finish within 1,099 cycles from the accepting write the link must carry a bea
 75 cycles for the command crossing, the wait for idle, the pipeline from the first sweep line to the first
 beat, and the last beat. The banks can produce far more than the link takes. Each reads one dirty line every
 four cycles, so eight give two lines, or four beats, a cycle. The engine therefore walks the banks in
-parallel, and the beat buffer must not run empty once the first beat has arrived. Its depth covers the loop
-from its fill level back through the sweep-line issue to the banks' output.
+parallel, and the link's buffer must not run empty once the first beat has arrived. Two banks fill one beat
+a cycle between them, so three beats are enough. The bench measures 1,038 cycles for the full sweep (run
+``sweep``).
 
-``BUSY`` falls and the ports reopen when L2 has accepted the last beat and all banks are idle again.
-``SWEEP_LINES`` counts the lines that had a dirty byte.
+The sweep ends when S2 and the link are empty and every bank has been idle for four cycles. ``BUSY`` falls
+and the ports reopen at that edge. ``SWEEP_LINES`` counts the first write beat of each line, which is the
+number of lines that had a dirty byte.
 
 Register block
 --------------
@@ -471,9 +533,17 @@ the Interface document. The state behind the registers (error capture, sweep sta
 miss counts) lives in the core domain, and the block reads it across a synchronous crossing. A ``clk_axi``
 signal lasts two ``clk`` cycles, so a command crosses as a toggle and is taken once.
 
+A write acts at the ``clk_axi`` edge where both its address and its data are in and the B channel is free.
+One read is outstanding at a time, and its data follows one ``clk_axi`` cycle after the address. Address bits
+[1:0] and ``wstrb`` are ignored. ``PORTS_HELD`` equals ``BUSY``, and the sweep bits of ``CTRL`` are ignored
+while ``BUSY`` is set. The hit and miss counts lag their pulses by one cycle. ``CLEAR_COUNTS`` wins over a
+count in the same cycle and acts during a sweep as well, and the counts wrap at 2\ :sup:`32`.
+
 Either domain can be reset alone, and a toggle whose two ends were cleared apart would look like a new
-command. So while one end of a toggle is in reset it copies the other end, and a reset of one domain never
-starts a sweep or clears a flag.
+command. So while one end of a toggle is in reset it copies the other end. With the AXI domain alone in reset,
+the toggles copy the core side, so no command appears. With the core domain alone in reset, the core copies
+follow the toggles. With both in reset, the toggles clear. A reset of one domain therefore never starts a sweep
+or clears a flag.
 
 Clocks, resets and modes
 ========================
@@ -496,22 +566,48 @@ Clocks, resets and modes
      - ``clk`` divided by two, rising edges aligned
 
 Because ``clk_axi`` is divided from ``clk`` with aligned edges, the SDC declares it a generated clock of
-``clk`` on its port, and all paths between the two domains are timed as synchronous paths. There are no
-synchronizers between them.
+``clk`` on its port, and all paths between the two domains are timed as synchronous paths. No signal that
+crosses between them goes through a synchronizer.
 
 Each domain has a reset, ``rst_n`` and ``rst_axi_n``, both active low. A reset asserts asynchronously and is
-released through a two-flop synchronizer in that domain (``scache_reset_sync``), built from ``DFFASRHQNx1``
-cells. All other flops reset synchronously from the synchronized reset. Each ready output is ANDed with the
-synchronized reset behind it, so no port takes a transfer at an edge where its reset is asserted. The macro
-contents are not reset, and nothing depends on them after reset, because all lines start invalid and each fill
-clears its dirty row.
+released through a two-flop synchronizer (``scache_reset_sync``), built from ``DFFASRHQNx1`` cells. There are
+three of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Reset
+     - Clock
+     - Resets
+   * - ``rst_n``
+     - ``clk``
+     - the core domain, the banks included
+   * - ``rst_axi_n``
+     - ``clk_axi``
+     - the register block
+   * - ``rst_n``
+     - ``clk_axi``
+     - nothing but the gating of ``axi_awready``, ``axi_wready`` and ``axi_arready``
+
+The third one is there because the AXI ready outputs must stop for a core reset too, and a core-domain flop
+driving an ``axi_*`` output would leave no time against the 1.0 ns output budget on ``clk_axi``. With its own
+copy of ``rst_n`` on ``clk_axi``, no core-domain flop drives an ``axi_*`` output. The AXI readies still fall
+as soon as ``rst_n`` asserts, because the synchronizer asserts asynchronously, and they rise within two
+``clk_axi`` edges after ``rst_n`` rises.
+
+All other flops reset synchronously from the synchronized reset. Each ready output is ANDed with the
+synchronized reset behind it, so no port takes a transfer at an edge where its reset is asserted.
+``retP_valid`` and ``l2_req_valid`` come from flops with a synchronous reset and are low from the first edge in
+reset. The macro contents are not reset, and nothing depends on them after reset, because all lines start
+invalid and each fill clears its dirty row.
 
 A reset of one domain alone leaves the other running:
 
 * ``rst_n`` alone clears the core domain. All lines become invalid, dirty data is lost, the queues and all
   counters are cleared, returns in flight are lost and a running sweep is abandoned. The AXI block holds
-  ``awready``, ``wready`` and ``arready`` low until the core domain is out of reset, so no register access is
-  taken meanwhile.
+  ``awready``, ``wready`` and ``arready`` low until its copy of the core reset releases, so no register access
+  is taken meanwhile.
 * ``rst_axi_n`` alone clears the AXI block's handshake state. The request ports, the counters, the error
   capture and a running sweep carry on.
 
@@ -519,9 +615,11 @@ The L2 link belongs to the core domain. While ``rst_n`` is asserted the L2 side 
 responses for this cache, so no response to a read issued before the reset can arrive after it and fill a new
 line that reuses the ID. The Interface document lists what each port shows during either reset.
 
-The modes are ``func`` and ``shift``. Scan is full. All flops are on chains except the four synchronizer
+The modes are ``func`` and ``shift``. Scan is full. All flops are on chains except the six synchronizer
 flops, which stay off because the kit's scan flops have no reset pin. Chains stay within one clock domain and
-hold at most about 1,000 flops each.
+hold at most about 1,000 flops each. The bank at depth 8 has 7,082 flops, which would make chains of about
+1,180 on six chains, so the bank has eight (``BANK_SCAN_CHAINS`` = 8). The chain lengths below are those of
+the depth-8 bank, and at depth 4 the bank's chains are shorter.
 
 .. list-table::
    :header-rows: 1
@@ -532,22 +630,24 @@ hold at most about 1,000 flops each.
      - Domain
      - Ports
    * - each bank
-     - 6
+     - 8 of 880 to 886 flops
      - ``clk``
-     - bank ``scan_in[5:0]``, ``scan_out[5:0]``
+     - bank ``scan_in[7:0]``, ``scan_out[7:0]``, top bits 8\ *b* + *k* for chain *k* of bank *b*
    * - top, core domain
-     - 7
+     - 7 of 732 to 733 flops
      - ``clk``
-     - top bits 48 to 54
+     - top bits 64 to 70
    * - top, register block
-     - 1
+     - 1 of 72 flops
      - ``clk_axi``
-     - top bit 55
+     - top bit 71
 
-That makes 56 chains at the top. The RTL ties all ``scan_out`` bits to 0, and the layout flow swaps the flops
-for scan flops and stitches the chains by location after a first global placement. Clock gating is used
-throughout, always through ``scache_clock_gate``, which wraps the kit's ICG cell and holds its test enable on
-``scan_en`` so that gated clocks run during shift.
+That makes 72 chains at the top, on ``scan_in[71:0]`` and ``scan_out[71:0]``. The RTL ties all ``scan_out``
+bits to 0, and the layout flow swaps the flops for scan flops and stitches the chains by location after a
+first global placement. After the bank's clock tree is built, its chains are ordered again by clock leaf,
+keeping each chain's flops. A chain that crosses between gated branches otherwise needs hold buffers on many
+of its shift paths. Clock gating is used throughout, always through ``scache_clock_gate``, which wraps the
+kit's ICG cell and holds its test enable on ``scan_en`` so that gated clocks run during shift.
 
 Floorplan
 =========
@@ -555,15 +655,37 @@ Floorplan
 Bank floorplan
 --------------
 
-Our first estimate is 0.13 um\ :sup:`2` per cell with scan and the clock tree, so a bank of 24,000 cells
-needs about 3,100 um\ :sup:`2` of cells. The macros add 3,346 um\ :sup:`2` (two data macros of 33.25 x 46.8
-um and one dirty macro of 8.36 x 28.0 um). At 54% utilization the core is about 11,940 um\ :sup:`2`, which in
-a 1:1.5 outline (width to height) gives about 90 x 135 um. The first synthesis replaces the estimate with
-the real cell area.
+The outline is set by the cell area at 54% utilization in a 1:1.5 outline (width to height). The plan
+took 0.13 um\ :sup:`2` a cell, which gave a core of about 90 x 135 um. The synthesis at depth 8 gave 19,663
+cells with 7,083 flops in 3,110 um\ :sup:`2`, or 0.158 um\ :sup:`2` a cell, so we derived the outline again
+from it (runs record, Bank: first synthesis, outline and placement):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - cells, with the scan swap at 0.073 um\ :sup:`2` a flop
+     - 3,110 + 7,083 x 0.073 = 3,626 um\ :sup:`2`
+   * - macros, two of 33.25 x 46.8 um and one of 8.36 x 28.0 um
+     - 3,346 um\ :sup:`2`
+   * - core at 54%
+     - (3,626 + 3,346) / 0.54 = 12,911 um\ :sup:`2`
+   * - core at 1:1.5, on the site and row grid
+     - 92.826 x 139.320 um
+   * - die, with a 1.08 um margin for the pins
+     - 94.986 x 141.480 um
+
+The bank comes to 54.3% at floorplan and 57.2% routed (runs record, Bank: clock tree, route, GDS and
+sign-off). That outline was derived before the depth was set to 4 (see Store queue sizing), and a bank at depth
+4 has about 1,800 fewer cells, so its utilization must be measured again at its first placed run.
 
 The data macros stand one above the other on the west edge, with the dirty macro below them near the south
-edge. Together they are 121.6 um tall, which leaves room for their halos in 135 um. All their pins are on one
-side, on M4, so they are mirrored to face the logic to the east. The edges follow the data flow:
+edge. The two data macros stand 0.096 um apart (two M4 pitches), because abutted they broke the M4 spacing at
+the lowest pin of the upper macro. Together the three are 121.7 um tall, which leaves room for their halos in
+139.3 um. All their pins are on one side, on M4, so they are mirrored to face the logic to the east. The edges
+follow the data flow:
 
 .. list-table::
    :header-rows: 1
@@ -584,14 +706,42 @@ side, on M4, so they are mirrored to face the logic to the east. The edges follo
 Top floorplan
 -------------
 
-The banks stand in two rows of four, banks 0 to 3 above banks 4 to 7, all in one orientation, with plain
-channels of at most 12 um between them. Four banks and three channels are at most 4 x 90 + 3 x 12 = 396 um
-wide, and two rows and a channel are 2 x 135 + 12 = 282 um tall. A north strip holds the request ports, the
-request crossbar, the ordering counters, the engine's read side and, at its west end, the AXI block. A south
-strip holds the return crossbar, the engine's write side and, at its east end, the L2 link. With strips of
-about 24 um each, the die is near 400 x 330 um, close to square. The top's 17,000 cells need only about
-2,200 um\ :sup:`2`, so the strips are sized by their pins and by the buses that fan out over the array, not by
-cell area. Repeaters for the long runs sit in the channels and strips.
+The banks stand in two rows of four, banks 0 to 3 above banks 4 to 7, all in one orientation (R0), with plain
+channels between them. A north strip holds the request ports, the request crossbar, the ordering counters,
+the engine's read side and, at its west end, the AXI block. A south strip holds the return crossbar and, at
+its east end, the L2 link with the engine's write side. Repeaters for the long runs sit in the channels and
+strips.
+
+The sizes follow from the bank's abstract, 95.0 x 141.5 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Dimension
+     - Sum
+     - Result
+   * - core width
+     - 4.5 + 4 x 95.0 + 3 x 11.72 + 4.3
+     - 424.0 um
+   * - core height
+     - 35.6 (south strip) + 2 x 141.5 + 11.88 + 21.6 (north strip)
+     - 352.1 um
+   * - die
+     - core and a 1.08 um margin for the pins
+     - 426.1 x 354.2 um, aspect 1.20
+
+Each channel is the widest within the 12 um limit that puts every bank origin on a multiple of 0.432 um in x
+and 2.16 um in y. On that grid the top's M4 and M5 tracks and its rows meet the bank's own, so the bank's pins
+land on the top's tracks. That gives 11.72 um between columns and 11.88 um between rows.
+
+The strips are sized by routing rather than by cell area. The top's 20,350 cells after synthesis take under
+3,000 um\ :sup:`2`, which would fit in a strip of about 7 um on each side. The south strip, though, gathers
+the eight banks' ``rsp_*`` (269 bits each) into S7 and their ``wb_*`` (182 bits each) into the L2 link. At
+24.8 um the trial routes of the placed top overflowed in the middle of that strip, and at 35.6 um they do not.
+The north strip carries each bank's ``req_*`` (about 140 bits) from S1 to the S2 registers above its column,
+for which 21.6 um is enough. The plan's estimate, with strips of about 24 um and a bank of 90 x 135 um, was
+400 x 330 um (aspect 1.21).
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +761,8 @@ cell area. Repeaters for the long runs sit in the channels and strips.
 Layers and power
 ----------------
 
-Banks route on M1 to M5 and expose their supply as M5 straps. The top routes on M1 to M7, with vertical runs
+Banks route on M1 to M5 and expose their supply as M5 straps, which stand in VSS and VDD pairs every
+2.7 um. The top routes on M1 to M7, with vertical runs
 over the banks on M7 and horizontal runs on M6, and joins the bank straps from M6. M8 and M9 carry only
 power.
 
@@ -620,6 +771,11 @@ split as 0.4% inside the bank and 1.6% in the top. The bank gets the small share
 most about half its width to travel from its M5 straps, while the top's grid spans the die. The analysis
 takes 3 mW for each data macro and 1.5 mW for each dirty macro, and the activity of the bench's workload run
 for the cells. The top is fed at points on its M9 straps on a 50 um grid, as the chip's grid will feed it.
+
+In the bank the drop gathers at the dirty macro, which draws its current in only 8.4 um of width, and at
+the macros' clock tap buffers. One strap of each net every 2.7 um still left VDD at 0.48%, so the straps are
+paired, with a VDD strap over the middle of the dirty macro. The first routed bank then shows 0.34% on VDD and
+0.30% on VSS (runs record, Bank: clock tree, route, GDS and sign-off).
 
 Clock plan
 ==========
@@ -632,12 +788,36 @@ banks 0 and 1, 2 and 3, 4 and 5, 6 and 7, and from each of those to its two bank
 channel or the strip.
 
 The top's flops are balanced against the bank's insertion delay taken from its timing view, so a top register
-and a bank register see the same clock. In the bank the macros' clock pins are tapped about 40 ps ahead of
-the registers that drive them. That covers most of the macros' 50 ps hold check with few buffers on the 670
-macro inputs of each bank. The cost is that the tag compare into the macro launch, which is already critical,
-loses the same 40 ps, and the macro read path, which has room, gains it. If S4 does not close at the first
-placed run, the tap is reduced before any logic is changed. Flat timing across both levels confirms the
-balance at all eight bank positions.
+and a bank register see the same clock. Flat timing across both levels confirms the balance at all eight bank
+positions.
+
+Inside the bank the tree is built from the north clock pin with the skew bounded at 20 ps. Before it is built,
+the clock pins of the three macros are taken off the clock net, and afterwards each macro is hung on a tap
+that leads the mean register arrival. The lead covers most of the macros' 50 ps hold check, so the 670 macro
+inputs of each bank need no hold buffers. The cost is that the tag compare into the macro launch, which is
+already critical, loses the lead at SS, and the macro read path, which has room, gains it. The taps are chosen
+again after global routing, on routed estimates, because the lead depends on the wire to each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure (first routed bank)
+     - Value
+   * - tree buffers
+     - 449
+   * - register clock latency at SS
+     - 225 to 239 ps
+   * - macro lead over the mean register arrival at FF
+     - 24 to 37 ps
+   * - macro lead at SS
+     - 38 to 61 ps
+   * - hold buffers on macro inputs
+     - none
+   * - slack left on the tag compare into the macro address (S3 to S4)
+     - 129 to 142 ps
+
+The figures are from the runs record, Bank: clock tree, route, GDS and sign-off.
 
 Timing budgets
 ==============
@@ -675,6 +855,14 @@ typical view, by 10%. The top's ports have these budgets against the mean clock 
      - ``clk_axi``
      - 1.0 ns
      - 1.0 ns
+   * - West
+     - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+
+The specification gives the scan ports no budget, so the constraints give them 40% of the period, which is
+0.4 ns in ``func`` and 4 ns in ``shift``.
 
 The bank's port budgets come from the top, at the farthest bank position for each group of ports. Each
 crossing path runs from a register on one side to a register on the other. That is S2 to S3 for ``req_*`` and
@@ -693,13 +881,57 @@ Store queue sizing
 
 ``STORE_QUEUE_DEPTH`` is the one parameter that moves the cell count, and it is set once, after the first
 synthesis, so that the placed total comes nearest 210,000 cells. The placed total is eight banks plus the top,
-each counted as synthesized cells plus what placement adds (the clock tree, scan, hold buffers and repair).
-The hold buffers alone are large, because the 670 macro inputs of each bank need them at FF, and the Design
-review document (DR10) counts at least 2,300 added cells per bank. We take the cells per queue entry from two
-syntheses at different depths. Since each entry is placed eight times, one step of the depth moves the total
-by eight times the entry's cells. The depth in the legal range whose predicted total is nearest 210,000 is
-chosen, and the first placed run then measures the real allowance and checks the choice against it. The
-sustained store rate under misses follows the depth, and the bench reports it.
+each counted as synthesized cells plus what placement adds (the clock tree, hold buffers and repair). The
+depth in the legal range whose predicted total is nearest 210,000 is chosen, and the sustained store rate
+under misses follows it.
+
+The bank was synthesized at SS with the flow's script at three depths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Depth
+     - 4
+     - 8
+     - 12
+   * - Bank cells after synthesis
+     - 17,805
+     - 19,612
+     - 21,754
+
+So each entry costs about 450 to 540 cells, and eight times that in the total. The first routed bank, at depth
+8, has 23,252 placed cells, 3,640 more than its synthesis (runs record, Bank: clock tree, route, GDS and
+sign-off). About 2,490 of them are placement and repair buffers, then come the clock tree of 449 buffers with
+the macro taps and 493 hold buffers. Scan swaps flops and adds no cells. Because the early macro clock taps
+leave no hold buffer on a macro input, the hold buffers are far fewer than the plan's estimate of over 1,300
+for the macro inputs alone. We take 3,640 cells a bank as the placement allowance at every depth.
+
+The top has 20,350 cells of its own after synthesis and about 37,000 once placed, after the repeater work on
+its long wires. The runs record of the top's flow gives the final figure, and the totals below take 38,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Depth
+     - Eight banks and the top
+     - Placed total
+   * - 4
+     - 8 x (17,805 + 3,640) + 38,000
+     - about 210,000
+   * - 8
+     - 8 x (19,612 + 3,640) + 38,000
+     - about 224,000
+   * - 12
+     - 8 x (21,754 + 3,640) + 38,000
+     - about 241,000
+
+``STORE_QUEUE_DEPTH`` is therefore 4. At that depth the bench measures ``store_rate_under_misses`` at 0.104
+against 0.133 at depth 8, and every other figure is unchanged (``hit_latency_cycles`` 7,
+``return_bytes_per_cycle`` 64.0, ``bank_loads_per_cycle`` 1.000, ``bank_stores_per_cycle`` 0.500,
+``sweep_cycles`` 1,038). The placement allowance was measured at depth 8, so the first placed bank at depth 4
+checks it.
 
 Sign-off
 ========
