@@ -4,7 +4,7 @@
 // that must wait go to the store queue and use the macros in the cycles that the pipeline leaves free; misses
 // fetch their line through the miss queue, and late beats wait at S6 until the top grants them a return slot.
 module scache_bank #(
-  parameter int STORE_QUEUE_DEPTH = 8,
+  parameter int STORE_QUEUE_DEPTH = 4,
   parameter int BANK_SCAN_CHAINS = 8
 ) (
   input  logic                        clk,
