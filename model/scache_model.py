@@ -327,7 +327,7 @@ def atomics_stream(seed=1, count=600):
     cache = Cache()
     stream = Stream(cache)
 
-    # Two rows in bank 2, one in bank 5; the rows share a set, so they also meet in the ways.
+    # both halves of one line and half 0 of another line of the same set in bank 2, and one row in bank 5
     rows = [line_address(0x1A0, 3, 2), line_address(0x1A0, 3, 2) + 32,
             line_address(0x2B1, 3, 2), line_address(0x077, 9, 5) + 32]
     atomic_ops = [SWAP32, SWAP64, CAS32] + list(range(ATOMIC32_BASE, ATOMIC64_BASE + 8))

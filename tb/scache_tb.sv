@@ -497,6 +497,13 @@ module scache_tb;
     end
   endfunction
 
+  function automatic int bank_allocations(int bank);
+    int count;
+    count = 0;
+    for (int set_index = 0; set_index < 16; set_index++) count += set_unresolved[16 * bank + set_index];
+    return count;
+  endfunction
+
   function automatic void resolve(logic [33:0] line);
     set_unresolved[set_key(line)]--;
     line_unresolved[line]--;
@@ -615,6 +622,12 @@ module scache_tb;
   } store_t;
 
   store_t stores_open[$];
+
+  // Once every store to a line is performed, a write-back of the line must carry
+  // exactly the bytes stored since it was last written back. A line written back
+  // while one of its stores was open is left unchecked until the next sweep.
+  int line_open_stores[bit [33:0]];
+  bit line_uncertain[bit [33:0]];
   bit wave_maybe[32];
   int wave_last_accept[32];
   int wave_accepted_since_low[32];
@@ -733,6 +746,7 @@ module scache_tb;
                fills_at_accept: fills_of(line), atomic: is_atomic(r.op), dword_low: r.addr[5:3],
                dword_high: r.addr[5:3], unsure: !sure && r.op == OP_STORE};
       stores_open.push_back(open);
+      line_open_stores[line] = (line_open_stores.exists(line) ? line_open_stores[line] : 0) + 1;
       wave_maybe[r.wave] = 1'b1;
       wave_last_accept[r.wave] = edge_n;
       wave_accepted_since_low[r.wave]++;
@@ -888,6 +902,8 @@ module scache_tb;
   int l2_latency_min = 4;
   int l2_latency_max = 30;
   int l2_ready_percent = 100;
+  int l2_half0_delay = 0;
+  int l2_half1_delay = 0;
   bit l2_hold_line[bit [33:0]];
   bit rsp_presented = 1'b0;
   logic [4:0] rsp_id = '0;
@@ -917,6 +933,7 @@ module scache_tb;
   int last_sweep_cycles = 0;
   int last_sweep_beats = 0;
   int sweeps_done = 0;
+  int quiet_sweeps = 0;
 
   function automatic void drive_l2();
     if (!want_rst_n) begin
@@ -946,6 +963,13 @@ module scache_tb;
     l2_rsp_id = rsp_presented ? rsp_id : 5'(rnd());
     l2_rsp_half = rsp_presented ? rsp_half : 1'(rnd());
     l2_rsp_data = rsp_presented ? rsp_data : {8{rnd()}};
+  endfunction
+
+  function automatic int half_answered_reads();
+    int count;
+    count = 0;
+    foreach (l2_reads[i]) if (l2_reads[i].sent0 != l2_reads[i].sent1) count++;
+    return count;
   endfunction
 
   function automatic void take_fill_beat();
@@ -996,11 +1020,19 @@ module scache_tb;
       if ((l2_req_mask & ~allowed) != 0)
         fail($sformatf("L2 write of half %h has mask %h, but only bytes %h were ever stored", half,
                        l2_req_mask, allowed));
+      if (line_open_stores.exists(line) && line_open_stores[line] > 0) line_uncertain[line] = 1'b1;
+      if (!line_uncertain.exists(line)) begin
+        if (l2_req_mask != allowed)
+          fail($sformatf("L2 write of half %h has mask %h, but bytes %h were stored since its last write-back",
+                         half, l2_req_mask, allowed));
+        written.delete(half);
+      end
       old = l2_half(half);
       /*verilator unroll_disable*/ for (int i = 0; i < 32; i++) if (l2_req_mask[i]) old[8*i+:8] = l2_req_data[8*i+:8];
       l2_mem[half] = old;
       if (sweep_active) begin
-        sweep_walking = 1'b1;
+        // a write of a bank with no miss open is the sweep's own, so the walk is on
+        if (bank_allocations(bank) == 0) sweep_walking = 1'b1;
         sweep_beats++;
         sweep_last_write_edge = edge_n;
         if (!sweep_lines.exists(line)) begin
@@ -1025,12 +1057,13 @@ module scache_tb;
       if (reads_in_flight.exists(line) && reads_in_flight[line] > 0)
         fail($sformatf("second L2 read of line %h while one is in flight", line));
       if (outstanding == 0 && stores_open.size() == 0) fail($sformatf("L2 read of line %h with nothing waiting for it", line));
+      if (sweep_walking) fail($sformatf("L2 read of line %h while a sweep walks the lines", line));
       r.id = l2_req_id;
       r.line = line;
       r.data0 = l2_half({line, 1'b0});
       r.data1 = l2_half({line, 1'b1});
-      r.due0 = edge_n + rnd_range(l2_latency_min, l2_latency_max);
-      r.due1 = edge_n + rnd_range(l2_latency_min, l2_latency_max);
+      r.due0 = edge_n + rnd_range(l2_latency_min, l2_latency_max) + l2_half0_delay;
+      r.due1 = edge_n + rnd_range(l2_latency_min, l2_latency_max) + l2_half1_delay;
       r.sent0 = 1'b0;
       r.sent1 = 1'b0;
       l2_reads.push_back(r);
@@ -1087,9 +1120,11 @@ module scache_tb;
                      sweep_line_count, sweep_dirty_halves, sweep_dirty_lines));
     last_sweep_lines = sweep_line_count;
     last_sweep_quiet = sweep_quiet;
+    if (sweep_quiet) quiet_sweeps++;
     last_sweep_beats = sweep_beats;
     last_sweep_cycles = sweep_beats > 0 ? sweep_last_write_edge - sweep_accept_edge : 0;
     written.delete();
+    line_uncertain.delete();
     evictions_since_sweep = 0;
     ref_mem = l2_mem;
     if (sweep_invalidate) forget_residency();
@@ -1125,7 +1160,7 @@ module scache_tb;
     sweep_line_count = 0;
     sweep_lines.delete();
     sweep_quiet = outstanding == 0 && stores_open.size() == 0 && l2_reads.size() == 0 &&
-                  evictions_since_sweep == 0 && !current_valid[0] && !current_valid[1];
+                  line_uncertain.num() == 0 && !current_valid[0] && !current_valid[1];
     sweep_dirty_halves = dirty_halves();
     sweep_dirty_lines = dirty_lines();
     // no line can be counted on once an invalidating sweep is under way
@@ -1158,7 +1193,7 @@ module scache_tb;
   logic [1:0] axi_resp[int];
   bit axi_aborted[int];
   int axi_ready_percent = 100;
-  int axi_w_delay_max = 0;
+  int axi_w_delay_max = 2;
   int ar_accept_edge = 0;
   bit b_seen = 1'b0;
   logic [1:0] b_last = '0;
@@ -1211,12 +1246,13 @@ module scache_tb;
     if (op.addr[11:2] == REG_CTRL[11:2]) begin
       if ((op.data & (CTRL_WRITEBACK | CTRL_INVALIDATE)) != 0 && !sweep_active)
         sweep_start(op.data[1]);
-      if (op.data[2])
+      if (op.data[2]) begin
         /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
           lookups[b] = 0;
           sure_hits[b] = 0;
           sure_misses[b] = 0;
         end
+      end
     end
     if (op.addr[11:2] == REG_STATUS[11:2] && op.data[8]) error_flag = 1'b0;
   endfunction
@@ -1334,6 +1370,8 @@ module scache_tb;
     evictions_since_sweep = 0;
     forget_residency();
     stores_open.delete();
+    line_open_stores.delete();
+    line_uncertain.delete();
     line_unresolved.delete();
     for (int i = 0; i < 128; i++) set_unresolved[i] = 0;
     /*verilator unroll_disable*/ for (int w = 0; w < 32; w++) begin
@@ -1400,6 +1438,7 @@ module scache_tb;
         for (int i = stores_open.size() - 1; i >= 0; i--)
           if (stores_open[i].wave == 5'(w)) begin
             if (stores_open[i].unsure) resolve(stores_open[i].line);
+            line_open_stores[stores_open[i].line]--;
             stores_open.delete(i);
           end
         for (int p = 0; p < 2; p++)
@@ -1818,6 +1857,13 @@ module scache_tb;
     return 48.0 / real'(label_accepts[label][skip + 48] - label_accepts[label][skip]);
   endfunction
 
+  // Each rate of the Interface document's throughput table is a rule of the
+  // design, so a run that measures less fails as well as printing it.
+  function automatic void report_rate(string name, real value, real least);
+    $display("FIGURE %s %0.3f", name, value);
+    if (value < least) fail($sformatf("%s is %0.3f, below %0.1f", name, value, least));
+  endfunction
+
   // The latency figure means something only over enough conflict-free hits.
   function automatic void report_hit_latency(int least);
     if (clean_hits < least) fail($sformatf("only %0d conflict-free hits were seen, %0d needed", clean_hits, least));
@@ -1833,8 +1879,9 @@ module scache_tb;
   endtask
 
   task automatic finish_run();
-    $display("run %s: %0d edges, %0d requests, %0d L2 reads, %0d L2 writes, %0d conflict-free hits, %0d sweeps, %0d core resets",
-             test_name, edge_n, handshakes, l2_reads_accepted, l2_writes_accepted, clean_hits, sweeps_done, core_resets);
+    $display("run %s: %0d edges, %0d requests, %0d L2 reads, %0d L2 writes, %0d conflict-free hits, %0d sweeps (%0d counted exactly), %0d core resets",
+             test_name, edge_n, handshakes, l2_reads_accepted, l2_writes_accepted, clean_hits, sweeps_done, quiet_sweeps,
+             core_resets);
     if (error_count == 0 && ports_idle() && outstanding == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1908,10 +1955,10 @@ module scache_tb;
     end
     drain();
 
-    $display("FIGURE bank_loads_per_cycle %0.3f", sustained_rate(1, 32));
-    if (label_first_return[2] >= 0)
-      $display("FIGURE return_bytes_per_cycle %0.1f",
-               real'(label_return_bytes[2]) / real'(label_last_return[2] - label_first_return[2] + 1));
+    report_rate("bank_loads_per_cycle", sustained_rate(1, 32), 1.0);
+    report_rate("return_bytes_per_cycle",
+                label_first_return[2] < 0 ? 0.0 :
+                real'(label_return_bytes[2]) / real'(label_last_return[2] - label_first_return[2] + 1), 64.0);
     report_hit_latency(400);
   endtask
 
@@ -1943,7 +1990,25 @@ module scache_tb;
     drain();
     /*verilator unroll_disable*/ for (int s = 0; s < 4; s++) push(1, OP_LOAD32, la(3, s, 5));
     drain();
-    $display("FIGURE bank_stores_per_cycle %0.3f", sustained_rate(3, 64));
+    report_rate("bank_stores_per_cycle", sustained_rate(3, 64), 0.5);
+
+    // stores to both halves of one bank at full rate, with loads of the same rows
+    for (int i = 0; i < 128; i++) begin
+      push(0, OP_STORE, la(3, i % 4, 5) + 40'(32 * ((i / 4) % 2) + 8 * ((i / 8) % 4)), {rnd(), rnd()}, 8'(rnd() | 1), i % 32);
+      if (i % 3 == 0) push(1, OP_LOAD16, la(3, (i + 1) % 4, 5) + 40'(32 * ((i / 4 + 1) % 2) + 16 * (i % 2)));
+    end
+    drain();
+
+    // stores and atomics to a half that a load stream keeps busy: the load stream
+    // has the macro, so the merged rows wait
+    for (int i = 0; i < 96; i++) begin
+      push(0, OP_LOAD32, la(3, i % 2, 5), '0, '0, -1, 0);
+      if (i < 24) push(1, i % 4 == 3 ? OP_ADD64 : OP_STORE, la(3, 2 + i % 2, 5) + 40'(8 * ((i / 2) % 4)), {rnd(), rnd()},
+                      8'(rnd() | 1), 20 + i % 4);
+    end
+    drain();
+    for (int s = 0; s < 4; s++) push(1, OP_LOAD32, la(3, s, 5));
+    drain();
 
     // an empty byte enable changes nothing, yet counts as pending
     push(0, OP_STORE, row + 40, 64'hFFFF_FFFF_FFFF_FFFF, 8'h00, 9);
@@ -1962,6 +2027,18 @@ module scache_tb;
     end
     /*verilator unroll_disable*/ for (int i = 0; i < 32; i++) push(i / 16, OP_LOAD32, la(3, i % 4, i / 4) + 40'(32 * (i % 2)));
     drain();
+
+    // DR1, DR2: in every bank, bursts of stores that alternate between two rows
+    // of one half, so that merged rows of both wait at once
+    for (int i = 0; i < 256; i++) begin
+      int bank;
+      bank = (i / 32) % 4;
+      push(0, OP_STORE, la(3, (i / 2) % 2, bank) + 40'(8 * ((i / 4) % 4)), {rnd(), rnd()}, 8'(rnd() | 1), i % 32);
+      push(1, OP_STORE, la(3, 2 + (i / 2) % 2, 4 + bank) + 40'(32 + 8 * ((i / 4) % 4)), {rnd(), rnd()}, 8'(rnd() | 2),
+           (i + 3) % 32);
+    end
+    /*verilator unroll_disable*/ for (int i = 0; i < 32; i++) push(i / 16, OP_LOAD32, la(3, i % 4, i / 4) + 40'(32 * (i % 2)));
+    drain();
   endtask
 
   task automatic test_atomics();
@@ -1976,6 +2053,15 @@ module scache_tb;
     /*verilator unroll_disable*/ for (int d = 0; d < 4; d++) push(d % 2, 5'(OP_ADD64 + d), row + 40'(8 * d), {rnd(), rnd()});
     /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) push(0, OP_ADD32, row + 4, 64'(i + 1));
     push(1, OP_LOAD32, row);
+    drain();
+
+    // chains of atomics on one word and on the words of one line, in every bank,
+    // from both ports: each old value shows the order
+    for (int i = 0; i < 384; i++) begin
+      int bank;
+      bank = (i / 48) % 8;
+      push(i % 2, i % 6 == 5 ? OP_ADD64 : OP_ADD32, la(9, 7, bank) + 40'(i % 3 == 0 ? 0 : 8 * (i % 8)), 64'(i + 1));
+    end
     drain();
 
     // every atomic opcode against the signed and unsigned edges
@@ -2041,6 +2127,21 @@ module scache_tb;
     push(0, OP_LOAD16, held + 8, '0, '0, 7);
     drain();
 
+    // a store in each 16-byte quarter of a row, and loads of each size over it
+    // from both ports while it is queued
+    for (int i = 0; i < 48; i++) begin
+      int quarter;
+      int op;
+      quarter = i % 4;
+      op = (i / 4) % 3;
+      push(0, OP_STORE, la(7, 3 + i % 2, 1), {rnd(), rnd()}, 8'hFF, 19);
+      push(0, OP_STORE, a - 16 + 40'(16 * quarter + 8 * ((i / 12 + i) % 2)), {rnd(), rnd()}, 8'(rnd() | 8'h81), 16);
+      push(0, 5'(op), a - 16 + 40'(16 * quarter + (op == 2 ? 0 : 8 * ((i / 12 + i) % 2))), '0, '0, 17);
+      push(1, 5'(op), a - 16 + 40'(16 * quarter + (op == 2 ? 0 : 8 * ((i / 12 + i + 1) % 2))), '0, '0, 18);
+    end
+    push(1, OP_LOAD32, a - 16);
+    drain();
+
     // part of a doubleword stored, the whole doubleword loaded
     push(0, OP_STORE, a, {rnd(), rnd()}, 8'h0F, 11);
     push(1, OP_LOAD8, a, '0, '0, 11);
@@ -2050,6 +2151,22 @@ module scache_tb;
     push(0, OP_STORE, a, {rnd(), rnd()}, 8'hFF, 13);
     push(1, OP_ADD32, a, 64'h1, '0, 13);
     push(0, OP_LOAD8, a, '0, '0, 13);
+    drain();
+
+    // store, load over it, then a store to other bytes the load covers: the load
+    // waits behind the first store and must not see the second, in every bank,
+    // for each load size, on a valid line and on a missing one
+    for (int i = 0; i < 48; i++) begin
+      logic [39:0] region;
+      int size;
+      size = 8 << (i % 3);
+      region = la(12 + (i / 24), 3, (i / 3) % 8) + 40'(size * ((i / 3) % (64 / size)));
+      push(0, OP_STORE, region, {rnd(), rnd()}, 8'(rnd() | 1), 26);
+      push(1, 5'(1 + i % 3), region, '0, '0, 27);
+      push(0, OP_STORE, region + 40'(size - 8), {rnd(), rnd()}, 8'(rnd() | 8'h80), 28);
+      push(1, 5'(1 + i % 3), region, '0, '0, 27);
+      if (i == 23) drain();
+    end
     drain();
 
     // a load that misses, then a store to its bytes: the load sees the old value
@@ -2068,6 +2185,17 @@ module scache_tb;
   endtask
 
   task automatic test_misses();
+    // every way of every set dirty, then four clean lines per set push them all
+    // out, with several misses of one set in flight; no line is dirty after
+    for (int i = 0; i < 512; i++)
+      push(i % 2, OP_STORE, la(24 + i / 128, (i / 8) % 16, i % 8) + 40'(8 * (i % 8)), {rnd(), rnd()}, 8'(rnd() | 1), i % 32);
+    drain();
+    for (int i = 0; i < 512; i++) push(i % 2, OP_LOAD8, la(28 + i / 128, (i / 8) % 16, i % 8) + 40'(8 * (i % 8)));
+    drain();
+    run_sweep(CTRL_WRITEBACK, "sweep after every dirty line was evicted");
+    if (!last_sweep_quiet || last_sweep_lines != 0)
+      fail($sformatf("%0d lines swept after every dirty line was evicted", last_sweep_lines));
+
     // store misses to distinct lines of one bank: the store queue sets the rate
     l2_latency_min = 20;
     l2_latency_max = 20;
@@ -2171,6 +2299,7 @@ module scache_tb;
     if (sweep_first_request_edge < 0 || sweep_first_request_edge - sweep_last_write_edge > PORT_REOPEN_EDGES)
       fail($sformatf("ports reopened at edge %0d after the last beat at edge %0d", sweep_first_request_edge, sweep_last_write_edge));
     $display("FIGURE sweep_cycles %0d", last_sweep_cycles);
+    if (last_sweep_cycles > 1099) fail($sformatf("the sweep of 512 dirty lines took %0d cycles", last_sweep_cycles));
     drain();
 
     // swept lines stay valid and clean
@@ -2194,6 +2323,42 @@ module scache_tb;
     if (l2_reads_accepted - reads_before != 16)
       fail($sformatf("%0d fetches for 16 lines after an invalidating sweep", l2_reads_accepted - reads_before));
 
+    // a sweep that L2 holds up: 128 fully dirty lines, L2 takes 15% of its requests
+    for (int i = 0; i < 1024; i++)
+      push((i / 8) % 2, OP_STORE, la(320 + i / 512, (i / 64) % 8, (i / 8) % 8) + 40'(8 * (i % 8)), {rnd(), rnd()}, 8'hFF);
+    drain(40000);
+    l2_ready_percent = 15;
+    run_sweep(CTRL_WRITEBACK, "sweep under back-pressure");
+    l2_ready_percent = 100;
+
+    // sweep commands while both ports stream stores and loads: what is taken
+    // before the ports close must be done, and in the sweep, before the walk
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 64; i++) begin
+        push(0, i % 3 == 0 ? OP_LOAD16 : OP_STORE, la(300 + round % 3, i % 16, i % 4) + 40'(8 * (i % 8)),
+             {rnd(), rnd()}, 8'hFF, i % 32);
+        push(1, i % 3 == 1 ? OP_LOAD8 : OP_STORE, la(300 + round % 3, i % 16, 4 + i % 4) + 40'(8 * (i % 8)),
+             {rnd(), rnd()}, 8'hFF, (i + 1) % 32);
+      end
+      step(12 + 5 * round);
+      run_sweep(round % 2 ? CTRL_INVALIDATE : CTRL_WRITEBACK, "sweep under a stream");
+      drain();
+    end
+
+    // invalidating sweeps while both ports load from one bank, so that requests
+    // wait in the ports when the command comes
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 48; i++) begin
+        push(0, OP_LOAD8, la(310 + i % 4, round, round) + 40'(8 * (i % 8)));
+        push(1, i % 8 == 5 ? OP_STORE : OP_LOAD16, la(310 + i % 4, round, round) + 40'(32 + 16 * (i % 2)),
+             {rnd(), rnd()}, 8'hFF, round);
+      end
+      step(20 + 3 * round);
+      run_sweep(CTRL_INVALIDATE, "invalidating sweep under a one-bank stream");
+      drain();
+    end
+    run_sweep(CTRL_WRITEBACK, "sweep after the streams");
+
     // a sweep with nothing dirty
     run_sweep(CTRL_WRITEBACK, "empty sweep");
     if (last_sweep_lines != 0) fail("an empty sweep wrote lines");
@@ -2212,15 +2377,18 @@ module scache_tb;
     int pushed_at;
     axi_op_t op;
 
-    // DR7: rst_n alone with reads outstanding at L2, then misses that reuse the ids
-    l2_latency_min = 60;
-    l2_latency_max = 90;
+    // DR7: rst_n alone with reads outstanding at L2, then misses that reuse the ids.
+    // The second half of each answer is held back, so most entries hold one half
+    // when the reset comes.
+    l2_latency_min = 4;
+    l2_latency_max = 12;
+    l2_half1_delay = 300;
     /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
       push(b % 2, OP_LOAD32, la(100, 1, b));
       push(b % 2, OP_LOAD32, la(101, 1, b));
     end
-    for (int i = 0; i < 400 && l2_reads.size() < 12; i++) step();
-    if (l2_reads.size() < 12) fail("DR7: fewer than 12 reads outstanding before the reset");
+    for (int i = 0; i < 400 && half_answered_reads() < 12; i++) step();
+    if (half_answered_reads() < 12) fail("DR7: fewer than 12 reads half answered before the reset");
 
     // DR6: requests and an AXI read held through the reset, taken once it ends
     want_rst_n = 1'b0;
@@ -2237,14 +2405,15 @@ module scache_tb;
       if (current_valid[p] || last_accept_edge[p] > core_release_edge + RESET_RELEASE_EDGES)
         fail($sformatf("port %0d took its first request %0d edges after rst_n rose", p,
                        last_accept_edge[p] - core_release_edge));
+    // the new fills bring half 1 first, so a half left over from before the reset
+    // would be taken as the first
     l2_latency_min = 4;
     l2_latency_max = 20;
-    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
-      push(b % 2, OP_LOAD32, la(103, 1, b));
-      push(b % 2, OP_LOAD32, la(104, 1, b));
-      push(1 - b % 2, OP_LOAD32, la(100, 1, b));
-    end
+    l2_half1_delay = 0;
+    l2_half0_delay = 30;
+    for (int i = 0; i < 48; i++) push(i % 2, OP_LOAD32, la(103 + (i / 16) % 2 - 3 * (i / 32), 1, i % 8) + 40'(32 * ((i / 8) % 2)));
     drain();
+    l2_half0_delay = 0;
     if (!axi_done.exists(int'(op.id))) fail("AXI read held through rst_n never completed");
     axi_done.delete(int'(op.id));
 
@@ -2267,6 +2436,12 @@ module scache_tb;
     push(0, 5'h09, la(105, 1, 3) + 2, '0, '0, 21);
     drain();
     check_registers("before rst_axi_n");
+    // Lines fetched first, so the window below sees hits and a stall can come only from the AXI reset
+    for (int i = 0; i < 4; i++) begin
+      push(0, OP_LOAD8, la(103, 1, i));
+      push(1, OP_LOAD8, la(104, 1, 4 + i));
+    end
+    drain();
     for (int i = 0; i < 200; i++) begin
       push(0, OP_LOAD8, la(103, 1, i % 4) + 40'(8 * (i % 8)));
       push(1, OP_LOAD8, la(104, 1, 4 + i % 4) + 40'(8 * (i % 8)));
@@ -2400,11 +2575,17 @@ module scache_tb;
     // every register, and writes to the read-only ones
     expect_register(REG_SWEEP_LINES, 32'h0, '1, "SWEEP_LINES before any sweep");
     check_wave_registers("idle");
+    // the write address, the write data or both may come first; the offsets
+    // below sit one address bit away from mapped ones
     unmapped = '{12'h014, 12'h018, 12'h0F8, 12'h180, 12'h1FC, 12'h240, 12'h3FC, 12'h800, 12'hFFC, 12'h0F0};
-    /*verilator unroll_disable*/ for (int i = 0; i < 10; i++) begin
-      axi_access(1'b0, unmapped[i], '0, '0, value, resp);
-      axi_access(1'b1, unmapped[i], {rnd()}, 4'hF, value, resp);
+    axi_w_delay_max = 3;
+    /*verilator unroll_disable*/ for (int i = 0; i < 40; i++) begin
+      axi_access(1'b0, unmapped[i % 10], '0, '0, value, resp);
+      axi_access(1'b1, unmapped[i % 10], {rnd()}, 4'hF, value, resp);
+      axi_access(1'b1, 12'(REG_WAVE_PENDING + 4 * i), {rnd()}, 4'hF, value, resp);
+      axi_access(1'b1, 12'(REG_STATUS ^ (12'h4 << (i % 9))), 32'h0, 4'hF, value, resp);
     end
+    axi_w_delay_max = 2;
     axi_write(REG_ID, 32'h0);
     axi_write(REG_SWEEP_LINES, 32'hFFFF);
     axi_write(REG_ERROR_ADDR_LO, 32'h1234);
