@@ -43,7 +43,8 @@ export PNR_TREE_BUFFERS = -no_inverters
 export PNR_HOLD_MISSED = -hold_missed_only
 
 # Simulation
-SIMULATE = poppy sim
+# $(SIMULATE) FILES.f TOP [gates] [plusargs] runs a file list in four states; tools/simulate.sh holds its options.
+SIMULATE = sh tools/simulate.sh
 VERILATE = poppy verilate
 
 # Equivalence of a netlist with the RTL:
