@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/top/top.mk
 -include scripts/checks.mk
 -include model/model.mk
+-include scripts/own.mk
 
 # Bank
 BANK := build/scache_bank

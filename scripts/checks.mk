@@ -33,7 +33,7 @@ check-floorplan-top: | $(call checks_missing,$(CHECKS_DEF_top) $(CHECKS_BANK_LEF
 # $(call checks_reset_run,SOURCES,LOG). SOURCES may hold shell patterns, which expand only when the line
 # runs, after the earlier lines of the recipe have made the files.
 checks_reset_run = printf "%s\n" $(1) > $(2:.log=.f) && \
-    { $(SIMULATE) -f $(2:.log=.f) --top reset_x_tb > $(2) 2>&1 || echo "exit status $$?" >> $(2); }
+    { $(SIMULATE) $(2:.log=.f) reset_x_tb > $(2) 2>&1 || echo "exit status $$?" >> $(2); }
 
 check-reset-x:
 	@mkdir -p $(CHECKS)

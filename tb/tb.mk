@@ -40,7 +40,7 @@ bench-poppy: $(TB_SOURCES) $(TB_CASES)
 	@failed=0; \
 	for run in $(TB_FOUR_STATE_RUNS); do \
 	    log=$(TB_BUILD)/four_state/$${run//[=,]/_}.log; \
-	    if $(SIMULATE) -f $(TB_BUILD)/four_state/files.f --top scache_tb --seed 1 +$${run//,/ +} > $$log 2>&1 \
+	    if $(SIMULATE) $(TB_BUILD)/four_state/files.f scache_tb +$${run//,/ +} > $$log 2>&1 \
 	        && grep -q "^BENCH PASS$$" $$log; then echo "$$run: PASS"; \
 	    else echo "$$run: FAIL"; grep -m 5 ERROR $$log || true; failed=$$((failed + 1)); fi; \
 	done; \
