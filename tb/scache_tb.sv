@@ -42,6 +42,7 @@ module scache_tb;
   localparam int RESET_RELEASE_EDGES = 3;
   localparam int PORT_REOPEN_EDGES = 16;
   localparam int CASE_WORDS = 8192;
+  localparam int HISTORY_EDGES = 512;
 
   // clocks and resets
   real period_ns = 1.0;
@@ -601,7 +602,7 @@ module scache_tb;
   endfunction
 
   function automatic void prune_history(int p);
-    while (port_history[p].size() > 0 && int'(port_history[p][0].accept_edge) < int'(edge_n) - 256)
+    while (port_history[p].size() > 0 && int'(port_history[p][0].accept_edge) < int'(edge_n) - HISTORY_EDGES)
       void'(port_history[p].pop_front());
   endfunction
 
@@ -810,6 +811,8 @@ module scache_tb;
     int n;
     n = int'(e.accept_edge);
     if (!e.clean_candidate) return 1'b0;
+    // past the kept history nothing can be told
+    if (int'(edge_n) - n > HISTORY_EDGES - 16) return 1'b0;
     if (event_near((p == 0 ? REQUESTS_OF_PORT1 : REQUESTS_OF_PORT0) + int'(e.bank), n - 3, n + 3)) return 1'b0;
     if (event_near(FILL_BEATS + int'(e.bank), n - 4, n + 2)) return 1'b0;
     if (event_near(LATE_BEATS + int'(e.bank), n + 3, n + 9)) return 1'b0;
@@ -2436,8 +2439,8 @@ module scache_tb;
     push(0, 5'h09, la(105, 1, 3) + 2, '0, '0, 21);
     drain();
     check_registers("before rst_axi_n");
-    // Lines fetched first, so the window below sees hits and a stall can come only from the AXI reset
-    for (int i = 0; i < 4; i++) begin
+    // the lines are fetched first, so only the reset could stall the hits below
+    /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) begin
       push(0, OP_LOAD8, la(103, 1, i));
       push(1, OP_LOAD8, la(104, 1, 4 + i));
     end
