@@ -31,9 +31,9 @@ step() {
 
 mkdir -p build/ci
 
-# Function: bench on the RTL and mutants, the bank tested where it stands
-step function-bank signoff run signoff/scache_bank.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_function_bank
-step function-top signoff run signoff/scache.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_function_top
+# Function: bench on the RTL, coverage and mutants, the bank tested where it stands
+step function-bank signoff run signoff/scache_bank.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_bank
+step function-top signoff run signoff/scache.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_top
 
 # Bank flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply, then equivalence of its netlist with the RTL
