@@ -984,6 +984,31 @@ scan shift simulation through each chain, a four-state simulation in which no co
 after reset, the count of banned cells and the ECO counts. The bank's ordering and replay protocol is also
 model-checked in Murphi, outside CI, and the Model checking document gives what the models cover.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``7ca66dd`` (the store queue depth set to 4). The first routed runs of both
+levels called for no further RTL change: their misses lie in the top's clock tree and in bench cases, not in
+the logic. From this commit on, an RTL change needs its reason from a report, a review or a failing test, and
+the outlines recorded in the runs record join the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 27 26
+
+   * - Level
+     - Die, um
+     - Core, um
+     - Utilization
+   * - Bank
+     - 94.986 x 141.480
+     - 92.826 x 139.320
+     - 54.3% at floorplan
+   * - Top
+     - 426.114 x 354.240
+     - 423.954 x 352.080
+     - the strips 14 to 19% (their own cells)
+
 Technology change
 =================
 
