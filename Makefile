@@ -123,3 +123,42 @@ early-bank: $(BANK)/placed.def
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Views of the routed top, one session a corner
+TOP_VIEWS := build/scache/views
+.PHONY: views-top handoff signoff own-signoff-checks
+views-top: $(TOP_VIEWS)/scache.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/scache_$(corner).lib)
+
+$(TOP_VIEWS)/scache_%.lib: build/scache/final.def flow/top/views.tcl
+	mkdir -p $(TOP_VIEWS)
+	$(TOP_ENV) TOP_CORNER=$* TOP_TIMING_VIEW=1 $(PNR_RUN) flow/top/views.tcl > $(TOP_VIEWS)/$*.log 2>&1 \
+	    || { tail -30 $(TOP_VIEWS)/$*.log; exit 1; }
+
+$(TOP_VIEWS)/scache.lef: $(TOP_VIEWS)/scache_SS.lib
+
+# Hand-off views of both levels for chip integration: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+HANDOFF := build/handoff
+handoff: gds-bank views-bank gds-top views-top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/scache_bank $(HANDOFF)/scache
+	cp $(BANK)/final.gds $(BANK)/final.v $(BANK)/final.spef $(HANDOFF)/scache_bank/
+	cp $(BANK)/abstract/scache_bank.lef $(BANK)/abstract/scache_bank_*.lib $(BANK_SDC) $(HANDOFF)/scache_bank/
+	cp build/scache/final.gds build/scache/final.v build/scache/final.spef $(HANDOFF)/scache/
+	cp $(TOP_VIEWS)/scache.lef $(TOP_VIEWS)/scache_*.lib constraints/scache.sdc $(HANDOFF)/scache/
+	cd $(HANDOFF) && for level in scache_bank scache; do \
+	    mv $$level/final.gds $$level/$$level.gds; mv $$level/final.v $$level/$$level.v; mv $$level/final.spef $$level/$$level.spef; \
+	done
+	ls -l $(HANDOFF)/*
+
+# Every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks
+own-signoff-checks: check-floorplan-bank check-floorplan-top check-reset-x own-checks
+
+# A failing sign-off of one level does not stop the others; the target fails at the end if any step failed.
+signoff:
+	$(MAKE) bank
+	status=0; \
+	$(MAKE) signoff-bank || status=1; \
+	$(MAKE) top || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-signoff-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status

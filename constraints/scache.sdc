@@ -45,8 +45,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# Timing views of the top are written with TOP_TIMING_VIEW set, because a driving cell on the clock port
+# would be counted into every arc of the view.
+if {![info exists ::env(TOP_TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk]

@@ -20,7 +20,8 @@ BANK_ASPECT = 1.5
 BANK_ASPECT_TOLERANCE = 0.02
 CLOCK_PIN_OFFSET = 2.0
 CHANNEL_WIDTH = 12.0
-DIE_ASPECT_TOLERANCE = 0.15
+# The plan calls the top roughly square and estimates 400 x 330 um (aspect 1.21).
+DIE_ASPECT_TOLERANCE = 0.25
 CHAIN_LENGTH = 1000
 
 # A pin counts as on an edge when its shape comes within this distance of it

@@ -1,0 +1,76 @@
+====
+Runs
+====
+
+Each row is one run of a level's flow, newest last, with its figures at the last stage it reached. Slack is at
+SS for setup and at FF for hold, in ps, on placement estimates, routed estimates or extracted parasitics as
+the stage gives. Overflow is the trial or final global route's, DRC the router's markers, area the standard
+cells' area without fill. The records explain the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 9 9 9 9 8 10 16
+
+   * - Level, run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area, um2
+     - Record
+   * - Bank, first synthesis
+     - placement
+     - +57.5
+     - 0
+     - +12.4
+     - 0
+     -
+     - 3,855
+     - Bank: first synthesis, outline and placement
+   * - Bank, eight chains
+     - placement
+     - +66.0
+     - 0
+     - +18.8
+     - 0
+     -
+     - 3,850
+     - Bank: first synthesis, outline and placement
+   * - Bank, first route
+     - sign-off
+     - +89.5
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 4,037
+     - Bank: clock tree, route, GDS and sign-off
+   * - Bank, straps every 2.7 um
+     - sign-off
+     - +62.0
+     - 0
+     - -6.7
+     - 0
+     - 0
+     -
+     - Bank: clock tree, route, GDS and sign-off
+   * - Bank, hold margin 10 ps at global route
+     - sign-off
+     - +61.4
+     - 0
+     - +3.8
+     - 0
+     - 0
+     -
+     - Bank: clock tree, route, GDS and sign-off
+   * - Bank, store queue depth 4
+     - route
+     - +48.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     -
+     - this table; sign-off below
