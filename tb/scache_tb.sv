@@ -1203,6 +1203,21 @@ module scache_tb;
   bit r_seen = 1'b0;
   logic [33:0] r_last = '0;
 
+  // Overlapped writes: the write addresses run ahead of their data, or the data
+  // ahead of the addresses, by overlap_lead AXI edges, with bready low at first.
+  // Only writes with no effect are sent, mapped and unmapped in turn, so a write
+  // that takes another write's address answers with the wrong response.
+  bit axi_overlap = 1'b0;
+  axi_op_t overlap_ops[$];
+  int overlap_lead = 0;
+  int overlap_b_hold = 0;
+  int overlap_edge = 0;
+  int overlap_aw = 0;
+  int overlap_w = 0;
+  int overlap_b = 0;
+  int overlap_aw_edge[$];
+  int overlap_w_edge[$];
+
   function automatic bit reg_mapped(logic [11:0] addr);
     addr[1:0] = 2'b00;
     if (addr inside {REG_CTRL, REG_STATUS, REG_ERROR_ADDR_LO, REG_ERROR_ADDR_HI, REG_SWEEP_LINES, REG_ID})
@@ -1212,6 +1227,59 @@ module scache_tb;
     return 1'b0;
   endfunction
 
+  function automatic void drive_overlap();
+    bit aw_ready_to_go;
+    bit w_ready_to_go;
+    int count;
+    overlap_edge++;
+    count = overlap_ops.size();
+    aw_ready_to_go = overlap_aw < count &&
+                     (overlap_lead >= 0 || (overlap_aw < overlap_w && overlap_edge >= overlap_w_edge[overlap_aw] - overlap_lead));
+    w_ready_to_go = overlap_w < count &&
+                    (overlap_lead <= 0 || (overlap_w < overlap_aw && overlap_edge >= overlap_aw_edge[overlap_w] + overlap_lead));
+    axi_awvalid = aw_ready_to_go;
+    axi_awaddr = aw_ready_to_go ? overlap_ops[overlap_aw].addr : 12'(rnd());
+    axi_wvalid = w_ready_to_go;
+    axi_wdata = w_ready_to_go ? overlap_ops[overlap_w].data : rnd();
+    axi_wstrb = 4'(rnd());
+    axi_arvalid = 1'b0;
+    axi_araddr = 12'(rnd());
+    axi_bready = overlap_b_hold == 0;
+    if (overlap_b_hold > 0) overlap_b_hold--;
+    axi_rready = 1'b1;
+  endfunction
+
+  function automatic void sample_overlap();
+    bit b_due;
+    b_due = overlap_b < overlap_aw && overlap_b < overlap_w;
+    if (axi_rvalid === 1'b1) fail("rvalid with no read waiting for its data");
+    if (axi_bvalid === 1'b1 && !b_due) fail("bvalid with no write waiting for its response");
+    if (b_seen && axi_bvalid !== 1'b1) fail("bvalid dropped before bready");
+    if (b_seen && axi_bresp !== b_last) fail("bresp changed before bready");
+    b_seen = 1'b0;
+    if (axi_bvalid === 1'b1 && b_due) begin
+      if (axi_bready) begin
+        logic [1:0] expected_resp;
+        expected_resp = reg_mapped(overlap_ops[overlap_b].addr) ? RESP_OKAY : RESP_SLVERR;
+        if (axi_bresp !== expected_resp)
+          fail($sformatf("overlapped write %0d of %h answered %b, expected %b", overlap_b,
+                         overlap_ops[overlap_b].addr, axi_bresp, expected_resp));
+        overlap_b++;
+      end else begin
+        b_seen = 1'b1;
+        b_last = axi_bresp;
+      end
+    end
+    if (axi_awvalid && axi_awready === 1'b1) begin
+      overlap_aw_edge.push_back(overlap_edge);
+      overlap_aw++;
+    end
+    if (axi_wvalid && axi_wready === 1'b1) begin
+      overlap_w_edge.push_back(overlap_edge);
+      overlap_w++;
+    end
+  endfunction
+
   function automatic void drive_axi();
     if (!want_rst_axi_n) begin
       if (axi_busy) begin
@@ -1219,6 +1287,9 @@ module scache_tb;
         axi_aborted[axi_op.id] = 1'b1;
       end
       axi_busy = 1'b0;
+    end else if (axi_overlap) begin
+      drive_overlap();
+      return;
     end else if (!axi_busy && axi_queue.size() > 0) begin
       axi_op = axi_queue.pop_front();
       axi_busy = 1'b1;
@@ -1271,6 +1342,10 @@ module scache_tb;
     if (axi_low_edges == 0 && axi_high_edges >= 4 &&
         $isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
       fail("AXI handshake outputs unknown");
+    if (axi_overlap) begin
+      sample_overlap();
+      return;
+    end
 
     // responses are due only after the request was taken at an earlier edge
     b_due = axi_busy && axi_op.write && write_taken;
@@ -2145,6 +2220,50 @@ module scache_tb;
     push(1, OP_LOAD32, a - 16);
     drain();
 
+    // a store waiting for its line in every bank, each quarter of the line in
+    // turn: loads of its bytes see it, and loads of each size beside it in the
+    // same half see the bytes from L2
+    /*verilator unroll_disable*/ for (int quarter = 0; quarter < 4; quarter++) begin
+      /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+        logic [39:0] base;
+        base = la(40 + quarter, 8 + b % 4, b);
+        l2_hold_line[base[39:6]] = 1'b1;
+        push(b % 2, OP_STORE, base + 40'(16 * quarter + 8 * (b / 4)), {rnd(), rnd()}, 8'hFF, 20);
+        push(1 - b % 2, OP_LOAD16, base + 40'(16 * quarter), '0, '0, 21);
+        push(1 - b % 2, OP_LOAD16, base + 40'(16 * (quarter ^ 1)), '0, '0, 21);
+        push(b % 2, OP_LOAD8, base + 40'(16 * quarter + 8 * (b / 4)), '0, '0, 21);
+        push(b % 2, OP_LOAD8, base + 40'(16 * quarter + 8 * (1 - b / 4)), '0, '0, 21);
+        push(1 - b % 2, OP_LOAD4, base + 40'(16 * (quarter ^ 1) + 4), '0, '0, 21);
+        push(1 - b % 2, OP_LOAD32, base + 40'(32 * (quarter / 2)), '0, '0, 21);
+      end
+      step(60);
+      l2_hold_line.delete();
+      drain();
+    end
+
+    // a store queued on a valid line, then loads of other bytes of its half,
+    // which must not wait for it. A fourth load in a row would meet the bank's
+    // pause for the starved store, so each burst stops at three.
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) push(b % 2, OP_LOAD32, la(44, 12, b));
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) push(b % 2, OP_LOAD32, la(44, 12, b) + 32);
+    drain();
+    /*verilator unroll_disable*/ for (int i = 0; i < 64; i++) begin
+      logic [39:0] base;
+      int dword;
+      int gap;
+      base = la(44, 12, i % 8);
+      dword = (i / 8) % 8;
+      gap = 1 + (i / 8) % 3;
+      clear_labels();
+      push(0, OP_STORE, base + 40'(8 * dword), {rnd(), rnd()}, 8'hFF, 22);
+      push(0, OP_LOAD16, base + 40'(16 * ((dword / 2) ^ 1)), '0, '0, 23, 6, gap);
+      push(0, OP_LOAD8, base + 40'(8 * (dword ^ 1)), '0, '0, 23, 6);
+      push(0, OP_LOAD4, base + 40'(8 * (dword ^ 3) + 4), '0, '0, 23, 6);
+      drain();
+      if (label_max_latency[6] != 7)
+        fail($sformatf("a load beside a queued store in bank %0d took %0d cycles", i % 8, label_max_latency[6]));
+    end
+
     // part of a doubleword stored, the whole doubleword loaded
     push(0, OP_STORE, a, {rnd(), rnd()}, 8'h0F, 11);
     push(1, OP_LOAD8, a, '0, '0, 11);
@@ -2198,6 +2317,21 @@ module scache_tb;
     run_sweep(CTRL_WRITEBACK, "sweep after every dirty line was evicted");
     if (!last_sweep_quiet || last_sweep_lines != 0)
       fail($sformatf("%0d lines swept after every dirty line was evicted", last_sweep_lines));
+
+    // dirty lines of set 9 pushed out by clean lines, and those pushed out in
+    // turn, in every way of every bank: a clean victim is never written back
+    /*verilator unroll_disable*/ for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 32; i++)
+        push(i % 2, OP_STORE, la(100 + 12 * round + i / 8, 9, i % 8) + 40'(8 * (i / 8)), {rnd(), rnd()}, 8'hFF, i % 32);
+      drain();
+      for (int i = 0; i < 32; i++) push(i % 2, OP_LOAD8, la(104 + 12 * round + i / 8, 9, i % 8));
+      drain();
+      for (int i = 0; i < 32; i++) push(i % 2, OP_LOAD8, la(108 + 12 * round + i / 8, 9, i % 8) + 32);
+      drain();
+    end
+    run_sweep(CTRL_WRITEBACK, "sweep after clean victims");
+    if (!last_sweep_quiet || last_sweep_lines != 0)
+      fail($sformatf("%0d lines swept after clean lines replaced clean victims", last_sweep_lines));
 
     // store misses to distinct lines of one bank: the store queue sets the rate
     l2_latency_min = 20;
@@ -2361,6 +2495,45 @@ module scache_tb;
       drain();
     end
     run_sweep(CTRL_WRITEBACK, "sweep after the streams");
+
+    // invalidating sweeps written just as both ports send loads to one bank,
+    // so that one of them waits in its port register: the walk must not start
+    // before they are done. Loads only, because an open store would hold the
+    // walk back anyway.
+    axi_w_delay_max = 0;
+    /*verilator unroll_disable*/ for (int round = 0; round < 32; round++) begin
+      int bank;
+      bank = round % 8;
+      for (int i = 0; i < 32; i++)
+        push(i % 2, OP_STORE, la(340, i / 8, i % 8) + 40'(8 * (round % 8)), {rnd(), rnd()}, 8'hFF, i % 32);
+      drain();
+      idle_cycles[0] = 0;
+      idle_cycles[1] = 0;
+      push(0, OP_LOAD8, la(340, 0, bank), '0, '0, -1, 0, round / 4);
+      push(1, OP_LOAD8, la(340, 0, bank) + 8, '0, '0, -1, 0, round / 4);
+      if (round % 4 >= 2) push(1, OP_LOAD16, la(340, 1, bank) + 16);
+      run_sweep(CTRL_INVALIDATE, "invalidating sweep as requests are taken");
+      drain();
+    end
+
+    // the same while port 0 streams hits and a miss of the port returns, so
+    // the port holds requests back to make room for the late beat
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    /*verilator unroll_disable*/ for (int round = 0; round < 20; round++) begin
+      for (int i = 0; i < 32; i++)
+        push(i % 2, OP_STORE, la(340, i / 8, i % 8) + 40'(8 * (round % 8)), {rnd(), rnd()}, 8'hFF, i % 32);
+      drain();
+      push(0, OP_LOAD32, la(350 + round, 5, 7));
+      for (int i = 0; i < 40; i++) push(0, OP_LOAD8, la(340, i % 4, round % 7) + 40'(8 * (i % 8)));
+      step(8 + 2 * round);
+      run_sweep(CTRL_INVALIDATE, "invalidating sweep as a late beat holds port 0");
+      drain();
+    end
+    l2_latency_min = 8;
+    l2_latency_max = 24;
+    axi_w_delay_max = 2;
+    run_sweep(CTRL_WRITEBACK, "sweep after requests that waited for the ports");
 
     // a sweep with nothing dirty
     run_sweep(CTRL_WRITEBACK, "empty sweep");
@@ -2589,6 +2762,46 @@ module scache_tb;
       axi_access(1'b1, 12'(REG_STATUS ^ (12'h4 << (i % 9))), 32'h0, 4'hF, value, resp);
     end
     axi_w_delay_max = 2;
+
+    // overlapped writes: each address or data several edges ahead of its
+    // partner, later writes' addresses offered before earlier data, and
+    // responses held back
+    step(8);
+    /*verilator unroll_disable*/ for (int round = 0; round < 24; round++) begin
+      int start;
+      overlap_ops.delete();
+      overlap_aw_edge.delete();
+      overlap_w_edge.delete();
+      /*verilator unroll_disable*/ for (int i = 0; i < 6; i++) begin
+        axi_op_t op;
+        op.write = 1'b1;
+        op.addr = i % 2 == round % 2 ? unmapped[(round + i) % 10] :
+                  (i % 4 == 1 ? REG_SWEEP_LINES : 12'(REG_WAVE_PENDING + 4 * (round + i)));
+        op.data = rnd();
+        op.strb = 4'hF;
+        op.id = '0;
+        overlap_ops.push_back(op);
+      end
+      overlap_lead = round % 12 - 5;
+      overlap_b_hold = round >= 12 ? 12 : 0;
+      overlap_aw = 0;
+      overlap_w = 0;
+      overlap_b = 0;
+      axi_overlap = 1'b1;
+      start = edge_n;
+      while (overlap_b < 6) begin
+        step();
+        if (int'(edge_n) - start > 400) begin
+          fail($sformatf("overlapped writes with lead %0d: %0d addresses, %0d data and %0d responses taken",
+                         overlap_lead, overlap_aw, overlap_w, overlap_b));
+          break;
+        end
+      end
+      axi_overlap = 1'b0;
+      step(4);
+    end
+    expect_register(REG_SWEEP_LINES, 32'h0, '1, "SWEEP_LINES after overlapped writes");
+
     axi_write(REG_ID, 32'h0);
     axi_write(REG_SWEEP_LINES, 32'hFFFF);
     axi_write(REG_ERROR_ADDR_LO, 32'h1234);
@@ -2755,6 +2968,8 @@ module scache_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    // the sweep run walks the lines more than sixty times
+    if (test_name == "sweep") max_edges = 80000;
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ name_hash(test_name);
     if (rng_state == 0) rng_state = 1;
     init_state();
