@@ -89,6 +89,25 @@ foreach inst $banks index {0 1 2 3 4 5 6 7} {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 1.08 -halo_width_y 1.08
 
+# Channels
+# The channels between the banks carry the wires into the banks' edges: fills into the east edges, the
+# upper banks' responses and write-backs out of their south edges, the lower banks' requests into their
+# north edges and the clock tree's branch points. Without a blockage the placer filled them with the S2
+# registers, the ordering counters and the L2 link's response registers, and the first detailed route of
+# the channel between banks 5 and 6 was predicted to leave over 7,000 violations. The blockages are soft,
+# so that repeaters at the banks' pins may still stand there, and leave the side margins open for the
+# clock trunk and the L2 pins.
+set bank_right [expr {$west_x + 3 * $column_pitch + $bank_width}]
+set lower_top [expr {$lower_y + $bank_height}]
+create_blockage -soft -region [list $west_x $lower_top $bank_right $upper_y]
+foreach column {0 1 2} {
+    set left [expr {$west_x + $column * $column_pitch + $bank_width}]
+    set right [expr {$west_x + ($column + 1) * $column_pitch}]
+    foreach bottom [list $lower_y $upper_y] {
+        create_blockage -soft -region [list $left $bottom $right [expr {$bottom + $bank_height}]]
+    }
+}
+
 # Scan flops
 # The swap comes before placement so that the placer sees the scan flops' size, and before the grid so that
 # the new flops join the supply nets. Stitching waits for a first placement.

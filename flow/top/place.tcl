@@ -7,6 +7,26 @@ read_db $::env(TOP_BUILD)/floorplan.odb
 read_sdc_strict $::env(TOP_SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Estimates
+# Long wires of the top run on M6 and M7 over the banks, and those layers have about a third of the
+# resistance of the platform's mean signal wire (12 against 32 ohm/um). Priced at the mean, the buses
+# between the banks and the strips looked three times slower than they route, and repair cut them into
+# chains of three to five repeaters. Short nets hardly feel the resistance either way.
+set_wire_rc -signal -layers {M6 M7}
+
+# The layout tool's repairs also buffer nets over and into hardened blocks against crosstalk, which no
+# limit of the specification asks for. On the first placement that took several thousand repeaters on the
+# bank buses. The hook turns that off; slew, capacitance and timing are still repaired.
+layout_repair_settings
+
+# Until the tree exists, the banks' clock pins are taken to be early by the bank's insertion delay, so
+# that the paths into and out of the banks are timed as they will be once the top's registers are
+# balanced against the banks' own. Without it the routed bank's views made every S6 to S7 path look
+# 190 to 220 ps late, and placement wound the request and return logic across the die.
+set insertion [bank_insertion]
+set_clock_latency [expr {-$insertion}] [bank_clock_pins]
+puts [format "place: bank insertion delay %.1f ps" $insertion]
+
 # First placement, ports free
 global_placement -skip_io -density 0.55
 
@@ -14,6 +34,7 @@ global_placement -skip_io -density 0.55
 # Seven core-domain chains on scan_in[70:64] and the clk_axi chain on scan_in[71], each in the order of a
 # serpentine over 5.4 um bands of the die.
 puts "place: scan chain lengths [scan_stitch 64 7 71 5.4]"
+scan_check_chains {64 65 66 67 68 69 70 71}
 
 # Pins
 # Requests and store status on the north edge, returns on the south edge, the L2 link on the east edge, and
@@ -32,9 +53,10 @@ proc ports_matching {patterns} {
     return $names
 }
 
-# The channel between the bank rows divides the side edges. The L2 link belongs to the south strip, so its
-# pins take the east edge below the channel, and the AXI block to the west end of the north strip, so its
-# pins take the west edge above it.
+# The channel between the bank rows divides the west edge. The AXI block sits at the west end of the north
+# strip, so its pins take the west edge above the channel. The L2 link belongs to the east end of the south
+# strip, and its pins take the lowest 80 um of the east edge on M4 and M6. With the whole lower half of the
+# edge open, the response pins went up to the channel and pulled the response and fill registers into it.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set bank_tops [lsort -integer -unique [lmap inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "scache_bank"} continue
@@ -46,15 +68,17 @@ set bank_bottoms [lsort -integer -unique [lmap inst [[ord::get_db_block] getInst
 }]]
 set channel_middle [expr {([lindex $bank_tops 0] + [lindex $bank_bottoms end]) / 2.0 / $dbu}]
 set die_top [expr {[[[ord::get_db_block] getDieArea] yMax] / double($dbu)}]
+set l2_top 80.0
 set_io_pin_constraint -pin_names [ports_matching {req*}] -region top:*
 set_io_pin_constraint -pin_names [ports_matching {ret*}] -region bottom:*
-set_io_pin_constraint -pin_names [ports_matching {l2_*}] -region right:0-$channel_middle
+set_io_pin_constraint -pin_names [ports_matching {l2_*}] -region right:0-$l2_top
 set_io_pin_constraint -pin_names [ports_matching {axi_*}] -region left:$channel_middle-$die_top
 set_io_pin_constraint -pin_names [ports_matching {clk_axi rst_n rst_axi_n scan_*}] -region left:*
 
-# The clock enters at the height of the channel, where its trunk runs east to the banks' clock pins.
-place_pin -pin_name clk -layer M4 -location [list 0 $channel_middle] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+# The clock enters at the height of the centroid of the banks' clock pins, where its trunk runs east.
+set clock_y [expr {[tcl::mathop::+ {*}[lmap iterm [bank_clock_iterms] { lindex [iterm_centre $iterm] 1 }]] / 8.0}]
+place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -force_to_die_boundary
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2
 
 # Placement
 global_placement -timing_driven -routability_driven -density 0.45
@@ -65,6 +89,7 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
 repair_timing -setup
+kit_placement_padding
 detailed_placement
 
 # Repair on trial routes
@@ -77,6 +102,7 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/congest
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
+kit_placement_padding
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -123,3 +149,6 @@ report_checks -path_delay max -to [get_pins -of_objects $bank_cells -filter "nam
 report_cell_usage > $reports/cells.rpt
 estimate_parasitics -placement
 puts "place: placement estimates: worst setup slack [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps"
+
+# Routability, predicted from a copy of the design routed without timing
+puts "place: routable [layout_routability $reports/crowd.rpt]"

@@ -181,3 +181,156 @@ proc scan_stitch {first count axi_bit band} {
     lappend lengths [llength $axi]
     return $lengths
 }
+
+# Buffers and inverters that repair may have put between a flop and the next one's SI, clock inverters
+# (CKINVDC) included, which repair also takes as strong inverters
+proc scan_is_repeater {inst} {
+    regexp {^(BUF|HB[1-4]|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+# The SI pins that a net reaches directly or through repeaters
+proc scan_next {net} {
+    set front [list $net]
+    set found {}
+    while {[llength $front]} {
+        set current [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $iterm
+            } elseif {[scan_is_repeater $inst]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend front $out
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The flops of the chain on scan_in[bit], in order
+proc scan_chain_flops {bit} {
+    set loads [scan_next [net_of_port scan_in\[$bit\]]]
+    set flops {}
+    while {[llength $loads] == 1} {
+        set flop [[lindex $loads 0] getInst]
+        lappend flops $flop
+        set loads [scan_next [[$flop findITerm QN] getNet]]
+    }
+    if {[llength $loads] > 1} {
+        error "scan: chain $bit forks after [llength $flops] flops"
+    }
+    return $flops
+}
+
+# Each of the top's chains runs from its scan_in to its scan_out, and together they hold every scan flop
+# of the top once.
+proc scan_check_chains {bits} {
+    set block [ord::get_db_block]
+    set seen 0
+    foreach bit $bits {
+        set flops [scan_chain_flops $bit]
+        if {![llength $flops]} {
+            error "scan: chain $bit is empty"
+        }
+        set net [[[lindex $flops end] findITerm QN] getNet]
+        set front [list $net]
+        set reached 0
+        while {[llength $front] && !$reached} {
+            set current [lindex $front 0]
+            set front [lrange $front 1 end]
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$bit\]"} {
+                    set reached 1
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {[$iterm isInputSignal] && [scan_is_repeater [$iterm getInst]]} {
+                    lappend front [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+        }
+        if {!$reached} {
+            error "scan: chain $bit ends after [llength $flops] flops, away from scan_out\[$bit\]"
+        }
+        incr seen [llength $flops]
+        puts "scan: chain $bit traced, [llength $flops] flops"
+    }
+    set total [llength [lsearch -all [lmap inst [$block getInsts] { string match SDF* [[$inst getMaster] getName] }] 1]]
+    if {$seen != $total} {
+        error "scan: the chains hold $seen of the top's $total scan flops"
+    }
+}
+
+# Orders the top's chains again once the clock tree stands, so that the flops of one leaf net follow each
+# other and their shift paths need no hold buffers. Leaf groups keep the order of the location stitching.
+# Unlike order_scan_chains_by_clock, this takes the chains by their scan_in bits, since the top's first
+# 64 bits pass through the banks.
+proc scan_order_by_clock {bits} {
+    set block [ord::get_db_block]
+    foreach bit $bits {
+        set flops [scan_chain_flops $bit]
+        if {![llength $flops]} {
+            error "scan: chain $bit is empty"
+        }
+        set head [[lindex [scan_next [net_of_port scan_in\[$bit\]]] 0] getNet]
+
+        # The path to scan_out begins where its repeaters stop being its own.
+        set tail [$block findBTerm scan_out\[$bit\]]
+        while 1 {
+            set net [$tail getNet]
+            set driver [$net getFirstDriverInst]
+            set fanout [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            if {$driver eq "NULL" || ![scan_is_repeater $driver] || $fanout > 1} break
+            set tail [$driver findITerm A]
+        }
+
+        set groups [dict create]
+        set rank 0
+        foreach flop $flops {
+            dict lappend groups [[$flop findITerm CLK] getNet] [list $rank $flop]
+            incr rank
+        }
+        set keyed [lmap {leaf members} $groups {
+            list [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}] $members
+        }]
+        set previous $head
+        foreach entry [lsort -real -index 0 $keyed] {
+            foreach member [lindex $entry 1] {
+                set flop [lindex $member 1]
+                set pin [$flop findITerm SI]
+                $pin disconnect
+                $pin connect $previous
+                set previous [[$flop findITerm QN] getNet]
+            }
+        }
+        $tail disconnect
+        $tail connect $previous
+        puts "scan: chain $bit of [llength $flops] flops in [dict size $groups] leaf groups"
+    }
+    puts "scan: [scan_remove_dead] repeaters left without loads removed"
+}
+
+# Removes the repeaters that drive nothing, and then those that fed only them
+proc scan_remove_dead {} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![scan_is_repeater $inst]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}

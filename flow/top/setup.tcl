@@ -5,11 +5,31 @@ source $::env(FLOW_COMMON)/checks.tcl
 set platform [kit_dir]
 set_thread_count $::env(TOP_THREADS)
 
-# Kit and bank views, slow corner
+# Settings and checks that only the layout tool knows are kept with its commands in tools/, which names
+# them in PNR_HOOKS: layout_repair_settings, layout_routability, layout_signoff_aim, layout_repair_routed
+# and layout_finish_route.
+if {![info exists ::env(PNR_HOOKS)] || $::env(PNR_HOOKS) eq ""} {
+    error "setup: PNR_HOOKS names no file of layout hooks"
+}
+source $::env(PNR_HOOKS)
+
+# Kit and bank views
+# Placement times the slow corner alone. The stages from the clock tree on set top_corners to {SS FF}
+# before sourcing this file, so that hold is repaired at FF while setup is kept at SS.
+if {![info exists top_corners]} {
+    set top_corners {SS}
+}
 read_kit_lef
 read_lef $::env(BANK_VIEWS)/scache_bank.lef
-read_kit_liberty SS
-read_liberty $::env(BANK_VIEWS)/scache_bank_SS.lib
+if {[llength $top_corners] == 1} {
+    read_kit_liberty $top_corners
+    read_liberty $::env(BANK_VIEWS)/scache_bank_${top_corners}.lib
+} else {
+    read_kit_corners $top_corners
+    foreach corner $top_corners {
+        read_liberty -corner $corner $::env(BANK_VIEWS)/scache_bank_${corner}.lib
+    }
+}
 kit_dont_use
 
 # Wires
@@ -18,3 +38,42 @@ source $platform/setRC.tcl
 # extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The bank's insertion delay, from its timing view at SS: the mean of the earliest and the latest clock
+# tree path at the sharpest clock edge. The top's own registers are clocked this much after the banks'
+# clock pins.
+proc bank_insertion {} {
+    set file [open $::env(BANK_VIEWS)/scache_bank_SS.lib]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind;" $text]
+        if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)} $text -> first]} {
+            error "setup: no $kind in the bank's SS view"
+        }
+        lappend values $first
+    }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+
+proc bank_clock_pins {} {
+    get_pins -of_objects [get_cells -filter "ref_name == scache_bank" *] -filter "name == clk"
+}
+
+proc bank_clock_iterms {} {
+    set iterms {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "scache_bank"} {
+            lappend iterms [$inst findITerm clk]
+        }
+    }
+    return $iterms
+}
+
+# Centre of an instance pin, in um
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}

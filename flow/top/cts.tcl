@@ -1,0 +1,408 @@
+# Clock trees of the top, then setup repair at SS and hold repair at FF
+
+set top_corners {SS FF}
+source $::env(TOP_FLOW)/setup.tcl
+source $::env(TOP_FLOW)/scan.tcl
+
+read_db $::env(TOP_BUILD)/placed.odb
+read_sdc_strict $::env(TOP_SDC)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -signal -layers {M6 M7}
+layout_repair_settings
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_cell BUFx16f_ASAP7_75t_L
+
+proc micron_of {value} {
+    expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# A buffer of the tree at a given place, driving the given instance pins
+proc tree_buffer {name location loads} {
+    set pins [lmap load $loads { get_pins $load }]
+    insert_buffer -buffer_cell $::clock_cell -load_pins $pins -location $location -buffer_name $name -net_name $name
+}
+
+proc cell_name {cell} {
+    get_full_name $cell
+}
+
+# Bank H-tree
+# The eight clock pins sit at the middle of the banks' north edges: the upper row's in the north strip, the
+# lower row's in the channel between the rows. Their centroid falls in the channel between banks 1 and 2,
+# at mid height of the upper row. From there the tree branches east and west to the channels between
+# banks 0 and 1 and between 2 and 3, then up to the north strip and down to the row channel, and each of
+# those four buffers drives the two clock pins on either side of it. Every branch of a level has the same
+# length to within 3 um, and every branch point lies in a channel or a strip.
+set pins {}
+foreach iterm [bank_clock_iterms] {
+    lassign [iterm_centre $iterm] x y
+    lappend pins [list $x $y "[[$iterm getInst] getName]/clk"]
+}
+set xs [lsort -real -unique [lmap pin $pins { lindex $pin 0 }]]
+set ys [lsort -real -unique [lmap pin $pins { lindex $pin 1 }]]
+if {[llength $xs] != 4 || [llength $ys] != 2} {
+    error "cts: the banks' clock pins do not form two rows of four ($xs / $ys)"
+}
+set centre_x [expr {([lindex $xs 0] + [lindex $xs 3]) / 2.0}]
+set centre_y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2.0}]
+
+# The level-two buffers stand one row above the pins, outside the banks' halo.
+set above 2.2
+set level_one {}
+foreach side {west east} columns {{0 1} {2 3}} {
+    set x [expr {([lindex $xs [lindex $columns 0]] + [lindex $xs [lindex $columns 1]]) / 2.0}]
+    set level_two {}
+    foreach row {lower upper} y $ys {
+        set loads [lmap pin $pins {
+            if {[lindex $pin 1] != $y || [lsearch -real $xs [lindex $pin 0]] ni $columns} continue
+            lindex $pin 2
+        }]
+        set buffer [tree_buffer clk_h2_${side}_${row} [list $x [expr {$y + $above}]] $loads]
+        lappend level_two "[cell_name $buffer]/A"
+    }
+    set buffer [tree_buffer clk_h1_${side} [list $x $centre_y] $level_two]
+    lappend level_one "[cell_name $buffer]/A"
+}
+set centre [tree_buffer clk_h0 [list $centre_x $centre_y] $level_one]
+puts [format "cts: bank H-tree rooted at %.2f %.2f, pins at x %s and y %s" $centre_x $centre_y $xs $ys]
+
+# Clock gates beside their registers
+# Placement left many clock gates near the middle of the north strip, and timing-driven placement spreads
+# the registers of some gates over much of the die: the 259 fill registers of the L2 link reach from the
+# east end of the south strip to the north strip, and the S2 registers of the lower banks lie partly in
+# the strips and partly in the side margins. A tree from one gate over such a spread came out 370 ps
+# deeper than the others. So the registers of each gate are grouped into squares of 80 um, a group of
+# fewer than four joins its nearest neighbour, and every group but the first gets a copy of the gate. Each
+# gate then stands at the centre of its registers. The copies share the gate's clock, enable and test
+# enable, so the logic is unchanged.
+proc centre {members} {
+    set count [llength $members]
+    list [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / $count}]
+}
+set square [expr {round(80.0 * $dbu)}]
+set copies 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend groups [list [expr {$x / $square}] [expr {$y / $square}]] [list $iterm $x $y]
+    }
+    if {![dict size $groups]} continue
+    foreach key [dict keys $groups] {
+        set members [dict get $groups $key]
+        if {[llength $members] >= 4 || [dict size $groups] == 1} continue
+        dict unset groups $key
+        lassign [centre $members] x y
+        set best ""
+        set nearest 0
+        dict for {other others} $groups {
+            lassign [centre $others] ox oy
+            set distance [expr {hypot($ox - $x, $oy - $y)}]
+            if {$best eq "" || $distance < $nearest} {
+                set best $other
+                set nearest $distance
+            }
+        }
+        dict lappend groups $best {*}$members
+    }
+    set index 0
+    dict for {key members} $groups {
+        lassign [centre $members] x y
+        if {$index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block $master "[$inst getName]_copy$index"]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set gated [odb::dbNet_create $block "[$net getName]_copy$index"]
+            [$gate findITerm GCLK] connect $gated
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $gated
+            }
+            incr copies
+        }
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
+        $gate setPlacementStatus PLACED
+        incr index
+    }
+}
+global_connect
+kit_placement_padding
+detailed_placement
+puts "cts: clock gates at their registers, $copies copies for registers more than 80 um apart"
+
+# Trees behind the clock gates
+# The tree builder is given every net behind a clock gate first, which it would otherwise leave as it is.
+# The gates are then grouped by the depth of their own trees, and the register taps are built for those
+# groups in a second pass.
+proc gated_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+set gated [gated_nets]
+clock_tree_synthesis -clk_nets $gated -max_skew 20 -no_inverters
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+
+proc pin_latency {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "cts: no arrival of $clock at $pin"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Depth at SS of a gate's tree, from its clock pin to the mean of a sample of its registers
+proc gate_depth {gate clock} {
+    set inst [[ord::get_db_block] findInst $gate]
+    set front [list [[$inst findITerm GCLK] getNet]]
+    set registers {}
+    while {[llength $front] && [llength $registers] < 16} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                lappend front [[$load findITerm Y] getNet]
+            } else {
+                lappend registers "[$load getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { pin_latency $pin $clock SS }]] / [llength $registers]}]
+    expr {$mean - [pin_latency $gate/CLK $clock SS]}
+}
+
+# Register taps
+# The other sinks of each clock port move to taps, one for the registers that no gate feeds and one for
+# each class of gates whose trees are alike in depth to within 25 ps. Each tap then gets a chain of
+# buffers of the depth that its class lacks against the deepest. The core taps stand beside the H-tree's
+# root and share its trunk from the west edge. The AXI taps stand by the clk_axi pin, next to the AXI block
+# at the west end of the north strip.
+proc clock_sinks {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }
+}
+
+proc tap_classes {port clock} {
+    set classes [dict create]
+    foreach sink [clock_sinks $port] {
+        set cell [file dirname $sink]
+        if {[string match clk_h0* $cell]} continue
+        if {[string match ICG* [get_property [get_cells $cell] ref_name]]} {
+            dict lappend classes [expr {int([gate_depth $cell $clock] / 25.0)}] $sink
+        } else {
+            dict lappend classes registers $sink
+        }
+    }
+    return $classes
+}
+
+set clock_port [[$block findBTerm clk] getBBox]
+set root_x [expr {[micron_of [$clock_port xMax]] + 2.5}]
+set axi_y [micron_of [[[$block findBTerm clk_axi] getBBox] yMax]]
+set taps [dict create]
+foreach port {clk clk_axi} location [list [list $centre_x $centre_y] [list $root_x $axi_y]] {
+    dict for {class sinks} [tap_classes $port $port] {
+        set tap [tree_buffer ${port}_tap_$class $location $sinks]
+        dict lappend taps $port [cell_name $tap]
+        puts "cts: $port tap $class with [llength $sinks] sinks"
+    }
+}
+set root [tree_buffer clk_root [list $root_x $centre_y] \
+    [concat [list "[cell_name $centre]/A"] [lmap tap [dict get $taps clk] { string cat $tap /A }]]]
+
+# Trees of the taps
+set tap_nets [lmap tap [concat {*}[dict values $taps]] {
+    [[[$block findInst $tap] findITerm Y] getNet] getName
+}]
+clock_tree_synthesis -clk_nets $tap_nets -max_skew 20 -no_inverters
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Spread of the register arrivals of a clock at a corner: earliest, mean and latest
+proc arrival_spread {clock corner} {
+    set times [dict values [dict get [::clock_arrival::sinks $clock] $corner]]
+    list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times]
+}
+foreach clock {clk clk_axi} {
+    puts [format "cts: %s registers from %.1f over %.1f to %.1f ps at SS" $clock {*}[arrival_spread $clock SS]]
+}
+
+# Balance
+# A bank's registers are clocked its insertion delay after its clock pin, so the top's registers are to be
+# clocked that much after the mean arrival at the banks' pins, at SS. Each tap's registers get a chain of
+# buffers ahead of the tap until their mean arrival meets the latest tap's. If the banks then come early,
+# the H-tree's root gets a chain instead. The AXI registers are timed with the core ones as one synchronous
+# pair and are brought to the same arrival.
+proc bank_pin_mean {corner} {
+    set times [lmap iterm [bank_clock_iterms] { pin_latency "[[$iterm getInst] getName]/clk" clk $corner }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Mean arrival at SS of up to 64 registers of a tap, a few from each branch of its tree
+proc tap_mean {tap clock} {
+    set registers {}
+    set front [list [[[[ord::get_db_block] findInst $tap] findITerm Y] getNet]]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        set taken 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend front [[$load findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend front [[$load findITerm GCLK] getNet]
+            } elseif {$taken < 2} {
+                lappend registers "[$load getName]/[[$iterm getMTerm] getName]"
+                incr taken
+            }
+        }
+    }
+    set registers [lrange $registers 0 63]
+    expr {[tcl::mathop::+ {*}[lmap pin $registers { pin_latency $pin $clock SS }]] / [llength $registers]}
+}
+
+# Buffers ahead of the given pins, next to the first of them, until gap (a command that gives the time
+# still missing, in ps) is met to within half a buffer's delay. Returns the buffers added.
+proc delay_chain {loads name gap} {
+    set first [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
+    lassign [iterm_centre $first] x y
+    set added {}
+    set step 0.0
+    set missing [{*}$gap]
+    while {$missing > $step / 2.0} {
+        set count [expr {$step > 0 ? max(1, round($missing / $step)) : 1}]
+        set before $missing
+        for {set i 0} {$i < $count} {incr i} {
+            set buffer ${name}_[llength $added]
+            set head [get_full_name [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $loads] \
+                -location [list $x $y] -buffer_name $buffer -net_name $buffer]]
+            lappend added $head
+            set loads [list $head/A]
+        }
+        estimate_parasitics -placement
+        set missing [{*}$gap]
+        if {$before - $missing <= 0} {
+            error "cts: delay buffers ahead of $head gained nothing"
+        }
+        set step [expr {($before - $missing) / $count}]
+    }
+    return $added
+}
+
+proc tap_gap {tap clock target} {
+    expr {$target - [tap_mean $tap $clock]}
+}
+proc bank_gap {target} {
+    expr {$target - [bank_pin_mean SS] - $::insertion}
+}
+
+set insertion [bank_insertion]
+set target [expr {[bank_pin_mean SS] + $insertion}]
+dict for {clock names} $taps {
+    foreach tap $names {
+        set target [expr {max($target, [tap_mean $tap $clock])}]
+    }
+}
+set chains {}
+dict for {clock names} $taps {
+    foreach tap $names {
+        lappend chains {*}[delay_chain [list $tap/A] ${tap}_delay [list tap_gap $tap $clock $target]]
+    }
+}
+lappend chains {*}[delay_chain [list "[cell_name $centre]/A"] clk_bank_delay [list bank_gap $target]]
+puts [format "cts: taps and banks balanced at %.1f ps with %d delay buffers" $target [llength $chains]]
+
+# Legal places for the hand-placed buffers
+kit_placement_padding
+detailed_placement
+
+# Hand-placed cells stay where they are, and no repair resizes or removes them.
+set hand_placed [get_cells {clk_h* clk_root* clk_tap_* clk_axi_tap_* clk_bank_delay_*}]
+foreach cell $hand_placed {
+    [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
+}
+set_dont_touch $hand_placed
+estimate_parasitics -placement
+foreach clock {clk clk_axi} {
+    puts [format "cts: %s registers from %.1f over %.1f to %.1f ps at SS" $clock {*}[arrival_spread $clock SS]]
+}
+
+# Constraints again, so that the port budgets count from the tree's mean arrival
+read_sdc_strict $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Scan order by clock leaf
+# The chains were stitched by location before the tree existed. Reordered by leaf net, nearly every shift
+# path stays within one leaf and needs no hold buffer.
+set scan_width [llength [get_ports scan_in*]]
+set top_chains [lmap offset {8 7 6 5 4 3 2 1} { expr {$scan_width - $offset} }]
+scan_check_chains $top_chains
+scan_order_by_clock $top_chains
+scan_check_chains $top_chains
+estimate_parasitics -placement
+
+# Repair
+# On placement estimates, which read the short nets of the strips faster than they route. The repair on
+# global routes in the next stage closes most of that.
+set hold_margin 5
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+kit_placement_padding
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Checks
+check_macros
+check_supplies
+
+# Reports
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+report_clock_skew -digits 1 > $reports/cts_skew.rpt
+report_clock_latency -digits 1 > $reports/cts_latency.rpt
+report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 20 -digits 1 > $reports/cts_hold.rpt
+foreach corner {SS FF} {
+    puts [format "cts: %s worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner]]
+}
+foreach clock {clk clk_axi} {
+    puts [format "cts: %s mean register arrival %.1f ps at SS, %.1f ps at FF" $clock \
+        [mean_clock_arrival $clock SS] [mean_clock_arrival $clock FF]]
+}
+puts [format "cts: bank clock pins at %.1f ps at SS, %.1f ps at FF" [bank_pin_mean SS] [bank_pin_mean FF]]
+
+write_db $::env(TOP_BUILD)/cts.odb
+write_def $::env(TOP_BUILD)/cts.def

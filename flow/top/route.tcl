@@ -1,0 +1,70 @@
+# Global route with timing repair on its estimates, then detailed route
+
+set top_corners {SS FF}
+source $::env(TOP_FLOW)/setup.tcl
+source $::env(TOP_FLOW)/scan.tcl
+
+read_db $::env(TOP_BUILD)/cts.odb
+set ::clock_tree_built 1
+read_sdc_strict $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+layout_repair_settings
+
+# Sign-off also counts the delay that switching neighbours add to long wires. Its timing put the worst
+# bank-to-L2-link path 75 ps later than this tool's own, so the repairs below aim at sign-off's reading.
+layout_signoff_aim
+
+# Global route
+# Signals route on M2 to M7, with M1 for the cells' own pins, and the clock on M4 to M7. M8 and M9 carry
+# only the grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+global_route -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+    puts [format "route: before repair, %s worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+# Repair on routed estimates
+# Only the nets that the repair touched are routed again when the session ends.
+set hold_margin 5
+set setup_margin 20
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+kit_placement_padding
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+    puts [format "route: after repair, %s worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so the check can only confirm that there is nothing to
+# repair. It stays in the flow for a kit that has them.
+set antennas [check_antennas -report_file $reports/route_antenna_global.rpt]
+if {$antennas > 0} {
+    repair_antennas
+}
+
+# Detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Repair on extracted wires
+# Global-route estimates read the bank-to-L2-link paths up to 30 ps better than extraction, which left
+# four of them short at SS. The repair routes and extracts again after each round, and keeps 20 ps of
+# setup and 10 ps of hold in hand for the fillers and for extraction at sign-off, whose hold on a request
+# input came 8 ps below this tool's.
+layout_repair_routed 20 10 $platform/rcx_patterns.rules
+set left [layout_finish_route]
+check_antennas -report_file $reports/route_antenna.rpt
+puts "route: $left violations left after the detailed route"
+
+check_placement -verbose
+write_db $::env(TOP_BUILD)/routed.odb
+write_def $::env(TOP_BUILD)/routed.def
