@@ -42,6 +42,9 @@ export PNR_TREE_SKEW = -max_skew
 export PNR_TREE_BUFFERS = -no_inverters
 export PNR_HOLD_MISSED = -hold_missed_only
 
+# Commands of the layout tool that the level flows call by name (PNR_HOOKS)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Simulation
 # $(SIMULATE) FILES.f TOP [gates] [plusargs] runs a file list in four states; tools/simulate.sh holds its options.
 SIMULATE = sh tools/simulate.sh
