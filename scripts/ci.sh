@@ -14,17 +14,19 @@ step() {
     shift
     local log=build/ci/$name.log
     local start=$SECONDS
+    local ok=1
     echo "=== $name: $*"
     if "$@" > "$log" 2>&1; then
         passed=$((passed + 1))
         echo "--- $name: PASS ($((SECONDS - start)) s)"
     else
+        ok=0
         failed=$((failed + 1))
         failures+=("$name")
         echo "--- $name: FAIL ($((SECONDS - start)) s)"
     fi
     grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:|equivalence:|---|fault |RESET X)" "$log" | head -60 || true
-    if [ "${failures[-1]:-}" = "$name" ]; then
+    if [ "$ok" -eq 0 ]; then
         tail -25 "$log"
     fi
 }
