@@ -66,11 +66,47 @@ cells' area without fill. The records explain the runs that decided something.
      -
      - Bank: clock tree, route, GDS and sign-off
    * - Bank, store queue depth 4
-     - route
-     - +48.5
+     - sign-off, PASS
+     - +79.6
      - 0
-     - +4.8
+     - +3.6
+     - 0
+     - 0
+     - 3,708
+     - runs/scache_bank_signoff.txt
+   * - Top, first placement
+     - placement
+     - +37.3
+     - 0
+     -
+     - 0
+     -
+     -
+     - Top: buffers and routability of the placed top
+   * - Top, wires on M6 and M7, channels blocked
+     - placement
+     - +53.7
+     - 0
+     -
+     - 0
+     -
+     -
+     - Top: buffers and routability of the placed top
+   * - Top, clock tree run 4
+     - route
+     - -258
+     -
+     -
+     - 0
+     -
+     -
+     - Top: clock trees and their balance against the banks
+   * - Top, repair on extracted wires
+     - sign-off without levels
+     - -55.9
+     - -55.9
+     - -2.6
      - 0
      - 0
      -
-     - this table; sign-off below
+     - Top: routing, fill and GDS; runs/scache_signoff.txt
