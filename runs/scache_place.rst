@@ -97,7 +97,7 @@ What failed or was not checked
 ------------------------------
 
 - The "before" column is the committed flow on the placed bank's views of that time (no insertion delay),
-  the "after" column the present flow on the routed bank's views. The brief's first figures (38,477
+  the "after" column the present flow on the routed bank's views. The first placement's figures (38,477
   buffers, about 53,000 violations) came from an older netlist.
 - The south strip is now the most crowded region, around the S7 logic and the return pins
   (x 140 to 260 um). The routed top has no violations, so it was left as it is.
