@@ -33,6 +33,10 @@ balancing again on global routes made it worse (-318 ps), since the repairs need
 little. So the repair after the tree stays on placement estimates, only the hand-placed cells are locked,
 and the global-route repair of the next stage keeps 20 ps in hand.
 
+One register gets useful skew after the balance: ``u_l2_link.line_written``, which sign-off read 23 to
+56 ps short behind the banks' ``wb_line`` outputs while its own outputs keep over 200 ps, is clocked
+55 ps later through a chain of three BUFx4f (see the sign-off record).
+
 The scan chains are ordered again by clock leaf after the tree. The first attempt cut six of the eight
 chains short: the walk from flop to flop stopped at clock inverters (``CKINVDCx20``) that repair had put
 on scan paths. The top's own walker now follows them, and every stage checks that each chain runs from

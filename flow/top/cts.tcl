@@ -158,7 +158,7 @@ proc gated_nets {} {
     return $nets
 }
 set gated [gated_nets]
-clock_tree_synthesis -clk_nets $gated -max_skew 20 -no_inverters
+clock_tree_synthesis -clk_nets $gated {*}[tool_option PNR_TREE_SKEW 20] {*}[tool_option PNR_TREE_BUFFERS]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -239,7 +239,7 @@ set root [tree_buffer clk_root [list $root_x $centre_y] \
 set tap_nets [lmap tap [concat {*}[dict values $taps]] {
     [[[$block findInst $tap] findITerm Y] getNet] getName
 }]
-clock_tree_synthesis -clk_nets $tap_nets -max_skew 20 -no_inverters
+clock_tree_synthesis -clk_nets $tap_nets {*}[tool_option PNR_TREE_SKEW 20] {*}[tool_option PNR_TREE_BUFFERS]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -356,6 +356,26 @@ foreach clock {clk clk_axi} {
     puts [format "cts: %s registers from %.1f over %.1f to %.1f ps at SS" $clock {*}[arrival_spread $clock SS]]
 }
 
+# Later clock for the sweep's line count
+# u_l2_link.line_written compares each bank's write-back line with that bank's last line, 15 gates behind
+# the banks' wb_line outputs. Sign-off read it 56 ps and, with more margin in the repairs, 23 ps short at
+# SS, while its own outputs into the sweep's line count keep over 200 ps and its hold at FF 47 ps. Its
+# clock pin gets a chain of buffers of its own, 45 ps later at SS.
+set skewed [get_full_name [get_pins -of_objects [get_cells u_l2_link.line_written*] -filter "name == CLK"]]
+set skew_target [expr {[pin_latency $skewed clk SS] + 45.0}]
+proc skew_gap {} {
+    expr {$::skew_target - [pin_latency $::skewed clk SS]}
+}
+set skew_chain [delay_chain [list $skewed] clk_skew_line_written skew_gap]
+kit_placement_padding
+detailed_placement
+foreach cell [get_cells $skew_chain] {
+    [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells $skew_chain]
+puts [format "cts: %s clocked %.1f ps later with %d buffers" $skewed \
+    [expr {[pin_latency $skewed clk SS] - $skew_target + 45.0}] [llength $skew_chain]]
+
 # Constraints again, so that the port budgets count from the tree's mean arrival
 read_sdc_strict $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -376,7 +396,7 @@ estimate_parasitics -placement
 # global routes in the next stage closes most of that.
 set hold_margin 5
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[tool_option PNR_HOLD_MISSED]
 kit_placement_padding
 detailed_placement
 check_placement -verbose

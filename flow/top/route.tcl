@@ -10,9 +10,12 @@ read_sdc_strict $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 layout_repair_settings
 
-# Sign-off also counts the delay that switching neighbours add to long wires. Its timing put the worst
-# bank-to-L2-link path 75 ps later than this tool's own, so the repairs below aim at sign-off's reading.
-layout_signoff_aim
+# The constraints cut every path from scan_in in functional mode, so no repair saw the paths from scan_in
+# to the first flop of each of the top's chains, and shift mode found their hold short by up to 92 ps.
+# Here the cut is narrowed to the banks' scan inputs, whose views keep their arcs whatever scan_en is.
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -from [get_ports scan_in*] \
+    -to [get_pins -of_objects [get_cells -filter "ref_name == scache_bank" *] -filter "name =~ scan_in*"]
 
 # Global route
 # Signals route on M2 to M7, with M1 for the cells' own pins, and the clock on M4 to M7. M8 and M9 carry
@@ -34,7 +37,7 @@ set setup_margin 20
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[tool_option PNR_HOLD_MISSED]
 kit_placement_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt

@@ -2,12 +2,13 @@
 
 source $::env(FLOW_COMMON)/kit.tcl
 source $::env(FLOW_COMMON)/checks.tcl
+source $::env(FLOW_COMMON)/options.tcl
 set platform [kit_dir]
 set_thread_count $::env(TOP_THREADS)
 
 # Settings and checks that only the layout tool knows are kept with its commands in tools/, which names
-# them in PNR_HOOKS: layout_repair_settings, layout_routability, layout_signoff_aim, layout_repair_routed
-# and layout_finish_route.
+# them in PNR_HOOKS: layout_repair_settings, layout_routability, layout_repair_routed and
+# layout_finish_route.
 if {![info exists ::env(PNR_HOOKS)] || $::env(PNR_HOOKS) eq ""} {
     error "setup: PNR_HOOKS names no file of layout hooks"
 }

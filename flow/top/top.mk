@@ -16,7 +16,8 @@ BANK_RELEASE = $(BANK_BUILD)/abstract/scache_bank.lef $(foreach corner,SS TT FF,
 TOP_SOURCES = $(filter-out rtl/scache_bank%.sv,$(wildcard rtl/*.sv))
 TOP_SDC := constraints/scache.sdc
 TOP_FLOW := flow/top
-TOP_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl \
+TOP_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/options.tcl \
+	$(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl \
 	$(LAYOUT_HOOKS)
 
 # The bank's RTL declares the box for synthesis. Its timing view joins once the bank flow has written it.
