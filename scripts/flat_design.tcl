@@ -96,9 +96,13 @@ proc unannotated_drivers {} {
         if {![llength $object]} {
             set object [get_ports -quiet $name]
         }
+        if {![llength $object]} {
+            lappend loaded $name
+            continue
+        }
+        # An output that the netlist leaves unconnected, such as a full adder's unused sum, drives nothing.
         set net [get_nets -quiet -of_objects $object]
         if {![llength $net]} {
-            lappend loaded $name
             continue
         }
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
