@@ -20,9 +20,11 @@ TOP_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl fl
 	$(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl \
 	$(LAYOUT_HOOKS)
 
-# The bank's RTL declares the box for synthesis. Its timing view joins once the bank flow has written it.
+# The bank's RTL declares the box for synthesis, and its slow timing view gives synthesis the bank's pin
+# timing. The view is a prerequisite, so that a build from nothing makes the bank's release before it
+# synthesizes the top: a netlist synthesized without it differed from one synthesized with it.
 TOP_BOXES = $(wildcard rtl/scache_bank.sv)
-TOP_BANK_LIB = $(wildcard $(BANK_VIEWS)/scache_bank_SS.lib)
+TOP_BANK_LIB = $(BANK_VIEWS)/scache_bank_SS.lib
 
 TOP_ENV = FLOW_COMMON=flow/common TOP_FLOW=$(TOP_FLOW) TOP_BUILD=$(TOP_OUT) BANK_VIEWS=$(BANK_VIEWS) \
 	TOP_THREADS=$(THREADS) TOP_NETLIST=$(TOP_OUT)/synth.v TOP_SDC=$(TOP_SDC) PNR_HOOKS=$(LAYOUT_HOOKS)
