@@ -18,10 +18,67 @@ proc micron_of {value} {
     expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
 }
 
-# A buffer of the tree at a given place, driving the given instance pins
+# A buffer of the tree at a given place, driving the given instance pins. It is fixed at once on the nearest
+# free sites of the row under that place, so that the legalization after the tree moves the logic out of its
+# way instead of moving the buffer: in a full channel it would otherwise be pushed tens of microns along the
+# channel, and one branch of the H-tree would come out far longer than its twin.
 proc tree_buffer {name location loads} {
     set pins [lmap load $loads { get_pins $load }]
-    insert_buffer -buffer_cell $::clock_cell -load_pins $pins -location $location -buffer_name $name -net_name $name
+    set buffer [insert_buffer -buffer_cell $::clock_cell -load_pins $pins -location $location -buffer_name $name \
+        -net_name $name]
+    fix_on_row [[ord::get_db_block] findInst [get_full_name $buffer]] {*}$location
+    return $buffer
+}
+
+# Place an instance with its centre as near (x, y) in um as the rows there allow, clear of every fixed or
+# firm instance, and hold it there. The row under the place is tried first, then the rows above and below it
+# in turn.
+proc fix_on_row {inst x y} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set width [[$inst getMaster] getWidth]
+    set target_x [expr {round($x * $dbu) - $width / 2}]
+    set target_y [expr {round($y * $dbu)}]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$target_x < [$box xMin] || $target_x + $width > [$box xMax]} continue
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend rows [list [expr {abs($centre - $target_y)}] $row]
+    }
+    set obstacles {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+        set other_box [$other getBBox]
+        lappend obstacles [list [$other_box xMin] [$other_box xMax] [$other_box yMin] [$other_box yMax]]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $rows] 0 19] {
+        set row [lindex $entry 1]
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set row_y [$box yMin]
+        set row_top [$box yMax]
+        set base [expr {[$box xMin] + (($target_x - [$box xMin]) / $site) * $site}]
+        for {set step 0} {$step < 200} {incr step} {
+            set left [expr {$base + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
+            if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+            set clear 1
+            foreach span $obstacles {
+                lassign $span x0 x1 y0 y1
+                if {$left < $x1 && $left + $width > $x0 && $row_y < $y1 && $row_top > $y0} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $left $row_y
+                $inst setPlacementStatus FIRM
+                return
+            }
+        }
+    }
+    error "cts: no free sites for [$inst getName] near $x $y"
 }
 
 proc cell_name {cell} {

@@ -61,9 +61,11 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_
 # Repair on extracted wires
 # Global-route estimates read the bank-to-L2-link paths up to 30 ps better than extraction, which left
 # four of them short at SS. The repair routes and extracts again after each round, and keeps 20 ps of
-# setup and 10 ps of hold in hand for the fillers and for extraction at sign-off, whose hold on a request
-# input came 8 ps below this tool's.
-layout_repair_routed 20 10 $platform/rcx_patterns.rules
+# setup and 20 ps of hold in hand for the fillers and for extraction at sign-off. With 10 ps of hold in
+# hand, sign-off read 23 input paths from l2_rsp_data into the L2 link's response register up to 2.2 ps
+# short at FF, 12 ps below this tool's reading: those registers sit behind a clock gate 77 ps after the
+# register that the port budgets count from, so their hold rests on the repair's buffers alone.
+layout_repair_routed 20 20 $platform/rcx_patterns.rules
 set left [layout_finish_route]
 check_antennas -report_file $reports/route_antenna.rpt
 puts "route: $left violations left after the detailed route"
