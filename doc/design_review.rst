@@ -174,3 +174,76 @@ The review also led to these changes, which need no row:
 * Vertical runs over the banks use M7, since M6 is horizontal.
 * The IR budget moved to 0.4% in the bank and 1.6% in the top, because a top share of 1.5% was judged at
   risk.
+
+Second review of the plan
+=========================
+
+A second reading of the plan against the requirements gave five more cases, each worked by hand. Each now
+has a directed case in the bench, named as ``+test=NAME`` and run inside the bench run given, and each
+case's check was seen to fail on a deliberately wrong expectation. Four were already handled by the design
+as built and pass without change; the fifth failed and was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR14. Victim beside a queued store or a waiting replay
+     - A store hits way 0 and waits behind other stores while loads hit ways 1 and 2 of the set, so the
+       pseudo-LRU points at way 0. A miss in the set then takes way 0, because the plan skipped only ways
+       with a fill pending, and the store writes into the new line or is lost. A request waiting to replay
+       after its fill is exposed the same way.
+     - high
+     - Already handled by the rule of DR12 as built: a way is busy while any request to its line waits in
+       the store queue with its way known (a hit, a replay after its fill, a read-modify-write), and a miss
+       with no free way waits. The Specification now names the replay too.
+     - ``victims`` in ``+test=misses``: stores and atomics behind 0 to 3 stores, hits that turn the
+       pseudo-LRU to their way, then a miss; a starved replay the same way. Loads and a write-back sweep
+       find each store once in its line. Passes.
+   * - DR15. Invalidate ahead of accepted loads
+     - On a clean, idle cache a load that will miss is accepted one cycle before the invalidate command.
+       The ordering counters count only stores and atomics, so if the engine tested them and the banks'
+       ``idle`` alone it would finish before the load's fill, which would then leave a valid line after
+       the command.
+     - high
+     - Already handled: the engine also waits for empty skids and S2, a bank's ``idle`` covers its S2
+       register and its miss, and the conditions must hold for four cycles, which covers the registered
+       flags' delay.
+     - ``invalidate`` in ``+test=sweep``: load and command 3 edges apart either way, at both phases of
+       ``clk_axi``; after another cache changes the line in L2 a new load fetches the new bytes. Passes.
+   * - DR16. Old dirty mask after a write-back without invalidate
+     - A line's bytes 0 to 7 are written back and the line stays valid. If its dirty row were cleared only
+       on a fill, a later store of byte 8 would send bytes 0 to 8 at the next write-back and overwrite what
+       another cache had since written to bytes 0 to 7 in L2.
+     - high
+     - Already handled: a sweep read-out clears the line's dirty row with its summary bit. The
+       Specification now states what follows for a later store.
+     - ``writeback`` in ``+test=sweep``: the second write-back sends one beat with mask 0x100 and L2 keeps
+       the other cache's bytes. Passes.
+   * - DR17. Late beat starved by the other port
+     - A late beat for port 0 waits in bank 0 while port 1 sends bank 0 a hit in every cycle. If the
+       withheld acceptance freed only return port 0, bank 0's single ``rsp_*`` output would carry port 1's
+       on-time hit in that slot and the late beat could wait for as long as port 1 streams.
+     - high
+     - Already handled: a grant is a slot of the bank's own in S2, ahead of both ports, so port 1's hit to
+       that bank meets a bank conflict and the bank's output is free for the late beat. The Specification
+       now gives the bound of 31 cycles from the line's last fill beat.
+     - ``late`` in ``+test=misses``: 3,000 cycles of both streams with six misses; every late beat returned
+       19 cycles after its fill, every other hit of port 0 in 7. Passes.
+   * - DR18. Reset assertion between edges
+     - A reset input falls just before an edge while the domain runs. The synchronizer's output fell at
+       once, into the data inputs of synchronously reset flops and into the ready gating, so flops of one
+       domain could clear at different edges or go metastable, and a half-cleared AXI command could start a
+       sweep or leave the request ports closed. Timing analysis and RTL simulation both passed it.
+     - high
+     - Two plain flops after each synchronizer, in its own domain, drive the synchronous resets and the
+       ready gating, so assertion reaches the domain at an edge. The ports stop from the third edge after
+       the reset falls and open within five edges after it rises (Interface document, Resets).
+     - ``reset_phases`` in ``+test=resets``: each reset falls and rises alone at eight points between edges
+       under traffic; no output moves between edges of its own clock and no sweep starts. Failed on the
+       earlier RTL ("an AXI output changed at 264.625 ns, between edges of clk_axi"), passes now; the
+       four-state reset simulation passes too.

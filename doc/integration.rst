@@ -25,12 +25,15 @@ In shift mode both clocks run at 100 MHz and no chain crosses between them.
 Resets
 ======
 
-``rst_n`` and ``rst_axi_n`` are active low and asynchronous, and the block synchronizes them with three
-two-flop synchronizers: ``rst_n`` on ``clk``, ``rst_axi_n`` on ``clk_axi``, and ``rst_n`` once more on
-``clk_axi`` for the AXI ready outputs. So after ``rst_n`` rises the request ports open within 3 edges of
-``clk``, and the AXI port within 2 edges of ``clk_axi``. Either reset may be asserted alone, and the Interface
-document, section Resets, gives what each does to the other domain. A reset pulse must last at least one
-period of its clock. At power-up both are held low until the clocks run.
+``rst_n`` and ``rst_axi_n`` are active low and may change at any time. The block synchronizes them with
+three synchronizers: ``rst_n`` on ``clk``, ``rst_axi_n`` on ``clk_axi``, and ``rst_n`` once more on
+``clk_axi`` for the AXI ready outputs. Each is two flops that assert asynchronously and two plain flops after
+them, so the domain sees the reset assert and release at its clock's edges. The ports stop taking transfers
+from the third edge of their clock after the reset falls, and after the reset rises the request ports open
+within 5 edges of ``clk`` and the AXI port within 5 edges of ``clk_axi``. Either reset may be asserted alone,
+and the Interface document, section Resets, gives what each does to the other domain. A reset pulse must last
+at least one period of its clock. At power-up both are held low until the clocks have run for at least four
+edges, since the last two flops of each synchronizer have no reset of their own.
 
 A core reset invalidates all lines, and dirty data is lost with it. If L2 must keep the data, software
 writes ``CTRL`` = 0x1 and waits for ``STATUS.BUSY`` to read 0 before asserting ``rst_n``.

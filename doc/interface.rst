@@ -622,8 +622,11 @@ afterwards.
 Resets
 ======
 
-Each reset asserts asynchronously. No port takes a transfer at an edge where its reset is asserted, and the
-AXI port takes none while the core domain is in reset either.
+Each reset input may fall at any time. Its synchronizer asserts at once, and two more flops carry the
+reset to the domain at its clock's edges (see the Specification, Clocks, resets and modes), so no output
+moves between edges. Counting *e1* as the first rising edge of the domain's clock after the reset input
+falls, a port may still take a transfer at *e1* and *e2*, and takes none from *e3* on while the reset lasts.
+The AXI port also takes none while the core domain is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -632,21 +635,22 @@ AXI port takes none while the core domain is in reset either.
    * -
      - ``rst_n`` alone
      - ``rst_axi_n`` alone
-   * - Low as soon as the reset asserts
-     - ``req0_ready``, ``req1_ready``, ``l2_rsp_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``
+   * - Low after *e2*
+     - ``req0_ready``, ``req1_ready``, ``l2_rsp_ready``; ``axi_awready``, ``axi_wready``, ``axi_arready``
+       after the second ``clk_axi`` edge
      - ``axi_awready``, ``axi_wready``, ``axi_arready``
-   * - Low from the first rising edge in reset on
+   * - Low after *e3*
      - ``ret0_valid``, ``ret1_valid``, ``l2_req_valid``, ``req_store_pending``
      - ``axi_bvalid``, ``axi_rvalid``
    * - Until
-     - the core synchronizer releases, at most 3 rising edges of ``clk`` after ``rst_n`` rises. The AXI
-       readies follow a copy of ``rst_n`` synchronized to ``clk_axi`` and rise within 2 rising edges of
+     - the core synchronizer releases, at most 5 rising edges of ``clk`` after ``rst_n`` rises. The AXI
+       readies follow a copy of ``rst_n`` synchronized to ``clk_axi`` and rise within 5 rising edges of
        ``clk_axi`` after ``rst_n`` rises.
-     - the synchronizer releases, at most 3 rising edges of ``clk_axi`` after ``rst_axi_n`` rises
+     - the synchronizer releases, at most 5 rising edges of ``clk_axi`` after ``rst_axi_n`` rises
    * - Lost
      - all lines (they become invalid, dirty data included), queued and in-flight requests, returns not yet
-       given, a running sweep, all counts and counters, and the error capture. A beat sampled at the first
-       edge in reset counts as given.
+       given, a running sweep, all counts and counters, and the error capture, including what was
+       taken at *e1* to *e3*. A beat sampled up to *e3* counts as given.
      - AXI transactions in progress. A ``CTRL`` write whose handshake completed before the reset still
        takes effect.
    * - The other domain
@@ -659,5 +663,5 @@ AXI port takes none while the core domain is in reset either.
      - An AXI transfer offered when the readies rise is taken normally.
 
 While ``rst_n`` is asserted the L2 side drops all outstanding responses for this cache. That includes a
-read that L2 accepts at the first edge in reset. A request that is presented but not accepted when the reset
+read that L2 accepts at *e1* to *e3*. A request that is presented but not accepted when the reset
 takes hold is withdrawn, so ``l2_req_valid`` falls without a transfer.

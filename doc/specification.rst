@@ -262,8 +262,9 @@ Miss queue and victim choice
 A request whose line is not valid allocates one of four miss entries, unless its line already has one, in
 which case it waits in that entry. The victim is the lowest invalid way of the set that is not busy, else the
 pseudo-LRU way, stepping round the busy ways at each level of the tree. A way is busy while a miss entry holds
-it or while a hit to its line still waits in the store queue, which includes a read-modify-write between its
-read and its write. Without that last rule, a miss could take the way of a line whose store had read its row,
+it, or while a request to its line waits in the store queue with its way known: a hit, a request whose fill
+has completed and that waits to replay, and a read-modify-write between its read and its write. With all four
+ways busy the miss waits in the store queue until one is released. Without that last rule, a miss could take the way of a line whose store had read its row,
 and the store would then write its merged row into a line that had left the cache. The pipeline model found
 this case (Design review, DR12).
 
@@ -281,7 +282,9 @@ and the read request for the new line enters the bus only after the victim's las
 bus is a valid/ready stream in issue order, separate from the load returns, so a sustained hit stream cannot
 starve write-backs. Half 0 goes before half 1. Each half with a dirty byte leaves as two 128-bit parts,
 bytes 0 to 15 of the half first, each with its 16-bit byte mask, and both parts are sent even when one of
-them has a mask of 0. A half with no dirty byte is skipped, and a clean victim sends nothing. A read request
+them has a mask of 0. A half with no dirty byte is skipped, and a clean victim sends nothing, so on an idle
+link the read request of a miss with a clean victim reaches ``l2_req_*`` 7 cycles after the edge that accepts
+the request. A read request
 carries 0 in ``wb_half``, ``wb_part``, ``wb_data`` and ``wb_mask``, and a write-back part carries 0 in
 ``wb_entry``. When ``rst_n`` asserts, transfers that L2 has not accepted are lost with the dirty lines.
 
@@ -308,7 +311,9 @@ A sweep slot names a line {set, way} and whether to invalidate it. The line is l
 line produces no transfer, and with invalidate set it becomes invalid at the lookup. A line with its dirty
 summary bit set goes to a two-entry sweep queue. From there it is read out like a victim (both data macros
 and the dirty row), its dirty row is cleared in the same cycle, its summary bit is cleared, and it becomes
-invalid if asked. Its halves are then written back like a victim's, up to four transfers for one line. The
+invalid if asked. A line written back without invalidate therefore stays valid with an empty mask, and a
+later store to it marks only its own bytes, so the next write-back sends those alone and leaves the bytes
+that another cache may since have written to L2. Its halves are then written back like a victim's, up to four transfers for one line. The
 bank's ``req_ready`` also covers the sweep queue (see Store queue).
 
 Bank ports
@@ -457,6 +462,14 @@ a port whose head waits on a full bank could keep that bank's late beats from ev
 beats for the same port are served round-robin. A bank and port get at most one grant in six edges, which is
 how long a grant takes to show in ``late_valid``.
 
+A grant is a slot of the bank's own in S2, ahead of both ports' requests, so the bank's ``rsp_*`` output is
+free for the late beat three edges later even while the other port sends the bank a hit in every cycle: that
+hit meets a bank conflict and waits a cycle. A late beat therefore leaves within a bound even under two
+streams. Counted from its line's last fill beat: 3 edges to the valid line, up to 7 while its replay waits
+behind a load stream on its half for the bank's one-cycle ready drop, 4 to the late skid and ``late_valid``, up
+to 5 for the withheld acceptance and the port's skid to drain, 6 from the grant to the return port, and 6 more
+for one missed grant, 31 cycles in all.
+
 Ordering counters
 -----------------
 
@@ -504,7 +517,11 @@ Write-back and invalidate engine
 Software starts the engine with a write to ``CTRL``, which asks to write back all dirty lines, or to write
 them back and then invalidate all lines. From the accepted command on, the request ports take no new request.
 The engine starts once the wave counters are zero, the skids and S2 are empty and every bank is idle, for
-four cycles in a row. It then issues lines {set, way} 0 to 63 to all eight banks in parallel, through S2 and
+four cycles in a row. A bank's ``idle`` covers its own S2 register and reaches the engine through a register,
+so a request that was accepted before the command shows in one of these terms on every edge until its bank has
+finished with it, including the fill of a miss, and the four cycles cover the registered flags' delay. With a
+single dirty line on an idle cache the first write beat reaches ``l2_req_*`` 15 cycles after the edge that
+completes the ``CTRL`` write. It then issues lines {set, way} 0 to 63 to all eight banks in parallel, through S2 and
 as fast as each bank's ``req_ready`` allows. That read side sits in the north strip. The write side is the
 L2 link's circular buffer in the south strip, written at one pointer from the banks' joined beats and read
 at another by L2. This split into read and write command streams with circular pointers and write-over-read
@@ -569,9 +586,11 @@ Because ``clk_axi`` is divided from ``clk`` with aligned edges, the SDC declares
 ``clk`` on its port, and all paths between the two domains are timed as synchronous paths. No signal that
 crosses between them goes through a synchronizer.
 
-Each domain has a reset, ``rst_n`` and ``rst_axi_n``, both active low. A reset asserts asynchronously and is
-released through a two-flop synchronizer (``scache_reset_sync``), built from ``DFFASRHQNx1`` cells. There are
-three of them:
+Each domain has a reset, ``rst_n`` and ``rst_axi_n``, both active low. Each is taken in by a reset
+synchronizer (``scache_reset_sync``): two ``DFFASRHQNx1`` flops that assert asynchronously and release after
+two edges, followed by two plain flops in the same domain. The domain's synchronous resets and its ready
+gating take the last flop, so the reset reaches them at a clock edge whether it asserts or releases, and no
+timed path of the domain starts at an asynchronous pin. There are three of them:
 
 .. list-table::
    :header-rows: 1
@@ -592,14 +611,22 @@ three of them:
 
 The third one is there because the AXI ready outputs must stop for a core reset too, and a core-domain flop
 driving an ``axi_*`` output would leave no time against the 1.0 ns output budget on ``clk_axi``. With its own
-copy of ``rst_n`` on ``clk_axi``, no core-domain flop drives an ``axi_*`` output. The AXI readies still fall
-as soon as ``rst_n`` asserts, because the synchronizer asserts asynchronously, and they rise within two
-``clk_axi`` edges after ``rst_n`` rises.
+copy of ``rst_n`` on ``clk_axi``, no core-domain flop drives an ``axi_*`` output.
+
+Assertion was asynchronous all the way once. The synchronizer's output then fell between edges, into the data
+inputs of flops with a synchronous reset and into the ready gating, so some flops of a running domain could
+clear at the next edge and others not, or go metastable, and the half-reset AXI command flops could start a
+sweep or leave the request ports closed. The two plain flops make assertion synchronous: with the reset input
+falling between edges *e1 - 1* and *e1*, the last flop falls after edge *e2*, the ready outputs are low from
+there on, and flops with a synchronous reset take their reset values at *e3*. A transfer at *e1* or *e2* may
+still be taken and is then lost with the rest of the domain's state. Release takes four edges: the last flop
+rises after the fourth edge after the reset input rises, or the fifth where the release meets the first
+flop's recovery window.
 
 All other flops reset synchronously from the synchronized reset. Each ready output is ANDed with the
-synchronized reset behind it, so no port takes a transfer at an edge where its reset is asserted.
-``retP_valid`` and ``l2_req_valid`` come from flops with a synchronous reset and are low from the first edge in
-reset. The macro contents are not reset, and nothing depends on them after reset, because all lines start
+synchronized reset behind it, so no port takes a transfer from the third edge after its reset asserts until
+the synchronizer releases. ``retP_valid`` and ``l2_req_valid`` come from flops with a synchronous reset and
+are low after the third edge. The macro contents are not reset, and nothing depends on them after reset, because all lines start
 invalid and each fill clears its dirty row.
 
 A reset of one domain alone leaves the other running:
@@ -615,8 +642,8 @@ The L2 link belongs to the core domain. While ``rst_n`` is asserted the L2 side 
 responses for this cache, so no response to a read issued before the reset can arrive after it and fill a new
 line that reuses the ID. The Interface document lists what each port shows during either reset.
 
-The modes are ``func`` and ``shift``. Scan is full. All flops are on chains except the six synchronizer
-flops, which stay off because the kit's scan flops have no reset pin. Chains stay within one clock domain and
+The modes are ``func`` and ``shift``. Scan is full. All flops are on chains except the six asynchronous
+synchronizer flops, which stay off because the kit's scan flops have no reset pin. Chains stay within one clock domain and
 hold at most about 1,000 flops each. The bank at depth 8 has 7,082 flops, which would make chains of about
 1,180 on six chains, so the bank has eight (``BANK_SCAN_CHAINS`` = 8). The chain lengths below are those of
 the depth-8 bank, and at depth 4 the bank's chains are shorter.
@@ -933,6 +960,13 @@ against 0.133 at depth 8, and every other figure is unchanged (``hit_latency_cyc
 ``sweep_cycles`` 1,038). The placement allowance was measured at depth 8, so the first placed bank at depth 4
 checks it.
 
+At depth 4 no request ever waits in the store queue for a miss entry or a free way: a miss entry or a busy way
+always belongs to a request already in the queue, and the bank's ready leaves room for the one in S3, so a
+request that would find all four entries taken never enters. The allocation retry path is therefore unused
+at this depth, and so is the wait of a store for a merge buffer: when all three are taken, the oldest is
+written in the cycle the next store could issue, because no load or fill can hold its half while four
+requests fill the queue. Both paths are kept for larger depths, and no bench run at depth 4 reaches them.
+
 Sign-off
 ========
 
@@ -1008,6 +1042,18 @@ the outlines recorded in the runs record join the limits.
      - 426.114 x 354.240
      - 423.954 x 352.080
      - the strips 14 to 19% (their own cells)
+
+Changes after the freeze, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - Two plain flops after each reset synchronizer (``scache_reset_sync``), top only
+     - The bench case ``reset_phases`` failed: an output moved between edges when a reset input fell between
+       them (Design review, DR18). The bank's RTL is unchanged.
 
 Technology change
 =================

@@ -1,5 +1,9 @@
-// Reset synchronizer: asserts asynchronously, releases after two edges of clk.
-// Built from reset flops of the kit and kept off the scan chains, since the kit's scan flops have no reset pin.
+// Reset synchronizer: two flops that assert asynchronously and release after two edges of clk, then two plain
+// flops, so that the domain sees the reset assert at an edge too. The synchronous resets and the ready gating of
+// the domain take the last stage. Assertion reaches them two edges after the reset input falls, and release four
+// edges after it rises.
+// The first two are reset flops of the kit and stay off the scan chains, since the kit's scan flops have no reset
+// pin; the last two are ordinary flops.
 module scache_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
@@ -8,6 +12,7 @@ module scache_reset_sync (
 
   logic stage1_qn;
   logic stage2_qn;
+  logic [1:0] hold;
 
   // The cell's output is inverted. The first stage presets to one and the second clears to zero, so the
   // two connect directly with no gate between them.
@@ -27,6 +32,11 @@ module scache_reset_sync (
     .QN     (stage2_qn)
   );
 
-  assign rst_sync_n = stage2_qn;
+  // Synchronous assertion
+  always_ff @(posedge clk) begin
+    hold <= {hold[0], stage2_qn};
+  end
+
+  assign rst_sync_n = hold[1];
 
 endmodule

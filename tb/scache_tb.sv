@@ -39,7 +39,14 @@ module scache_tb;
   // bench limits
   localparam int MAX_ERRORS = 5;
   localparam int RETURN_TIMEOUT = 4000;
-  localparam int RESET_RELEASE_EDGES = 3;
+  // Reset timing in edges of the domain's own clock. A transfer may still be taken at the first and second edge
+  // after a reset input falls, the readies are sampled low from the third and the registered outputs show their
+  // reset values from the fourth. After the input rises the readies stay low up to the fourth edge and are high
+  // by the sixth, since the synchronizer may take one more edge where the release meets its recovery window.
+  localparam int READY_LOW_EDGE = 3;
+  localparam int RESET_VALUE_EDGE = 4;
+  localparam int RESET_RELEASE_EDGES = 4;
+  localparam int RESET_OPEN_EDGE = 6;
   localparam int PORT_REOPEN_EDGES = 16;
   localparam int CASE_WORDS = 8192;
   localparam int HISTORY_EDGES = 512;
@@ -192,10 +199,84 @@ module scache_tb;
   // reset bookkeeping, in edges of each clock
   bit want_rst_n = 1'b0;
   bit want_rst_axi_n = 1'b0;
-  int core_low_edges = 0;
   int core_high_edges = 0;
   int axi_low_edges = 0;
   int axi_high_edges = 0;
+
+  // Rising edges since each reset input last fell and rose, counted as the edges pass, because a reset can fall
+  // between a sample and its edge. rst_n is counted in edges of both clocks.
+  int core_fall_edges = 0;
+  int core_rise_edges = 1000;
+  int core_axi_fall_edges = 0;
+  int core_axi_rise_edges = 1000;
+  int axi_fall_edges = 0;
+  int axi_rise_edges = 1000;
+  bit core_effects_done = 1'b0;
+  int core_edges_seen = 0;
+  int axi_edges_seen = 0;
+  bit watch_domains = 1'b0;
+  int axi_taken_edge = -1;
+
+  // Only the resets run judges how long a domain stays closed after its reset
+  // rises. The other runs need the readies low from the third edge while a reset
+  // input is low, and high by the sixth edge after it rises.
+  bit judge_release = 1'b0;
+
+  always @(negedge rst_n) begin
+    core_fall_edges = 0;
+    core_axi_fall_edges = 0;
+    core_effects_done = 1'b0;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_edges = 0;
+    core_axi_rise_edges = 0;
+  end
+
+  always @(negedge rst_axi_n) axi_fall_edges = 0;
+  always @(posedge rst_axi_n) axi_rise_edges = 0;
+
+  function automatic int count_up(int edges);
+    return edges < 1000 ? edges + 1 : edges;
+  endfunction
+
+  function automatic void count_edges();
+    core_edges_seen++;
+    core_fall_edges = count_up(core_fall_edges);
+    core_rise_edges = count_up(core_rise_edges);
+    if (!clk_axi) begin
+      axi_edges_seen++;
+      core_axi_fall_edges = count_up(core_axi_fall_edges);
+      core_axi_rise_edges = count_up(core_axi_rise_edges);
+      axi_fall_edges = count_up(axi_fall_edges);
+      axi_rise_edges = count_up(axi_rise_edges);
+    end
+  endfunction
+
+  // What the coming edge of a domain may show, from its counts and the reset input's level
+  function automatic bit held(bit level, int fall_edges, int rise_edges);
+    return fall_edges + 1 >= READY_LOW_EDGE && (!level || (judge_release && rise_edges + 1 <= RESET_RELEASE_EDGES));
+  endfunction
+
+  function automatic bit cleared(bit level, int fall_edges, int rise_edges);
+    return fall_edges + 1 >= RESET_VALUE_EDGE && (!level || (judge_release && rise_edges + 1 <= RESET_RELEASE_EDGES + 1));
+  endfunction
+
+  function automatic bit running(bit level, int rise_edges);
+    return level && rise_edges + 1 > RESET_RELEASE_EDGES;
+  endfunction
+
+  function automatic bit core_held();
+    return held(rst_n, core_fall_edges, core_rise_edges);
+  endfunction
+
+  function automatic bit core_running();
+    return running(rst_n, core_rise_edges);
+  endfunction
+
+  function automatic bit axi_held();
+    return held(rst_axi_n, axi_fall_edges, axi_rise_edges) || held(rst_n, core_axi_fall_edges, core_axi_rise_edges);
+  endfunction
 
   function automatic void fail(string message);
     error_count++;
@@ -474,6 +555,10 @@ module scache_tb;
   int sure_epoch[bit [33:0]];
   bit line_seen[bit [33:0]];
   int fill_count[bit [33:0]];
+
+  // the last acceptance of a request to each line, and how long its line read took to reach L2
+  int line_accept_edge[bit [33:0]];
+  int read_cycles[bit [33:0]];
   int reads_in_flight[bit [33:0]];
 
   function automatic int set_key(logic [33:0] line);
@@ -677,6 +762,7 @@ module scache_tb;
   // Acceptance of a request at edge_n
 
   int handshakes = 0;
+  int port_handshakes[2] = '{0, 0};
   int last_accept_edge[2] = '{0, 0};
 
   function automatic void accept(int p, request_t r);
@@ -690,6 +776,7 @@ module scache_tb;
     tag = {r.wave, r.dest};
     bank = r.addr[8:6];
     handshakes++;
+    port_handshakes[p]++;
     last_accept_edge[p] = edge_n;
     if (trace)
       $display("edge %0d: port %0d takes op %h addr %h data %h be %h wave %0d dest %0d", edge_n, p, r.op, r.addr,
@@ -723,6 +810,7 @@ module scache_tb;
     end
 
     lookups[bank]++;
+    line_accept_edge[line] = edge_n;
     sure = is_sure(line);
     sure_miss = !line_seen.exists(line);
     line_seen[line] = 1'b1;
@@ -918,6 +1006,23 @@ module scache_tb;
   int l2_writes_accepted = 0;
   int evictions_since_sweep = 0;
 
+  // the edge at which each line's fill completed, and the L2 writes of chosen half-lines
+  int fill_edge[bit [33:0]];
+  int watched_writes[bit [34:0]];
+  logic [31:0] watched_mask[bit [34:0]];
+
+  // Another cache writes a half-line in L2. The bench's memory follows, so no byte
+  // of it may be loaded while this cache may still hold the line.
+  function automatic void l2_write_by_other(logic [34:0] half, logic [255:0] data, logic [31:0] mask);
+    logic [255:0] value;
+    value = l2_half(half);
+    for (int i = 0; i < 32; i++) if (mask[i]) value[8*i+:8] = data[8*i+:8];
+    l2_mem[half] = value;
+    value = ref_half(half);
+    for (int i = 0; i < 32; i++) if (mask[i]) value[8*i+:8] = data[8*i+:8];
+    ref_mem[half] = value;
+  endfunction
+
   // sweep seen from outside
   bit sweep_active = 1'b0;
   bit sweep_invalidate = 1'b0;
@@ -926,6 +1031,7 @@ module scache_tb;
   int sweep_accept_edge = 0;
   int sweep_beats = 0;
   int sweep_last_write_edge = -1;
+  int sweep_first_write_edge = -1;
   int sweep_first_request_edge = -1;
   int sweep_line_count = 0;
   int sweep_dirty_halves = 0;
@@ -938,8 +1044,10 @@ module scache_tb;
   int sweeps_done = 0;
   int quiet_sweeps = 0;
 
+  // L2 takes nothing and answers nothing from the moment rst_n falls until the
+  // core domain runs again.
   function automatic void drive_l2();
-    if (!want_rst_n) begin
+    if (!want_rst_n || !core_running()) begin
       l2_req_ready = 1'b0;
       rsp_presented = 1'b0;
     end else begin
@@ -991,6 +1099,7 @@ module scache_tb;
       line = l2_reads[index].line;
       key = set_key(line);
       fill_count[line] = fills_of(line) + 1;
+      fill_edge[line] = edge_n;
       reads_in_flight[line]--;
       if (claim_epoch.exists(line) && claim_epoch[line] == set_epoch[key] &&
           (set_lines[key] <= 4 || set_unresolved[key] == line_unresolved[line]))
@@ -1033,10 +1142,15 @@ module scache_tb;
       old = l2_half(half);
       /*verilator unroll_disable*/ for (int i = 0; i < 32; i++) if (l2_req_mask[i]) old[8*i+:8] = l2_req_data[8*i+:8];
       l2_mem[half] = old;
+      if (watched_writes.exists(half)) begin
+        watched_writes[half]++;
+        watched_mask[half] |= l2_req_mask;
+      end
       if (sweep_active) begin
         // a write of a bank with no miss open is the sweep's own, so the walk is on
         if (bank_allocations(bank) == 0) sweep_walking = 1'b1;
         sweep_beats++;
+        if (sweep_last_write_edge < 0) sweep_first_write_edge = edge_n;
         sweep_last_write_edge = edge_n;
         if (!sweep_lines.exists(line)) begin
           sweep_lines[line] = 1'b1;
@@ -1061,6 +1175,7 @@ module scache_tb;
         fail($sformatf("second L2 read of line %h while one is in flight", line));
       if (outstanding == 0 && stores_open.size() == 0) fail($sformatf("L2 read of line %h with nothing waiting for it", line));
       if (sweep_walking) fail($sformatf("L2 read of line %h while a sweep walks the lines", line));
+      if (line_accept_edge.exists(line)) read_cycles[line] = edge_n - line_accept_edge[line];
       r.id = l2_req_id;
       r.line = line;
       r.data0 = l2_half({line, 1'b0});
@@ -1358,6 +1473,9 @@ module scache_tb;
     if (r_seen && {axi_rresp, axi_rdata} !== r_last) fail("rdata or rresp changed before rready");
     b_seen = 1'b0;
     r_seen = 1'b0;
+    if ((axi_awvalid && axi_awready === 1'b1) || (axi_wvalid && axi_wready === 1'b1) ||
+        (axi_arvalid && axi_arready === 1'b1))
+      axi_taken_edge = edge_n;
 
     if (axi_busy && axi_op.write) begin
       if (axi_bvalid === 1'b1 && b_due) begin
@@ -1379,8 +1497,8 @@ module scache_tb;
         if (axi_wvalid && axi_wready === 1'b1) w_done = 1'b1;
         if (aw_done && w_done && !write_taken) begin
           write_taken = 1'b1;
-          if (!rst_n) fail("AXI write taken while the core domain is in reset");
-          axi_write_effect(axi_op);
+          // a write taken at the first two edges after rst_n falls is lost with the core state
+          if (running(rst_n, core_axi_rise_edges)) axi_write_effect(axi_op);
         end
       end
     end else if (axi_busy) begin
@@ -1405,7 +1523,6 @@ module scache_tb;
         end
       end
       if (axi_busy && axi_arvalid && axi_arready === 1'b1) begin
-        if (!rst_n) fail("AXI read taken while the core domain is in reset");
         ar_done = 1'b1;
         ar_accept_edge = edge_n;
       end
@@ -1465,39 +1582,74 @@ module scache_tb;
     last_sweep_lines = 0;
   endfunction
 
-  // Outputs fixed while a reset is asserted
+  // Outputs fixed while a domain is held in reset. DR6: a low ready also means no transfer at that edge.
   function automatic void check_reset_outputs();
-    if (!rst_n) begin
-      if (req0_ready !== 1'b0 || req1_ready !== 1'b0) fail("request port ready while rst_n is asserted");
-      if (l2_rsp_ready !== 1'b0) fail("l2_rsp_ready while rst_n is asserted");
-      if (core_low_edges >= 2) begin
-        if (ret0_valid !== 1'b0 || ret1_valid !== 1'b0) fail("return valid while rst_n is asserted");
-        if (l2_req_valid !== 1'b0) fail("l2_req_valid while rst_n is asserted");
-        if (req_store_pending !== '0) fail("req_store_pending not zero while rst_n is asserted");
-      end
-    end else if (core_high_edges > RESET_RELEASE_EDGES) begin
+    if (core_held()) begin
+      if (req0_ready !== 1'b0 || req1_ready !== 1'b0 || l2_rsp_ready !== 1'b0)
+        fail($sformatf("request or L2 response ready at edge %0d after rst_n %s", rst_n ? core_rise_edges + 1 : core_fall_edges + 1,
+                       rst_n ? "rose" : "fell"));
+    end
+    if (cleared(rst_n, core_fall_edges, core_rise_edges)) begin
+      if (ret0_valid !== 1'b0 || ret1_valid !== 1'b0) fail("return valid while the core domain is in reset");
+      if (l2_req_valid !== 1'b0) fail("l2_req_valid while the core domain is in reset");
+      if (req_store_pending !== '0) fail("req_store_pending not zero while the core domain is in reset");
+    end else if (core_running()) begin
       if (l2_rsp_ready !== 1'b1) fail("l2_rsp_ready low out of reset");
       if ($isunknown({req0_ready, req1_ready, ret0_valid, ret1_valid, l2_req_valid, req_store_pending}))
         fail("core handshake outputs unknown");
     end
     if (axi_edge) begin
-      if (!rst_axi_n || !rst_n) begin
-        if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
-          fail($sformatf("AXI ready while %s is asserted", rst_n ? "rst_axi_n" : "rst_n"));
+      if (axi_held()) begin
+        if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) begin
+          if (held(rst_axi_n, axi_fall_edges, axi_rise_edges))
+            fail($sformatf("AXI ready at clk_axi edge %0d after rst_axi_n %s", rst_axi_n ? axi_rise_edges + 1 : axi_fall_edges + 1,
+                           rst_axi_n ? "rose" : "fell"));
+          else
+            fail($sformatf("AXI ready at clk_axi edge %0d after rst_n %s", rst_n ? core_axi_rise_edges + 1 : core_axi_fall_edges + 1,
+                           rst_n ? "rose" : "fell"));
+        end
       end
-      if (!rst_axi_n && axi_low_edges >= 2) begin
-        if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) fail("AXI response valid while rst_axi_n is asserted");
+      if (cleared(rst_axi_n, axi_fall_edges, axi_rise_edges)) begin
+        if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) fail("AXI response valid while rst_axi_n holds the register block");
       end
     end
+
+    // each domain takes transfers again by the sixth edge after its reset rises
+    if (rst_n && core_rise_edges + 1 == RESET_OPEN_EDGE && (req0_ready !== 1'b1 || req1_ready !== 1'b1))
+      fail($sformatf("request ports closed at edge %0d after rst_n rose", RESET_OPEN_EDGE));
+    if (axi_edge && rst_n && rst_axi_n && !axi_held() && axi_taken_edge != int'(edge_n) - 2 &&
+        (axi_rise_edges + 1 == RESET_OPEN_EDGE || core_axi_rise_edges + 1 == RESET_OPEN_EDGE) &&
+        (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1))
+      fail($sformatf("AXI readies low at edge %0d after the reset rose", RESET_OPEN_EDGE));
   endfunction
 
-  // DR6: no transfer at an edge where the reset behind the port is asserted
-  request_in_reset: assert property (@(posedge clk) !rst_n |-> !(req0_valid && req0_ready) && !(req1_valid && req1_ready))
-    else fail("request port transfer while rst_n is asserted");
-  register_in_reset: assert property (@(posedge clk_axi) !(rst_n && rst_axi_n) |->
-                                      !(axi_awvalid && axi_awready) && !(axi_wvalid && axi_wready) &&
-                                      !(axi_arvalid && axi_arready))
-    else fail("AXI transfer while a reset is asserted");
+  // Between two edges of its own clock no output of a domain may move, a falling
+  // reset included. Each domain's outputs are sampled at fine steps that never
+  // meet an edge, and compared with the step before unless an edge came between.
+  task automatic watch_outputs();
+    logic [1023:0] core_before;
+    logic [63:0] axi_before;
+    int core_count;
+    int axi_count;
+    #(period_ns / 40.0);
+    forever begin
+      logic [1023:0] core_now;
+      logic [63:0] axi_now;
+      #(period_ns / 20.0);
+      core_now = 1024'({req0_ready, req1_ready, req_store_pending, ret0_valid, ret0_wave, ret0_dest, ret0_data,
+                       ret1_valid, ret1_wave, ret1_dest, ret1_data, l2_req_valid, l2_req_write, l2_req_addr,
+                       l2_req_data, l2_req_mask, l2_req_id, l2_rsp_ready, scan_out});
+      axi_now = 64'({axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp});
+      if (watch_domains && core_count == core_edges_seen && core_now !== core_before)
+        fail($sformatf("a core output changed at %0.3f ns, between edges of clk", $realtime));
+      if (watch_domains && axi_count == axi_edges_seen && axi_now !== axi_before)
+        fail($sformatf("an AXI output changed at %0.3f ns, between edges of clk_axi", $realtime));
+      core_before = core_now;
+      axi_before = axi_now;
+      core_count = core_edges_seen;
+      axi_count = axi_edges_seen;
+    end
+  endtask
 
   // ---------------------------------------------------------------------------
   // Store pending bits
@@ -1544,10 +1696,8 @@ module scache_tb;
   function automatic void sample();
     if (rst_n) begin
       core_high_edges++;
-      core_low_edges = 0;
       if (core_high_edges == 1) core_release_edge = edge_n;
     end else begin
-      core_low_edges++;
       core_high_edges = 0;
     end
     if (axi_edge) begin
@@ -1564,15 +1714,19 @@ module scache_tb;
     // nothing is judged before the first edge, where the reset has acted
     if (edge_n > 1) check_reset_outputs();
 
-    // a beat sampled at the first edge in reset counts as given; late beats of
-    // both ports are noted before any return is judged
-    if (rst_n || core_low_edges == 1) begin
+    // Beats sampled up to the third edge after rst_n falls count as given, and the
+    // cache forgets at that edge whatever it took at the first two. Late beats of
+    // both ports are noted before any return is judged.
+    if (!cleared(rst_n, core_fall_edges, core_rise_edges)) begin
       if (ret0_valid === 1'b1) note_late_beat(ret0_wave, ret0_dest);
       if (ret1_valid === 1'b1) note_late_beat(ret1_wave, ret1_dest);
       if (ret0_valid === 1'b1) take_return(0, ret0_wave, ret0_dest, ret0_data);
       if (ret1_valid === 1'b1) take_return(1, ret1_wave, ret1_dest, ret1_data);
     end
-    if (!rst_n && core_low_edges == 1) core_reset_effects();
+    if (!core_effects_done && core_fall_edges + 1 >= READY_LOW_EDGE) begin
+      core_effects_done = 1'b1;
+      core_reset_effects();
+    end
 
     sample_l2();
 
@@ -1597,7 +1751,7 @@ module scache_tb;
     end
 
     if (axi_edge) sample_axi();
-    if (rst_n && core_high_edges > 1) check_pending();
+    if (core_running()) check_pending();
 
     // watchdog
     if (edge_n > max_edges) begin
@@ -2395,8 +2549,17 @@ module scache_tb;
       push(1, OP_LOAD8, la(90 + i / 4, 2 + i % 4, 6) + 40'(8 * (i % 8)));
     end
     drain();
+
+    test_late_starvation();
+    test_victims();
+    test_clean_victims();
     report_hit_latency(100);
   endtask
+
+  // Four quiet cycles after the command, then the walk's first line through S2,
+  // the bank's read-out and the link: on an idle cache with one dirty line the
+  // first write beat reaches L2 this many cycles after the accepting edge.
+  localparam int FIRST_SWEEP_BEAT_CYCLES = 15;
 
   task automatic test_sweep();
     logic [31:0] status;
@@ -2535,9 +2698,19 @@ module scache_tb;
     axi_w_delay_max = 2;
     run_sweep(CTRL_WRITEBACK, "sweep after requests that waited for the ports");
 
-    // a sweep with nothing dirty
+    // a sweep with nothing dirty, then the first beat of a sweep on an idle cache
     run_sweep(CTRL_WRITEBACK, "empty sweep");
     if (last_sweep_lines != 0) fail("an empty sweep wrote lines");
+    drain();
+    push(1, OP_STORE, la(256, 0, 5), {rnd(), rnd()}, 8'hFF);
+    drain();
+    run_sweep(CTRL_WRITEBACK, "sweep of one dirty line");
+    if (sweep_first_write_edge - sweep_accept_edge != FIRST_SWEEP_BEAT_CYCLES)
+      fail($sformatf("the first beat of a sweep on an idle cache came %0d cycles after the command, not %0d",
+                     sweep_first_write_edge - sweep_accept_edge, FIRST_SWEEP_BEAT_CYCLES));
+
+    test_invalidate_race();
+    test_clean_writeback();
 
     // counts cleared, then counted again
     axi_write(REG_CTRL, CTRL_CLEAR_COUNTS);
@@ -2566,9 +2739,10 @@ module scache_tb;
     for (int i = 0; i < 400 && half_answered_reads() < 12; i++) step();
     if (half_answered_reads() < 12) fail("DR7: fewer than 12 reads half answered before the reset");
 
-    // DR6: requests and an AXI read held through the reset, taken once it ends
+    // DR6: requests and an AXI read held through the reset, taken once it ends.
+    // They are offered once the readies are low, since the first two edges may still take them.
     want_rst_n = 1'b0;
-    step();
+    step(READY_LOW_EDGE);
     push(0, OP_LOAD8, la(102, 1, 0));
     push(1, OP_STORE, la(102, 1, 1), {rnd(), rnd()}, 8'hFF, 2);
     op = '{write: 1'b0, addr: REG_ID, data: 32'h0, strb: 4'h0, id: 16'(axi_next_id)};
@@ -2578,7 +2752,7 @@ module scache_tb;
     want_rst_n = 1'b1;
     step(6);
     /*verilator unroll_disable*/ for (int p = 0; p < 2; p++)
-      if (current_valid[p] || last_accept_edge[p] > core_release_edge + RESET_RELEASE_EDGES)
+      if (current_valid[p] || last_accept_edge[p] > core_release_edge + RESET_OPEN_EDGE - 1)
         fail($sformatf("port %0d took its first request %0d edges after rst_n rose", p,
                        last_accept_edge[p] - core_release_edge));
     // the new fills bring half 1 first, so a half left over from before the reset
@@ -2602,10 +2776,10 @@ module scache_tb;
     want_rst_n = 1'b0;
     step(3);
     want_rst_n = 1'b1;
-    step(5);
+    step(RESET_OPEN_EDGE);
     /*verilator unroll_disable*/ for (int p = 0; p < 2; p++)
       if (current_valid[p] && port_queue[p].size() > 0 && last_accept_edge[p] < core_release_edge)
-        fail($sformatf("port %0d took nothing within %0d edges after rst_n rose", p, RESET_RELEASE_EDGES));
+        fail($sformatf("port %0d took nothing within %0d edges after rst_n rose", p, RESET_OPEN_EDGE));
     drain();
 
     // DR6: rst_axi_n alone while the ports are busy and an AXI read waits
@@ -2638,7 +2812,7 @@ module scache_tb;
     axi_queue.push_back(op);
     for (int i = 0; i < 100 && !axi_done.exists(int'(op.id)); i++) step();
     if (!axi_done.exists(int'(op.id))) fail("AXI read after rst_axi_n never completed");
-    else if (ar_accept_edge > axi_release_edge + 2 * RESET_RELEASE_EDGES)
+    else if (ar_accept_edge > axi_release_edge + 2 * (RESET_OPEN_EDGE - 1))
       fail($sformatf("AXI read after rst_axi_n taken %0d edges after the release", ar_accept_edge - axi_release_edge));
     axi_done.delete(int'(op.id));
     axi_queue.delete();
@@ -2701,6 +2875,8 @@ module scache_tb;
     check_registers("after rst_n during a sweep");
     /*verilator unroll_disable*/ for (int i = 0; i < 32; i++) push(i % 2, OP_LOAD32, la(120 + i % 4, i % 16, i % 8));
     drain();
+
+    test_reset_phases();
   endtask
 
   task automatic test_errors();
@@ -2927,6 +3103,380 @@ module scache_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Directed cases, each called from one of the runs above
+
+  // A miss whose victim is clean has nothing to read out, so on an idle link its
+  // line read reaches L2 exactly CLEAN_MISS_READ_CYCLES after the acceptance. A
+  // clean line taken for dirty shows as a later read. Every way of every set is
+  // evicted clean once, one miss every four cycles.
+  localparam int CLEAN_MISS_READ_CYCLES = 7;
+
+  task automatic test_clean_victims();
+    int late;
+    run_sweep(CTRL_INVALIDATE, "sets emptied for the clean victims");
+    for (int i = 0; i < 512; i++) push(i % 2, OP_LOAD8, la(440 + i / 128, (i / 8) % 16, i % 8));
+    drain();
+    read_cycles.delete();
+    for (int k = 0; k < 512; k++) push(0, OP_LOAD8, la(444 + k / 128, (k / 8) % 16, k % 8), '0, '0, -1, 0, 3);
+    drain();
+    late = 0;
+    for (int k = 0; k < 512; k++) begin
+      logic [39:0] line;
+      line = la(444 + k / 128, (k / 8) % 16, k % 8);
+      if (!read_cycles.exists(line[39:6]) || read_cycles[line[39:6]] != CLEAN_MISS_READ_CYCLES) begin
+        late++;
+        if (late <= 3) fail($sformatf("the clean-victim miss of line %h reached L2 after %0d cycles, not %0d", line,
+                                      read_cycles.exists(line[39:6]) ? read_cycles[line[39:6]] : -1, CLEAN_MISS_READ_CYCLES));
+      end
+    end
+  endtask
+
+  // A miss must not take the way of a line whose store or atomic has not yet
+  // written its row, or whose request waits to replay after its fill, even when
+  // the pseudo-LRU points at that way. Every set starts empty, so its lines take
+  // ways 0 to 3 in order, and the hits below then turn the pseudo-LRU to way 0
+  // (a queued store or atomic) or way 3 (a replay).
+  task automatic test_victims();
+    logic [39:0] busy;
+    logic [39:0] target;
+    run_sweep(CTRL_INVALIDATE, "sets emptied for the victim cases");
+
+    // stores that queue ahead go to set 15
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      push(0, OP_LOAD32, la(399, 15, b));
+      push(1, OP_LOAD32, la(399, 15, b) + 32);
+    end
+    drain();
+
+    /*verilator unroll_disable*/ for (int round = 0; round < 6; round++) begin
+      bit replay;
+      replay = round % 3 == 1;
+      /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+        /*verilator unroll_disable*/ for (int way = 0; way < (replay ? 3 : 4); way++) push(0, OP_LOAD8, la(400 + way, round, b));
+      end
+      drain();
+
+      /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+        int half;
+        half = (round + b) % 2;
+        busy = la(399, 15, b) + 40'(32 * half);
+        if (!replay) begin
+          // a store or atomic on way 0 behind up to three stores, then hits on
+          // ways 1 and 2 of its half and a miss in the set
+          target = la(400, round, b) + 40'(32 * half + 8 * (b % 4));
+          /*verilator unroll_disable*/ for (int k = 0; k < b % 4; k++) push(0, OP_STORE, busy + 40'(8 * k), {rnd(), rnd()}, 8'hFF);
+          if (round % 3 == 0) push(0, OP_STORE, target, {rnd(), rnd()}, 8'(rnd() | 1));
+          else push(0, OP_ADD32, target + 40'(4 * (b % 2)), {rnd(), rnd()});
+          push(0, OP_LOAD8, la(401, round, b) + 40'(32 * half), '0, '0, -1, 0, b / 4);
+          push(0, OP_LOAD8, la(402, round, b) + 40'(32 * half));
+          push(0, b % 2 ? OP_STORE : OP_LOAD8, la(404, round, b) + 40'(32 * half + 8), {rnd(), rnd()}, 8'hFF);
+          push(0, OP_LOAD8, target);
+          continue;
+        end
+
+        // a store or load that missed into way 3 waits to replay while port 1
+        // keeps its half busy, and hits on ways 2 and 0 come as its fill lands
+        target = la(403, round, b) + 40'(32 * half + 8 * (b % 4));
+        l2_hold_line[target[39:6]] = 1'b1;
+        if (b % 2) push(0, OP_STORE, target, {rnd(), rnd()}, 8'(rnd() | 1));
+        else push(0, OP_LOAD8, target);
+        for (int i = 0; i < 200 && !(reads_in_flight.exists(target[39:6]) && reads_in_flight[target[39:6]] > 0); i++) step();
+        step(30);
+        l2_hold_line.delete();
+        step(b % 4);
+        /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) push(1, OP_LOAD32, busy);
+        push(0, OP_LOAD8, la(402, round, b) + 40'(32 * half));
+        push(0, OP_LOAD8, la(400, round, b) + 40'(32 * half));
+        push(0, b % 4 < 2 ? OP_STORE : OP_LOAD8, la(404, round, b) + 40'(32 * half + 16), {rnd(), rnd()}, 8'hFF);
+        push(0, OP_LOAD8, target);
+        drain();
+      end
+      drain();
+    end
+
+    // every store and atomic landed once, in its own line
+    run_sweep(CTRL_WRITEBACK, "write-back of the victim cases");
+    /*verilator unroll_disable*/ for (int round = 0; round < 6; round++) begin
+      /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+        push(b % 2, OP_LOAD32, la(400, round, b) + 40'(32 * ((round + b) % 2)));
+        push(b % 2, OP_LOAD32, la(403, round, b) + 40'(32 * ((round + b) % 2)));
+      end
+    end
+    drain();
+  endtask
+
+  // An invalidating sweep written as a load that misses is taken, at several
+  // offsets: the walk must wait for the load, and no line may stay valid. Another
+  // cache then changes the line in L2, and a new load must fetch the new bytes. A
+  // load taken after the ports closed runs after the sweep and may keep its line.
+  task automatic test_invalidate_race();
+    int offsets[int];
+    int reads_before;
+    axi_w_delay_max = 0;
+    run_sweep(CTRL_INVALIDATE, "clean cache before the invalidate cases");
+    /*verilator unroll_disable*/ for (int round = 0; round < 24; round++) begin
+      logic [39:0] line;
+      logic [39:0] other;
+      axi_op_t op;
+      int lead;
+      int load_edge;
+      bit while_open;
+      line = la(360 + round, round % 16, round % 8);
+      other = la(390, round % 16, (round + 3) % 8);
+      push(1, OP_LOAD8, other);
+      drain();
+
+      // the command is offered lead edges after the load, or before it, at
+      // either phase of clk_axi
+      lead = round % 12 - 3;
+      while (axi_edge != 1'(round / 12)) step();
+      op = '{write: 1'b1, addr: REG_CTRL, data: CTRL_WRITEBACK | CTRL_INVALIDATE, strb: 4'hF, id: 16'(axi_next_id)};
+      axi_next_id++;
+      clear_labels();
+      if (lead < 0) begin
+        axi_queue.push_back(op);
+        step(-lead);
+        push(round % 2, OP_LOAD8, line, '0, '0, -1, 7);
+      end else begin
+        push(round % 2, OP_LOAD8, line, '0, '0, -1, 7);
+        step(lead);
+        axi_queue.push_back(op);
+      end
+      wait_sweep("invalidating sweep beside a miss");
+      drain();
+      axi_done.delete();
+      load_edge = label_first_accept[7];
+      while_open = load_edge >= 0 && load_edge <= sweep_accept_edge + 1;
+      if (while_open) offsets[sweep_accept_edge - load_edge] = 1;
+
+      // nothing taken before the ports closed stayed valid: both lines miss, and
+      // the changed one returns its new bytes
+      if (while_open) l2_write_by_other(line[39:5], {8{rnd()}}, '1);
+      reads_before = l2_reads_accepted;
+      if (while_open) push(round % 2, OP_LOAD8, line);
+      push(1 - round % 2, OP_LOAD8, other);
+      drain();
+      if (l2_reads_accepted - reads_before != 1 + int'(while_open))
+        fail($sformatf("%0d fetches of %0d lines after an invalidating sweep beside a miss", l2_reads_accepted - reads_before,
+                       1 + int'(while_open)));
+    end
+    axi_w_delay_max = 2;
+    /*verilator unroll_disable*/ for (int offset = -1; offset <= 3; offset++)
+      if (!offsets.exists(offset)) fail($sformatf("no command was taken %0d edges after the load", offset));
+    $write("invalidate beside a miss: commands taken at edges");
+    foreach (offsets[offset]) $write(" %0d", offset);
+    $display(" after the load");
+  endtask
+
+  // A write-back without invalidate leaves its lines valid and clean. Another
+  // cache then writes bytes 0 to 7 in L2 and this one stores byte 8, or a byte of
+  // the other half: the next write-back may carry that byte alone.
+  task automatic test_clean_writeback();
+    logic [39:0] line[8];
+    logic [63:0] first[8];
+    logic [63:0] other[8];
+    int reads_before;
+    run_sweep(CTRL_INVALIDATE, "clean cache before the write-back cases");
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      line[b] = la(380, 2 + b, b);
+      first[b] = {rnd(), rnd()};
+      push(b % 2, OP_STORE, line[b], first[b], 8'hFF);
+    end
+    drain();
+    run_sweep(CTRL_WRITEBACK, "first write-back, bytes 0 to 7");
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      logic [255:0] half;
+      half = l2_half(line[b][39:5]);
+      if (half[63:0] !== first[b]) fail($sformatf("L2 misses the first write-back of line %h", line[b]));
+    end
+
+    // the lines stay valid
+    reads_before = l2_reads_accepted;
+    clear_labels();
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) push(b % 2, OP_LOAD8, line[b] + 16, '0, '0, -1, 6, 4);
+    drain();
+    if (l2_reads_accepted != reads_before || label_max_latency[6] != 7)
+      fail($sformatf("lines written back without invalidate: %0d fetched again, loads took up to %0d cycles",
+                     l2_reads_accepted - reads_before, label_max_latency[6]));
+
+    // another cache writes bytes 0 to 7, this one stores byte 8 (byte 40 in odd banks)
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      other[b] = {rnd(), rnd()};
+      l2_write_by_other(line[b][39:5], 256'(other[b]), 32'h0000_00FF);
+      push(b % 2, OP_STORE, line[b] + 40'(b % 2 ? 40 : 8), {rnd(), rnd()}, 8'h01);
+    end
+    drain();
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      watched_writes[{line[b][39:6], 1'b0}] = 0;
+      watched_writes[{line[b][39:6], 1'b1}] = 0;
+      watched_mask[{line[b][39:6], 1'b0}] = '0;
+      watched_mask[{line[b][39:6], 1'b1}] = '0;
+    end
+    run_sweep(CTRL_WRITEBACK, "second write-back, one byte");
+
+    // one beat of the stored half with that byte alone, and L2 keeps the other cache's bytes
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      logic [34:0] stored;
+      logic [34:0] untouched;
+      logic [255:0] half;
+      stored = {line[b][39:6], 1'(b % 2)};
+      untouched = {line[b][39:6], 1'(1 - b % 2)};
+      if (watched_writes[stored] != 1 || watched_mask[stored] != 32'h0000_0100 || watched_writes[untouched] != 0)
+        fail($sformatf("second write-back of line %h: %0d beats of half %0d with mask %h, %0d of the other half",
+                       line[b], watched_writes[stored], b % 2, watched_mask[stored], watched_writes[untouched]));
+      half = l2_half(line[b][39:5]);
+      if (half[63:0] !== other[b]) fail($sformatf("bytes 0 to 7 of line %h were written back again", line[b]));
+    end
+    watched_writes.delete();
+    watched_mask.delete();
+    run_sweep(CTRL_INVALIDATE, "lines dropped after the write-back cases");
+  endtask
+
+  // From the last fill beat: 3 edges to the valid line, up to 7 while the replay
+  // waits for the bank's one-cycle ready drop, 4 to the late skid and late_valid,
+  // up to 5 for the withheld acceptance and the port's skid to drain, 6 from the
+  // grant to the return, and 6 more for one missed grant.
+  localparam int LATE_BEAT_BOUND = 31;
+
+  // A late beat for port 0 waits in bank 0 while port 0 streams hits to the other
+  // banks and port 1 streams hits to bank 0 in every cycle, for thousands of
+  // cycles. The beat must come out within LATE_BEAT_BOUND cycles of its line's
+  // last fill beat, and every hit of port 0 must still take exactly seven.
+  task automatic test_late_starvation();
+    logic [39:0] missing[6];
+    int returns_seen;
+    int last_return;
+    int longest;
+    int start;
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    /*verilator unroll_disable*/ for (int b = 1; b < 8; b++) begin
+      push(0, OP_LOAD32, la(420, 0, b));
+      push(0, OP_LOAD32, la(420, 0, b) + 32);
+    end
+    push(1, OP_LOAD32, la(420, 0, 0));
+    push(1, OP_LOAD32, la(421, 0, 0));
+    drain();
+
+    // the misses share half 0 with port 1's stream, so their replays meet it too
+    clear_labels();
+    for (int i = 0; i < 3000; i++) begin
+      int after_miss;
+      after_miss = i % 500 - 100;
+      if (after_miss == 0) begin
+        missing[i / 500] = la(422 + i / 500, 1 + i / 500, 0);
+        push(0, OP_LOAD32, missing[i / 500], '0, '0, -1, 5);
+      end
+      push(0, OP_LOAD32, la(420, 0, 1 + i % 7) + 40'(32 * ((i / 7) % 2)), '0, '0, -1,
+           after_miss >= 0 && after_miss < 6 ? 0 : 4);
+      push(1, OP_LOAD32, la(420 + i % 2, 0, 0), '0, '0, -1, 3);
+    end
+
+    returns_seen = 0;
+    last_return = -1;
+    longest = 0;
+    start = edge_n;
+    while (returns_seen < 6 && int'(edge_n) - start < 8000) begin
+      step();
+      if (label_last_return[5] != last_return) begin
+        int wait_cycles;
+        last_return = label_last_return[5];
+        wait_cycles = last_return - fill_edge[missing[returns_seen][39:6]];
+        if (wait_cycles > longest) longest = wait_cycles;
+        if (wait_cycles > LATE_BEAT_BOUND)
+          fail($sformatf("the late beat of line %h came %0d cycles after its fill, bound %0d", missing[returns_seen],
+                         wait_cycles, LATE_BEAT_BOUND));
+        returns_seen++;
+      end
+    end
+    drain();
+    if (returns_seen != 6) fail($sformatf("%0d of 6 late beats came back under the two streams", returns_seen));
+    if (label_max_latency[4] != 7) fail($sformatf("a hit of port 0 beside the late beats took %0d cycles", label_max_latency[4]));
+    $display("late beats under two streams: longest %0d cycles from the last fill beat, bound %0d; port 0 hits %0d cycles",
+             longest, LATE_BEAT_BOUND, label_max_latency[4]);
+  endtask
+
+  // Each reset input falls, and later rises, at points between the edges of the
+  // clocks while both ports and the register block are busy. No output may move
+  // between edges and no sweep may start. The edge rules of the fall and of the
+  // release are checked in every cycle by check_reset_outputs.
+  int fall_points[8] = '{10, 30, 60, 80, 95, 120, 160, 185};
+  int rise_points[8] = '{190, 170, 140, 110, 90, 70, 40, 15};
+
+  task automatic test_reset_phases();
+    logic [31:0] status;
+    logic [31:0] lines;
+    int count;
+    /*verilator unroll_disable*/ for (int i = 0; i < 16; i++) push(i % 2, OP_LOAD32, la(430 + i / 8, 2, i % 8) + 40'(32 * (i % 2)));
+    /*verilator unroll_disable*/ for (int i = 0; i < 3; i++) push(0, OP_STORE, la(432, 3, i), {rnd(), rnd()}, 8'hFF);
+    drain();
+    run_sweep(CTRL_WRITEBACK, "sweep before the reset phases");
+
+    watch_domains = 1'b1;
+    /*verilator unroll_disable*/ for (int round = 0; round < 16; round++) begin
+      bit core;
+      real fall_at;
+      real rise_at;
+      core = round % 2 == 1;
+      // Points within the two clk periods of a clk_axi period, in hundredths of
+      // a clk period after its rising edge. None meets an edge, and some fall
+      // between the bench's sample and the next edge.
+      fall_at = period_ns * real'(fall_points[round / 2]) / 100.0;
+      rise_at = period_ns * real'(rise_points[round / 2]) / 100.0;
+      // port 0 hits banks 0 to 3, which port 1's misses, stores and atomics leave alone
+      for (int i = 0; i < 80; i++) begin
+        push(0, OP_LOAD32, la(430 + i % 2, 2, i % 4) + 40'(32 * (i % 3 == 0)));
+        if (i % 4 == 0) push(1, OP_STORE, la(436 + round, 5, 4 + (i / 4) % 4) + 40'(8 * (i % 8)), {rnd(), rnd()}, 8'hFF);
+        else if (i % 4 == 1) push(1, OP_ADD32, la(430 + i % 2, 2, 4 + i % 4) + 40'(4 * (i % 16)), {rnd(), rnd()});
+        else push(1, OP_LOAD8, la(430 + i % 2, 2, 4 + i % 4) + 40'(8 * (i % 8)));
+      end
+      /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) begin
+        axi_op_t op;
+        op = '{write: 1'(i % 3 == 2), addr: i % 3 == 0 ? REG_ID : i % 3 == 1 ? REG_STATUS : REG_SWEEP_LINES,
+               data: rnd(), strb: 4'hF, id: 16'(axi_next_id)};
+        axi_next_id++;
+        axi_queue.push_back(op);
+      end
+      step(12 + round);
+
+      @(posedge clk_axi);
+      #(fall_at);
+      count = port_handshakes[0];
+      if (core) begin
+        want_rst_n = 1'b0;
+        rst_n = 1'b0;
+      end else begin
+        want_rst_axi_n = 1'b0;
+        rst_axi_n = 1'b0;
+      end
+      step(5 + round % 4);
+      @(posedge clk_axi);
+      #(rise_at);
+      if (core) begin
+        want_rst_n = 1'b1;
+        rst_n = 1'b1;
+      end else begin
+        want_rst_axi_n = 1'b1;
+        rst_axi_n = 1'b1;
+        if (port_handshakes[0] - count < 4) fail("port 0 stalled while rst_axi_n was asserted");
+      end
+
+      // no sweep, and the ports serve again
+      step(2 * RESET_RELEASE_EDGES + 2);
+      axi_read(REG_STATUS, status);
+      axi_read(REG_SWEEP_LINES, lines);
+      if (status[1:0] != 2'b00 || int'(lines) != last_sweep_lines)
+        fail($sformatf("after %s fell at %0.2f ns into a clk_axi period: STATUS %h, SWEEP_LINES %0d, expected %0d",
+                       core ? "rst_n" : "rst_axi_n", fall_at, status, lines, last_sweep_lines));
+      wait_ports();
+      while (axi_busy || axi_queue.size() > 0) step();
+      axi_done.delete();
+    end
+    drain();
+    watch_domains = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Clocks, the cycle engine and the run
 
   function automatic int unsigned name_hash(string name);
@@ -2977,6 +3527,7 @@ module scache_tb;
     fork
       forever begin
         #(period_ns / 2.0);
+        count_edges();
         clk = 1'b1;
         clk_axi = ~clk_axi;
         #(period_ns / 2.0);
@@ -2993,6 +3544,12 @@ module scache_tb;
       end
       serve();
     join_none
+    if (test_name == "resets" || test_name == "reset_phases") begin
+      judge_release = 1'b1;
+      fork
+        watch_outputs();
+      join_none
+    end
 
     start_run();
     case (test_name)
@@ -3008,6 +3565,12 @@ module scache_tb;
       "backpressure": test_backpressure();
       "workload": test_workload();
       "random": test_random();
+      "victims": test_victims();
+      "invalidate": test_invalidate_race();
+      "writeback": test_clean_writeback();
+      "late": test_late_starvation();
+      "clean_victims": test_clean_victims();
+      "reset_phases": test_reset_phases();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();
