@@ -1054,6 +1054,11 @@ Changes after the freeze, each with its reason:
    * - Two plain flops after each reset synchronizer (``scache_reset_sync``), top only
      - The bench case ``reset_phases`` failed: an output moved between edges when a reset input fell between
        them (Design review, DR18). The bank's RTL is unchanged.
+   * - The L2 link compares each bank's ``wb_line`` with that bank's last line ahead of the bank select,
+       top only
+     - The sign-off's setup report at SS: ``u_bank0/wb_line[12]`` to ``u_l2_link.line_written`` 30 ps
+       short, the select and the compare in series on one path of 15 gates. The open grant is one-hot, so
+       the result is the same.
 
 Technology change
 =================

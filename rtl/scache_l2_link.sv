@@ -322,7 +322,9 @@ module scache_l2_link (
   // Dirty lines of a sweep
   // A line is counted at its first write beat. A half-1 beat continues the line only when the bank's last beat
   // was half 0 of the same line, so each bank keeps the line of its last beat. That memory is cleared when the
-  // sweep starts to issue lines, after every earlier write-back has left the banks.
+  // sweep starts to issue lines, after every earlier write-back has left the banks. Each bank's own wb_line is
+  // compared with its last line, ahead of the select: the open grant is one-hot, so only the granted bank's
+  // compare counts, and the select no longer lies on the path into line_written.
   logic [7:0]        half0_last;
   logic [7:0][30:0]  last_line;
   logic              continues;
@@ -330,7 +332,7 @@ module scache_l2_link (
   always_comb begin
     continues = 1'b0;
     for (int bank = 0; bank < 8; bank++) begin
-      if (open_grant_q[bank] && half0_last[bank] && last_line[bank] == in_line) begin
+      if (open_grant_q[bank] && half0_last[bank] && last_line[bank] == bank_wb_line[bank]) begin
         continues = 1'b1;
       end
     end
