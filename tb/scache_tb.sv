@@ -204,12 +204,14 @@ module scache_tb;
   int axi_high_edges = 0;
 
   // Rising edges since each reset input last fell and rose, counted as the edges pass, because a reset can fall
-  // between a sample and its edge. rst_n is counted in edges of both clocks.
-  int core_fall_edges = 0;
+  // between a sample and its edge. rst_n is counted in edges of both clocks. Both resets are low from the start,
+  // where no event sets the synchronizers, so they count as falling just after the first clock edge, the first
+  // that can. The flops behind the synchronizers are unknown until the reset reaches them.
+  int core_fall_edges = -1;
   int core_rise_edges = 1000;
-  int core_axi_fall_edges = 0;
+  int core_axi_fall_edges = -1;
   int core_axi_rise_edges = 1000;
-  int axi_fall_edges = 0;
+  int axi_fall_edges = -1;
   int axi_rise_edges = 1000;
   bit core_effects_done = 1'b0;
   int core_edges_seen = 0;
