@@ -214,6 +214,9 @@ module scache_tb;
   int axi_fall_edges = -1;
   int axi_rise_edges = 1000;
   bit core_effects_done = 1'b0;
+  // At power-up the domain's flops hold whatever they started with until the first reset reaches them, so
+  // nothing that the core domain shows is taken as a return before then.
+  bit core_powered = 1'b0;
   int core_edges_seen = 0;
   int axi_edges_seen = 0;
   bit watch_domains = 1'b0;
@@ -1719,7 +1722,8 @@ module scache_tb;
     // Beats sampled up to the third edge after rst_n falls count as given, and the
     // cache forgets at that edge whatever it took at the first two. Late beats of
     // both ports are noted before any return is judged.
-    if (!cleared(rst_n, core_fall_edges, core_rise_edges)) begin
+    if (cleared(rst_n, core_fall_edges, core_rise_edges)) core_powered = 1'b1;
+    if (core_powered && !cleared(rst_n, core_fall_edges, core_rise_edges)) begin
       if (ret0_valid === 1'b1) note_late_beat(ret0_wave, ret0_dest);
       if (ret1_valid === 1'b1) note_late_beat(ret1_wave, ret1_dest);
       if (ret0_valid === 1'b1) take_return(0, ret0_wave, ret0_dest, ret0_data);
