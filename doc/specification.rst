@@ -804,6 +804,16 @@ the macros' clock tap buffers. One strap of each net every 2.7 um still left VDD
 paired, with a VDD strap over the middle of the dirty macro. The first routed bank then shows 0.34% on VDD and
 0.30% on VSS (runs record, Bank: clock tree, route, GDS and sign-off).
 
+In the top, each bank draws its own run's power (21.29 mW) into the middles of its M5 straps, which all lie
+on the bank's middle line, and the current has to climb to M9 and run to the feed points. The first grid,
+with M6 pairs every 10.8 um and M7 pairs every 21.6 um over the banks, read 4.20% there. Each bank now has a
+grid of its own in the top: M6 pairs every 10.8 um with one pair on its middle line, and M7 pairs every
+10.8 um, twice as dense as in the strips, at the cost of M7 tracks for the vertical buses over the banks. M8
+pairs stand every 6.39 um so that one straddles every bank's middle line, and M9 straps alternate every
+3.57 um. Each column channel gets an M7 pair and two extra M5 pairs for the clock tree's root buffers, and
+the tree's core taps stand 6.48 um apart along the middle channel. The routed top then reads 1.40% (runs
+record, Top: power grid over the banks).
+
 Clock plan
 ==========
 

@@ -281,12 +281,23 @@ proc tap_classes {port clock} {
 set clock_port [[$block findBTerm clk] getBBox]
 set root_x [expr {[micron_of [$clock_port xMax]] + 2.5}]
 set axi_y [micron_of [[[$block findBTerm clk_axi] getBBox] yMax]]
+# The core taps stand one above the other along the middle channel, 6.48 um (24 rows) apart and centred on the
+# root. All on the root's rows, they and the delay chains that follow them drew their current from one
+# spot of the channel, where the static drop read 1.8% against 1.6%.
+set tap_step 6.48
 set taps [dict create]
 foreach port {clk clk_axi} location [list [list $centre_x $centre_y] [list $root_x $axi_y]] {
-    dict for {class sinks} [tap_classes $port $port] {
-        set tap [tree_buffer ${port}_tap_$class $location $sinks]
+    set classes [tap_classes $port $port]
+    set index 0
+    dict for {class sinks} $classes {
+        lassign $location x y
+        if {$port eq "clk"} {
+            set y [expr {$y + ($index - ([dict size $classes] - 1) / 2.0) * $tap_step}]
+        }
+        set tap [tree_buffer ${port}_tap_$class [list $x $y] $sinks]
         dict lappend taps $port [cell_name $tap]
-        puts "cts: $port tap $class with [llength $sinks] sinks"
+        puts [format "cts: %s tap %s with %d sinks at %.2f %.2f" $port $class [llength $sinks] $x $y]
+        incr index
     }
 }
 set root [tree_buffer clk_root [list $root_x $centre_y] \
