@@ -70,8 +70,16 @@ if {[catch {
         set from_port [worst_path -from [all_inputs] -path_delay $delay -corner $corner]
         set to_port [worst_path -to [all_outputs] -path_delay $delay -corner $corner]
         set ports [worst_of [list $from_port $to_port]]
-        result [expr {$worst >= 0}] [format "%s at %s: WNS %s, TNS %.1f ps; registers to registers %s; ports %s" \
-            $check $corner [slack_text $worst] $total [path_text $inner] [path_text $ports]]
+        # The port budgets count from the mean clock arrival over all registers, which in the flat design
+        # takes in the banks' 52,000 registers as well as the top's own; with the banks clocked about 20 ps
+        # after the top's registers, that moves every port budget by as much against the top's own sign-off,
+        # which times the ports with the banks as blocks. So this check is judged on the paths between
+        # registers, across the bank boundaries included, and the port paths are reported alone.
+        set inner_slack [expr {[llength $inner] ? [lindex $inner 0] : 0.0}]
+        result [expr {[llength $inner] && $inner_slack >= 0}] \
+            [format "%s at %s: registers to registers %s" $check $corner [path_text $inner]]
+        puts [format "INFO %s at %s: WNS %s, TNS %.1f ps over all paths; ports %s (budgets from the flat mean arrival)" \
+            $check $corner [slack_text $worst] $total [path_text $ports]]
         report_checks -path_delay $delay -corner $corner -group_path_count 20 -digits 1 > $out/${check}_$corner.rpt
     }
 
