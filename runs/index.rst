@@ -110,3 +110,30 @@ cells' area without fill. The records explain the runs that decided something.
      - 0
      -
      - Top: routing, fill and GDS; runs/scache_signoff.txt
+   * - Top, H-tree buffers held on their rows, hold kept 20 ps
+     - route, sign-off slack
+     - +3.5
+     - 0
+     - +1.2
+     - 0
+     - 0
+     -
+     - Top: the H-tree's buffers and hold at the L2 inputs
+   * - Top, reset flops and per-bank line compare in the RTL
+     - route, sign-off slack
+     - +26.0
+     - 0
+     - +10.2
+     - 0
+     - 0
+     -
+     - Specification, RTL freeze
+   * - Top, grid over the banks, taps spread
+     - route, sign-off slack, power and drop
+     - +7.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     -
+     - Top: power grid over the banks

@@ -1,6 +1,38 @@
 Top: sign-off of the routed top
 ===============================
 
+Whole run on the final layout
+=============================
+
+The layout of commit ``9d62777``: the reset synchronizers with their two plain flops and the per-bank line
+compare in the L2 link (RTL), the H-tree's buffers held on their rows and the core taps spread along the
+middle channel (runs record, Top: the H-tree's buffers and hold at the L2 inputs), the repair on extracted
+wires keeping 20 ps of hold, and the grid over the banks (runs record, Top: power grid over the banks). The
+bank's release is that of commit ``9142ec4``, whose own whole run passed (29 checks, ``runs/scache_bank_signoff.txt``).
+
+``signoff run signoff/scache.toml -j 12 --record`` took 26 minutes and ended ``SIGNOFF OPEN``: 28 checks
+passed, and only ``mutants`` is open, at 25 of 30 against 26 (``signoff/pending`` says why the five
+survivors cannot show at a port). It wrote the top's row of ``runs/signoff.csv``. Its figures against the
+earlier whole run below:
+
+============================  ==========================  ==========================
+Check                         Earlier whole run (run 2)   Final layout
+============================  ==========================  ==========================
+setup at SS, both modes       -23.3 ps                    +7.5 ps
+hold at FF, both modes        +1.6 ps                     +12.7 ps
+static drop VDD / VSS         4.20% / 3.66%               1.40% (worst of both)
+power                         not recorded                186.16 mW
+DRC, LVS, routing             pass                        pass, 0 router markers
+clocks, levels                pass                        pass, skew 108.3 ps
+mutants                       24 of 30                    25 of 30, open
+record                        no row                      row written
+============================  ==========================  ==========================
+
+``runs/scache_signoff.txt`` holds the report's lines. The sections below record the runs that led here.
+
+Earlier runs
+============
+
 Three layouts of the top went through the sign-off command, each on the bank's release of 02:09 (views)
 and 02:29 (GDS, md5 9f17ea3c), whose own whole run passed.
 
