@@ -1023,7 +1023,8 @@ latency and throughput rules of the Interface document.
        records the effect of ``STORE_QUEUE_DEPTH``.
 
 Scripts in the project check what the command does not: utilization, channel width, the SLVT share (at
-most 32% of cells), clock skew and insertion delay at each bank position, flat timing across both levels, a
+most 32% of cells), clock skew and insertion delay at each bank position, flat timing across both levels (judged on the paths
+between registers, since the port paths are the top's sign-off's), a
 scan shift simulation through each chain, a four-state simulation in which no control output is unknown
 after reset, the count of banned cells and the ECO counts. The bank's ordering and replay protocol is also
 model-checked in Murphi, outside CI, and the Model checking document gives what the models cover.

@@ -137,3 +137,12 @@ cells' area without fill. The records explain the runs that decided something.
      - 0
      -
      - Top: power grid over the banks
+   * - Both levels from a clean checkout (make signoff)
+     - whole sign-off of each, own checks
+     - +7.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 5,493
+     - Own checks: flat timing, clocks, cell mix and scan shift

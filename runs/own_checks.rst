@@ -1,6 +1,42 @@
 Own checks: flat timing, clocks, cell mix and scan shift
 =========================================================
 
+Final layout
+============
+
+``make signoff`` from a clean checkout of commit ``1797211`` rebuilt both levels (the same layouts as the
+recorded sign-off runs) and ran the own checks on them, 4 threads each:
+
+============================  =========  ===============================================================
+Target                        Run time   Result
+============================  =========  ===============================================================
+``own-flat-timing``           19 s       PASS: between registers +22.8 ps setup at SS, +5.9 ps hold at FF;
+                                         every bank boundary met (worst out of ``u_bank7``, +34.7 ps setup)
+``own-clocks``                20 s       FAIL: banks +37.3 to +39.4 ps after the top's registers at SS
+                                         (bound 30), bank skew 21.3 ps at SS (bound 20); FF passes
+``own-cells``                 4 s        PASS: SLVT 6.5% in total; 218,880 placed cells
+``own-scan-shift``            13 s       PASS: 8 bank chains and 72 top chains, each flushed
+check-reset-x                 -          PASS: no control output unknown after reset
+============================  =========  ===============================================================
+
+.. code-block:: text
+
+   INFO top SS clk: 5129 registers, latency 434.5 / 462.5 / 540.2 ps (min / mean / max), skew 105.7 ps
+   FAIL u_bank0 SS: mean register latency +38.3 ps from the top's own (at most 30 either way), skew across both levels 105.7 ps
+   FAIL u_bank5 SS: mean register latency +39.4 ps from the top's own (at most 30 either way), skew across both levels 105.7 ps
+   PASS u_bank0 FF: mean register latency +14.1 ps from the top's own (at most 30 either way), skew across both levels 61.0 ps
+
+The flat check now passes or fails on the paths between registers; its port paths read about 20 ps worse
+than the top's sign-off because the flat design's mean clock arrival, from which the port budgets count,
+takes in the banks' registers as well (setup over all paths -20.9 ps, from ``req1_valid``; reported, not
+judged). The banks' lead over the top's registers grew from +23 ps to +38 ps at SS when the core taps were
+spread along the middle channel for the static drop: the taps are balanced to the banks on placement
+estimates, and the routed top registers came out about 15 ps earlier. No rebalancing was run; the item
+stands in ``signoff/pending``. Sign-off timing (+7.5 ps setup, +12.7 ps hold) and flat timing both meet.
+
+Earlier runs
+============
+
 These are the checks of the routed levels that the sign-off command leaves to the project. ``make
 own-checks`` runs all four and ``make own-faults`` shows each of them failing on a broken copy of its input.
 Flat timing and the clock report read the top's routed netlist with the bank's routed netlist in all eight
