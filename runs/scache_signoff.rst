@@ -24,11 +24,21 @@ static drop VDD / VSS         4.20% / 3.66%               1.40% (worst of both)
 power                         not recorded                186.16 mW
 DRC, LVS, routing             pass                        pass, 0 router markers
 clocks, levels                pass                        pass, skew 108.3 ps
-mutants                       24 of 30                    25 of 30, open
+mutants                       24 of 30                    25 of 30, open (see below)
 record                        no row                      row written
 ============================  ==========================  ==========================
 
-``runs/scache_signoff.txt`` holds the report's lines. The sections below record the runs that led here.
+The five survivors: the store queue's allocation retry pick and its wait for a merge buffer lie on paths
+that depth 4 never uses (Specification, Store queue sizing); the dirty macro's read enable held high reads the
+same row in the only cycle its data is used; the inverted clock of one tag register's gate takes the tag half
+a cycle early from data held all cycle; and the sweep engine's port 0 skid term is covered by its S2, bank
+idle and four quiet-cycle terms. A sixth, in the atomic ALU, is equivalent, and the score is 26 of 30 only
+when the command's proof of it finishes. It finished in the CI run at ``98c1ace`` on an otherwise idle
+machine (26 of 30, with the pending row then failing as stale), and not in the runs beside other work. The
+pending row was then taken out and the top's time-outs tripled (``patience = 3``, commit ``f406782``); a
+second whole run on the same layout, at -j 14, still left the proof undecided and ended SIGNOFF FAIL on
+mutants alone, with 29 checks passed, record included. ``runs/scache_signoff.txt`` holds the first run's
+lines. The sections below record the runs that led here.
 
 Earlier runs
 ============
