@@ -37,8 +37,9 @@ when the command's proof of it finishes. It finished in the CI run at ``98c1ace`
 machine (26 of 30, with the pending row then failing as stale), and not in the runs beside other work. The
 pending row was then taken out and the top's time-outs tripled (``patience = 3``, commit ``f406782``); a
 second whole run on the same layout, at -j 14, still left the proof undecided and ended SIGNOFF FAIL on
-mutants alone, with 29 checks passed, record included. ``runs/scache_signoff.txt`` holds the first run's
-lines. The sections below record the runs that led here.
+mutants alone, with 29 checks passed, record included, and CI at ``3ba4a51`` on an idle machine also read 25.
+So the pending row is back and the time-outs are the default again: the score is 25 in most runs.
+``runs/scache_signoff.txt`` holds the first run's lines. The sections below record the runs that led here.
 
 Earlier runs
 ============
