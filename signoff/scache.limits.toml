@@ -82,3 +82,8 @@ min = 0.5
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 1099
+
+# outline at RTL freeze: two rows of four banks, channels of at most 12 um, 426.114 x 354.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 150950

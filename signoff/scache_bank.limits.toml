@@ -29,3 +29,8 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "macro_area_um2"
 min = 3346
+
+# outline at RTL freeze: 54% utilization in a 1:1.5 outline, 94.986 x 141.480 um
+[[goal]]
+figure = "die_area_um2"
+max = 13440
