@@ -11,6 +11,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include model/model.mk
 -include scripts/own.mk
+-include flow/eco/eco.mk
 
 # Bank
 BANK := build/scache_bank

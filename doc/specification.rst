@@ -704,9 +704,12 @@ from it (runs record, Bank: first synthesis, outline and placement):
    * - die, with a 1.08 um margin for the pins
      - 94.986 x 141.480 um
 
-The bank comes to 54.3% at floorplan and 57.2% routed (runs record, Bank: clock tree, route, GDS and
-sign-off). That outline was derived before the depth was set to 4 (see Store queue sizing), and a bank at depth
-4 has about 1,800 fewer cells, so its utilization must be measured again at its first placed run.
+The 54% counts the placed bank, after placement and its timing repair and before the clock tree: the
+standard cells with the tap cells, and the three macros, over the core area. The clock tree and hold
+buffers add cells after that, and fillers are not counted. The outline above was derived at
+store queue depth 8, where the bank came to 54.3% at floorplan. At depth 4 (see Store queue sizing) the
+placed bank holds 3,585 um\ :sup:`2` of cells and taps, which with the macros is 53.6% of the core, within
+one point of the target, so the outline stands. The floorplan check holds the placed figure to 53 to 55%.
 
 The data macros stand one above the other on the west edge, with the dirty macro below them near the south
 edge. The two data macros stand 0.096 um apart (two M4 pitches), because abutted they broke the M4 spacing at

@@ -12,10 +12,9 @@ from pathlib import Path
 REPOSITORY = Path(__file__).resolve().parents[1]
 
 # Targets
-# The floorplan aims at 54% and stops above 60%. Placement then adds a buffer at every port and the repair
-# buffers, about two points on the bank, so 62% is as far as a legal floorplan grows. Below 50% the outline
-# is loose by more than 7% and should be derived again.
-BANK_UTILIZATION = (50.0, 62.0)
+# The specification counts the bank's utilization on the placed bank: standard cells with taps and the three
+# macros over the core. Its 54% is held to within one point.
+BANK_UTILIZATION = (53.0, 55.0)
 BANK_ASPECT = 1.5
 BANK_ASPECT_TOLERANCE = 0.02
 CLOCK_PIN_OFFSET = 2.0

@@ -57,6 +57,7 @@ check-faults: | $(call checks_missing,$(CHECKS_DEF_bank) $(CHECKS_DEF_top) $(CHE
 	@$(call checks_floorplan,bank,$(CHECKS_DEF_bank),$(CHECKS_FAULTS)/bank.log) || true
 	@$(call checks_floorplan,top,$(CHECKS_DEF_top),$(CHECKS_FAULTS)/top.log) || true
 	@$(call checks_def_fault,bank,macro-r0,macro-orientation)
+	@$(call checks_def_fault,bank,cells-dropped,utilization)
 	@$(call checks_def_fault,bank,pin-west,pins-north)
 	@$(call checks_def_fault,bank,chain-break,scan-chains)
 	@$(call checks_def_fault,top,bank-shift,channels)

@@ -44,7 +44,25 @@ def bank_shift(text):
     return re.subn(r"(^\s*- u_bank3 scache_bank \+ \w+ )\( (-?\d+) (-?\d+) \)", shift, text, count=1, flags=re.M)
 
 
-FAULTS = {"macro-r0": macro_r0, "pin-west": pin_west, "chain-break": chain_break, "bank-shift": bank_shift}
+# Every tenth standard cell taken out of COMPONENTS, so the placed cells cover about three points less of the core
+def cells_dropped(text):
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    lines = text[start:end].split("\n")
+    kept, dropped, cells = [], 0, 0
+    for line in lines:
+        if re.match(r"^\s*- \S+ \S+_ASAP7_75t_\w+ ", line):
+            cells += 1
+            if cells % 10 == 0:
+                dropped += 1
+                continue
+        kept.append(line)
+    if not dropped:
+        return text, 0
+    return text[:start] + "\n".join(kept) + text[end:], 1
+
+
+FAULTS = {"macro-r0": macro_r0, "cells-dropped": cells_dropped, "pin-west": pin_west, "chain-break": chain_break, "bank-shift": bank_shift}
 
 
 def main():
