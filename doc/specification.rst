@@ -1091,3 +1091,107 @@ new RC and routes incrementally. Outline, pins, macro placement and bank positio
 level's ECO sign-off configuration has the same limits with a ``[frozen]`` table of what must not move. The
 result must show no banned instance, and the changed instances are counted per level as added, removed and
 resized.
+
+Kit update
+==========
+
+The kit update is applied by ``make kit-update``, which runs ``scripts/kit_update.py`` on the installed kit
+and writes its files to ``build/kit_update``. Nothing of the kit is copied into the repository, so the
+files follow the kit that the machine has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``banned_masters.txt``
+     - every banned master, one a line
+   * - ``xp_only_functions.txt``
+     - each function that has fractional drives only, with its banned masters
+   * - ``rcx_patterns_cap8.rules``
+     - the kit's extraction rules with the capacitance of M1 to M7 raised 8%
+   * - ``layer_rc_cap8.tcl``
+     - the layout tool's layer RC with the same rise, and the project's own overrides
+
+Banned cells
+------------
+
+A master is banned when its name, less the flavour suffix, holds ``xp`` and a number. The names are read
+from the Liberty of the five cell families (AO, OA, INVBUF, SIMPLE, SEQ) at SS, TT and FF and from the cell
+LEF, in each of the R, L and SL flavours whose cell LEF the flow reads. The installed kit gives 183 banned
+masters, 61 in each flavour.
+
+Fillers are excepted. A filler here is ``FILLER`` or ``FILLERxp5`` in any flavour: a spacer with no signal
+pin that the finishing step places in empty sites after routing. ``FILLERxp5`` is the only one-site filler,
+and without it gaps of an odd number of sites could not be filled. Decap cells (``DECAPx*``) and tap cells
+(``TAPCELL*``) are not fillers. They carry no fractional drive, so the ban never reaches them. Note that in
+area counts we treat decaps as fillers, since both can be removed to make room, while taps are kept and
+counted as placed cells because the floorplan puts them at a fixed pitch for the well ties.
+
+A function is the cell name without its drive (``NAND2xp33`` and ``NAND2x1`` are both ``NAND2``). A banned
+master has an allowed drive when a master of the same function and flavour is not banned and its Liberty gives
+the same output functions. For 35 functions none exists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Group
+     - Functions
+   * - AOI
+     - A2O1A1I, A2O1A1O1I, AOI222, AOI31, AOI311, AOI32, AOI321, AOI322, AOI33, AOI331, AOI332, AOI333
+   * - OAI
+     - O2A1O1I, OAI211, OAI221, OAI222, OAI31, OAI311, OAI32, OAI321, OAI322, OAI33, OAI331, OAI332,
+       OAI333
+   * - Wide NAND and NOR
+     - NAND4, NAND5, NOR4, NOR5
+   * - Others
+     - HA (half adder), MAJI, and the delay cells HB1 to HB4
+
+Wire capacitance
+----------------
+
+The extraction rules are an OpenRCX rules file. ``LayerCount 10`` numbers the routing layers, 1 to 9 for M1
+to M9 and 10 for Pad. Each table belongs to the layer of the wire being extracted (``Metal 7 ...``) and may
+name the layers below and above it (``OVER 6 UNDER 8``) as ground planes. A table row holds four numbers:
+the spacing to the neighbour in um, the coupling capacitance to that neighbour, the fringe capacitance to
+the planes, and the resistance. The script multiplies the second and third numbers by 1.08 in every table of
+M1 to M7, in the OVER, UNDER, OVERUNDER and DIAGUNDER tables alike. The RESOVER tables hold only
+resistance (two spacings, a third column that is zero or repeats the first spacing, and the resistance) and
+are copied unchanged, as are all tables of M8, M9 and Pad.
+
+"Capacitance of M1 to M7" therefore means the capacitance that the extractor books on a wire of M1 to M7,
+whatever the wire couples to. For example, an M7 wire under an M8 plane (``Metal 7 OVER 6 UNDER 8``) gets
+the rise, while an M8 wire over M7 (``Metal 8 OVER 7``) keeps the kit's value, so where an M7 and an M8 net
+cross, only the M7 side of their coupling is raised. This matches the layout tool, whose layer RC also gives
+one capacitance per wire layer. Of the 318 tables, 210 are raised.
+
+The layer RC takes the kit's ``set_layer_rc`` values with the capacitance of M1 to M7 raised 8%. Note that
+the kit's M1 capacitance is a placeholder of 1e-10 pF/um, which stays negligible. The two ``set_wire_rc``
+means (signal and clock) are raised as well, because they average layers within M2 to M7. Via resistance and
+the project's own M8 and M9 resistance are unchanged.
+
+The sign-off reads the new rules through a ``[[corner]]`` entry for each of SS, TT and FF with ``rcx`` set to
+the raised file. ``make margin-configs`` writes such configurations for both levels from the committed ones.
+
+Checks of the ECO
+-----------------
+
+``scripts/eco_checks.py`` compares each level's ECO layout with the frozen one. Each check has a make target
+and a fault in ``make own-faults``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Passes when
+   * - ``own-eco-banned``
+     - no instance of a banned master is placed at either level
+   * - ``own-eco-fixed``
+     - the die area, the bank's macros and the top's eight bank instances have the frozen master, location,
+       orientation and status
+   * - ``own-eco-changes``
+     - both layouts can be read. It writes the added, removed, resized and moved instances per level as a
+       table, with fillers and decaps in rows of their own
