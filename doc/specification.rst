@@ -542,6 +542,26 @@ The sweep ends when S2 and the link are empty and every bank has been idle for f
 and the ports reopen at that edge. ``SWEEP_LINES`` counts the first write beat of each line, which is the
 number of lines that had a dirty byte.
 
+Start condition
+~~~~~~~~~~~~~~~
+
+The skid terms of the start condition never decide it alone, but they are kept. The ports close at the edge
+where the engine leaves ``Idle``, so every request that the walk could meet was taken at that edge or before
+it, and one that is still in a skid during the four quiet cycles must be held at the head of its port. A head
+leaves for S2 at the next edge unless one of these holds it, and each makes another term false in the same
+cycle:
+
+* Its bank's ``req_ready`` is low. A bank whose idle flag reaches the engine high lowers its ready only after
+  a sweep slot, and there is none before the walk.
+* A fill beat or a late-beat grant takes the bank's slot, or a grant for the port holds its head. The bank of
+  the fill or the grant then has a miss or a late beat open and is not idle.
+* The other port holds an older request for the bank, or one of the same age whose turn it is. That port's
+  skid is then not empty.
+
+A store or atomic also counts in its wave counter from its acceptance, and a bad request leaves without
+reaching S2. Once a head leaves, S2 holds it in the next cycle and the count of quiet cycles starts again. A
+fault in one skid term therefore changes no cycle of the walk and shows at no port (Testbench, Limits).
+
 Register block
 --------------
 
@@ -973,12 +993,45 @@ against 0.133 at depth 8, and every other figure is unchanged (``hit_latency_cyc
 ``sweep_cycles`` 1,038). The placement allowance was measured at depth 8, so the first placed bank at depth 4
 checks it.
 
-At depth 4 no request ever waits in the store queue for a miss entry or a free way: a miss entry or a busy way
-always belongs to a request already in the queue, and the bank's ready leaves room for the one in S3, so a
-request that would find all four entries taken never enters. The allocation retry path is therefore unused
-at this depth, and so is the wait of a store for a merge buffer: when all three are taken, the oldest is
-written in the cycle the next store could issue, because no load or fill can hold its half while four
-requests fill the queue. Both paths are kept for larger depths, and no bench run at depth 4 reaches them.
+At depth 4 no request ever waits in the store queue for a miss entry or a free way, and no store or atomic
+waits for a merge buffer. Both paths are needed at larger depths and are kept, so they cost cells at depth 4
+as well (see the end of this section).
+
+Both arguments rest on one bound. A port request that arrives in S3 finds at most three entries in the queue.
+A request in S3 in cycle *t* was launched in cycle *t* - 2, which needs ``req_ready`` high there, and that
+ready was set from the bank's state in cycle *t* - 3. In that cycle the bank added up its queued entries, the
+request in S3, the one in S2 (a slot in S2 counts through the stricter compare), the launch that its ready
+allowed and the next launch, less the entries leaving, and kept the ready high only if the sum was at most 4.
+Every request that can join the queue by cycle *t* is in that sum, and the request in S3 is one of them, so
+at most three entries are ahead of it.
+
+A request waits for allocation when its lookup finds all four miss entries taken, or every way of its set
+busy, or an older request of its line already waiting. A miss entry always belongs to a queued request that
+waits for its fill, and a busy way to a queued request of another line of the set, so each of the first two
+cases needs four queued requests besides the new one. With at most three, every miss allocates at once or
+joins the miss entry of its line, no entry ever enters the allocate state, the third case never arises and the
+retry pick is never valid.
+
+A store or atomic is picked for issue only while a merge buffer is free, so at its issue it finds none only
+when the read issued in the cycle before took the last one. The three buffers then belong to three issued
+entries and the pick to a fourth, so the queue is full. The oldest buffer was read at least three cycles
+earlier and has merged, and only a load in S4, a fill beat or a line read-out can keep it from its write. A
+load in S4 cannot be there, by the bound above. A fill beat belongs to a fifth request that waits for it, a
+victim read-out to a fifth request that missed, and a sweep read-out to a sweep, which starts only when every
+queue is empty. So the oldest buffer is written in that cycle, the write takes the engine's macro slot, and
+the pick is made again once a buffer is free.
+
+The bench case ``full_queue`` checks the bound at the ports (Testbench, Directed cases). Four misses that L2
+holds back fill one bank's queue and take every miss entry and every way of one set, and then four held store
+misses fill it ahead of a load hit. In both rounds the fifth request must wait at the head of its port, with
+nothing behind it returned and no read of its line, until L2 answers. With ``STORE_QUEUE_DEPTH`` at 8 the same
+case fails, because there the fifth request enters the queue and waits for allocation.
+
+Synthesis keeps both paths at depth 4. In the synthesized bank the retry pick has 38 registers (the retry's
+valid bit, index, line and start pointer, and the retry index of S3) and 107 gates that feed nothing else, so
+145 of the bank's 17,805 cells, or about 1,160 over the eight banks. The select of the retry line into the S3
+address and the retry's share of the entry state logic are merged with other paths, and the merge-buffer wait
+is one term of the issue condition, so none of these was counted.
 
 Sign-off
 ========

@@ -2559,6 +2559,7 @@ module scache_tb;
     test_late_starvation();
     test_victims();
     test_clean_victims();
+    test_full_queue();
     report_hit_latency(100);
   endtask
 
@@ -3137,6 +3138,64 @@ module scache_tb;
     end
   endtask
 
+  // A bank takes no request while four requests fill its store queue, so a fifth waits at the head of its port
+  // and holds that port's later requests until a fill lets one leave. Four misses of one set hold every way
+  // and every miss entry, then four store misses hold the queue ahead of a load hit. A bank that took the fifth
+  // in would return the hits behind it while L2 still holds the fills back.
+  task automatic test_full_queue();
+    int bank;
+    bank = 5;
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) push(1, OP_LOAD32, la(460, 3, b));
+    drain();
+
+    /*verilator unroll_disable*/ for (int round = 0; round < 2; round++) begin
+      logic [39:0] held[4];
+      logic [39:0] fifth;
+      int lines_read;
+      clear_labels();
+      /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
+        held[k] = la(461 + 4 * round + k, 11 + round, bank);
+        l2_hold_line[held[k][39:6]] = 1'b1;
+      end
+      fifth = round == 0 ? la(469, 11, bank) : la(460, 3, bank) + 8;
+      l2_hold_line[fifth[39:6]] = 1'b1;
+      /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
+        if (round == 0) push(0, OP_LOAD8, held[k]);
+        else push(0, OP_STORE, held[k] + 40'(8 * k), {rnd(), rnd()}, 8'hFF);
+      end
+      push(0, OP_LOAD8, fifth, '0, '0, -1, 1);
+      /*verilator unroll_disable*/ for (int b = 0; b < 8; b++)
+        if (b != bank) push(0, OP_LOAD8, la(460, 3, b) + 16, '0, '0, -1, 2);
+
+      lines_read = 0;
+      for (int i = 0; i < 400 && lines_read < 4; i++) begin
+        step();
+        lines_read = 0;
+        /*verilator unroll_disable*/ for (int k = 0; k < 4; k++)
+          if (reads_in_flight.exists(held[k][39:6]) && reads_in_flight[held[k][39:6]] > 0) lines_read++;
+      end
+      if (lines_read < 4) fail($sformatf("full queue: only %0d of the four held lines were read", lines_read));
+
+      // port 1 keeps going on banks that port 0's skid does not name
+      /*verilator unroll_disable*/ for (int b = 1; b < 8; b++)
+        if (b != bank) push(1, OP_LOAD8, la(460, 3, b) + 24, '0, '0, -1, 3);
+      step(60);
+      if (label_count[1] != 1 || label_first_return[1] >= 0)
+        fail($sformatf("full queue, round %0d: the fifth request was taken %0d times and returned at edge %0d",
+                       round, label_count[1], label_first_return[1]));
+      if (label_count[2] > 1 || label_first_return[2] >= 0)
+        fail($sformatf("full queue, round %0d: port 0 took %0d requests behind the fifth and returned one at edge %0d",
+                       round, label_count[2], label_first_return[2]));
+      if (reads_in_flight.exists(fifth[39:6]) && reads_in_flight[fifth[39:6]] > 0)
+        fail($sformatf("full queue, round %0d: the fifth line was read while four misses held the queue", round));
+      if (label_return_bytes[3] != 48)
+        fail($sformatf("full queue, round %0d: port 1 returned %0d of 48 bytes beside the held port", round,
+                       label_return_bytes[3]));
+      l2_hold_line.delete();
+      drain();
+    end
+  endtask
+
   // A miss must not take the way of a line whose store or atomic has not yet
   // written its row, or whose request waits to replay after its fill, even when
   // the pseudo-LRU points at that way. Every set starts empty, so its lines take
@@ -3576,6 +3635,7 @@ module scache_tb;
       "writeback": test_clean_writeback();
       "late": test_late_starvation();
       "clean_victims": test_clean_victims();
+      "full_queue": test_full_queue();
       "reset_phases": test_reset_phases();
       default: fail($sformatf("no run named %s", test_name));
     endcase
