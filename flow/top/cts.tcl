@@ -131,7 +131,9 @@ puts [format "cts: bank H-tree rooted at %.2f %.2f, pins at x %s and y %s" $cent
 # east end of the south strip to the north strip, and the S2 registers of the lower banks lie partly in
 # the strips and partly in the side margins. A tree from one gate over such a spread came out 370 ps
 # deeper than the others. So the registers of each gate are grouped into squares of 80 um, a group of
-# fewer than four joins its nearest neighbour, and every group but the first gets a copy of the gate. Each
+# fewer than four joins the nearest group of four or more if that lies within 80 um, and every group but
+# the first gets a copy of the gate. Small groups once joined each other in a row, and a few stray
+# registers stretched one gate's tree from the south strip to the east margin, 200 ps deep. Each
 # gate then stands at the centre of its registers. The copies share the gate's clock, enable and test
 # enable, so the logic is unchanged.
 proc centre {members} {
@@ -156,11 +158,11 @@ foreach inst [$block getInsts] {
     foreach key [dict keys $groups] {
         set members [dict get $groups $key]
         if {[llength $members] >= 4 || [dict size $groups] == 1} continue
-        dict unset groups $key
         lassign [centre $members] x y
         set best ""
         set nearest 0
         dict for {other others} $groups {
+            if {[llength $others] < 4} continue
             lassign [centre $others] ox oy
             set distance [expr {hypot($ox - $x, $oy - $y)}]
             if {$best eq "" || $distance < $nearest} {
@@ -168,7 +170,10 @@ foreach inst [$block getInsts] {
                 set nearest $distance
             }
         }
-        dict lappend groups $best {*}$members
+        if {$best ne "" && $nearest <= $square} {
+            dict unset groups $key
+            dict lappend groups $best {*}$members
+        }
     }
     set index 0
     dict for {key members} $groups {
@@ -228,7 +233,9 @@ proc pin_latency {pin clock corner} {
     expr {($early + $late) / 2.0}
 }
 
-# Depth at SS of a gate's tree, from its clock pin to the mean of a sample of its registers
+# Depth at SS of a gate's tree, from its output to the mean of a sample of its registers. It is taken from the
+# output because the gates' clock pins still hang on the unbuffered port net here, whose slew would add a
+# delay to the gate that the finished tree will not have.
 proc gate_depth {gate clock} {
     set inst [[ord::get_db_block] findInst $gate]
     set front [list [[$inst findITerm GCLK] getNet]]
@@ -247,15 +254,17 @@ proc gate_depth {gate clock} {
         }
     }
     set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { pin_latency $pin $clock SS }]] / [llength $registers]}]
-    expr {$mean - [pin_latency $gate/CLK $clock SS]}
+    expr {$mean - [pin_latency $gate/GCLK $clock SS]}
 }
 
 # Register taps
-# The other sinks of each clock port move to taps, one for the registers that no gate feeds and one for
-# each class of gates whose trees are alike in depth to within 25 ps. Each tap then gets a chain of
-# buffers of the depth that its class lacks against the deepest. The core taps stand beside the H-tree's
-# root and share its trunk from the west edge. The AXI taps stand by the clk_axi pin, next to the AXI block
-# at the west end of the north strip.
+# The top's own sinks of clk (registers and clock gates) are grouped by place. The middle of the row
+# channel divides them between the north and the south strip, and the middles of the column channels
+# divide each strip into four segments, one over each column of banks. Registers in the side margins join
+# the segment beside them, so the L2 link's registers that climb the east margin stay with the east end of
+# the south strip. Within a segment the gates are classed by the depth of their own trees in steps of
+# 15 ps, the ungated registers make one more class, and each class gets a tap at the centre of its sinks.
+# The AXI registers, at the west end of the north strip, keep their taps by the clk_axi pin.
 proc clock_sinks {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     lmap iterm [$net getITerms] {
@@ -264,44 +273,145 @@ proc clock_sinks {port} {
     }
 }
 
+proc micron_box {box} {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { micron_of $value }
+}
+
+set bank_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "scache_bank"} {
+        lappend bank_boxes [micron_box [$inst getBBox]]
+    }
+}
+set bank_bottoms [lsort -real -unique [lmap box $bank_boxes { lindex $box 1 }]]
+set bank_tops [lsort -real -unique [lmap box $bank_boxes { lindex $box 3 }]]
+lassign [micron_box [$block getCoreArea]] core_left core_bottom core_right core_top
+set split_y [expr {([lindex $bank_tops 0] + [lindex $bank_bottoms end]) / 2.0}]
+set north_y [expr {([lindex $bank_tops end] + $core_top) / 2.0}]
+set south_y [expr {($core_bottom + [lindex $bank_bottoms 0]) / 2.0}]
+set segment_edges [list [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}] $centre_x \
+    [expr {([lindex $xs 2] + [lindex $xs 3]) / 2.0}]]
+
+proc zone_of {x y} {
+    set segment 0
+    foreach edge $::segment_edges {
+        if {$x > $edge} {
+            incr segment
+        }
+    }
+    string cat [expr {$y > $::split_y ? "n" : "s"}] $segment
+}
+
+proc sink_centre {sink} {
+    lassign [micron_box [[[ord::get_db_block] findInst [file dirname $sink]] getBBox]] x0 y0 x1 y1
+    list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+}
+
+# A place off the banks: a point over a bank moves to the nearest of its edges, 1.5 um outside the halo.
+proc off_banks {x y} {
+    foreach box $::bank_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 - 1.08 || $x >= $x1 + 1.08 || $y <= $y0 - 1.08 || $y >= $y1 + 1.08} continue
+        set moves [list [list [expr {$x - $x0 + 2.6}] [expr {$x0 - 2.6}] $y] \
+                       [list [expr {$x1 + 2.6 - $x}] [expr {$x1 + 2.6}] $y] \
+                       [list [expr {$y - $y0 + 2.6}] $x [expr {$y0 - 2.6}]] \
+                       [list [expr {$y1 + 2.6 - $y}] $x [expr {$y1 + 2.6}]]]
+        lassign [lrange [lindex [lsort -real -index 0 $moves] 0] 1 2] x y
+    }
+    list [expr {min(max($x, $::core_left + 1.0), $::core_right - 1.0)}] \
+        [expr {min(max($y, $::core_bottom + 1.0), $::core_top - 1.0)}]
+}
+
 proc tap_classes {port clock} {
     set classes [dict create]
     foreach sink [clock_sinks $port] {
         set cell [file dirname $sink]
-        if {[string match clk_h0* $cell]} continue
-        if {[string match ICG* [get_property [get_cells $cell] ref_name]]} {
-            dict lappend classes [expr {int([gate_depth $cell $clock] / 25.0)}] $sink
+        if {[string match clk_* $cell]} continue
+        if {$port eq "clk"} {
+            set zone [zone_of {*}[sink_centre $sink]]
         } else {
-            dict lappend classes registers $sink
+            set zone w
         }
+        if {[string match ICG* [get_property [get_cells $cell] ref_name]]} {
+            set class g[expr {int([gate_depth $cell $clock] / 15.0)}]
+        } else {
+            set class r
+        }
+        dict lappend classes ${zone}_$class $sink
     }
     return $classes
+}
+
+proc centre_of_sinks {sinks} {
+    set points [lmap sink $sinks { sink_centre $sink }]
+    list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
 }
 
 set clock_port [[$block findBTerm clk] getBBox]
 set root_x [expr {[micron_of [$clock_port xMax]] + 2.5}]
 set axi_y [micron_of [[[$block findBTerm clk_axi] getBBox] yMax]]
-# The core taps stand one above the other along the middle channel, 6.48 um (24 rows) apart and centred on the
-# root. All on the root's rows, they and the delay chains that follow them drew their current from one
-# spot of the channel, where the static drop read 1.8% against 1.6%.
-set tap_step 6.48
 set taps [dict create]
-foreach port {clk clk_axi} location [list [list $centre_x $centre_y] [list $root_x $axi_y]] {
-    set classes [tap_classes $port $port]
-    set index 0
-    dict for {class sinks} $classes {
-        lassign $location x y
+set zone_taps [dict create]
+foreach port {clk clk_axi} {
+    dict for {key sinks} [tap_classes $port $port] {
         if {$port eq "clk"} {
-            set y [expr {$y + ($index - ([dict size $classes] - 1) / 2.0) * $tap_step}]
+            lassign [off_banks {*}[centre_of_sinks $sinks]] x y
+        } else {
+            lassign [list $root_x $axi_y] x y
         }
-        set tap [tree_buffer ${port}_tap_$class [list $x $y] $sinks]
-        dict lappend taps $port [cell_name $tap]
-        puts [format "cts: %s tap %s with %d sinks at %.2f %.2f" $port $class [llength $sinks] $x $y]
-        incr index
+        set tap [cell_name [tree_buffer ${port}_tap_${key}_ [list $x $y] $sinks]]
+        dict lappend taps $port $tap
+        dict lappend zone_taps [lindex [split $key _] 0] $tap
+        puts [format "cts: %s tap %s with %d sinks at %.2f %.2f" $port $key [llength $sinks] $x $y]
     }
 }
-set root [tree_buffer clk_root [list $root_x $centre_y] \
-    [concat [list "[cell_name $centre]/A"] [lmap tap [dict get $taps clk] { string cat $tap /A }]]]
+
+# Strip trunks
+# The taps of each strip hang on a small H like the banks' own. A buffer at the middle of the strip, over
+# the middle channel, drives one at the middle of each half, over the channel between its two columns, and
+# that one drives the taps of both its segments. The two strip buffers and the banks' H-tree are fed from
+# one buffer beside the H-tree's root, which the clock root on the west edge drives.
+#
+# Every straight run of the trunks gets a repeater at least every 50 um. A long run is mostly wire delay,
+# which stays the same from SS to FF while the cells speed up: with one repeater on the 236 um run to the
+# south strip, the south taps, balanced at SS, came out 16 ps later than the north ones at FF. With the
+# repeaters, the runs are mostly cell delay, as are the delay chains of the north taps.
+proc repeated_run {name from to pin} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set count [expr {int(ceil(hypot($x1 - $x0, $y1 - $y0) / 50.0)) - 1}]
+    for {set i $count} {$i >= 1} {incr i -1} {
+        set x [expr {$x0 + ($x1 - $x0) * $i / ($count + 1.0)}]
+        set y [expr {$y0 + ($y1 - $y0) * $i / ($count + 1.0)}]
+        set pin "[cell_name [tree_buffer ${name}_${i}_ [list $x $y] [list $pin]]]/A"
+    }
+    return $pin
+}
+
+set trunks {}
+foreach strip {n s} y [list $north_y $south_y] name {north south} {
+    set halves {}
+    foreach half {west east} x [list [lindex $segment_edges 0] [lindex $segment_edges 2]] segments {{0 1} {2 3}} {
+        set loads {}
+        foreach segment $segments {
+            if {[dict exists $zone_taps $strip$segment]} {
+                lappend loads {*}[lmap tap [dict get $zone_taps $strip$segment] { string cat $tap /A }]
+            }
+        }
+        if {![llength $loads]} continue
+        set pin "[cell_name [tree_buffer clk_${name}_${half}_ [list $x $y] $loads]]/A"
+        lappend halves [repeated_run clk_${name}_${half}_run [list $centre_x $y] [list $x $y] $pin]
+    }
+    if {[llength $halves]} {
+        set trunk "[cell_name [tree_buffer clk_${name}_trunk_ [list $centre_x $y] $halves]]/A"
+        lappend trunks [repeated_run clk_${name}_feed [list $centre_x $centre_y] [list $centre_x $y] $trunk]
+    }
+    puts [format "cts: %s trunk at y %.2f with %d halves" $name $y [llength $halves]]
+}
+set spine [tree_buffer clk_spine_ [list [expr {$centre_x - 3.0}] $centre_y] \
+    [concat [list "[cell_name $centre]/A"] $trunks]]
+set root [tree_buffer clk_root [list $root_x $centre_y] [list "[cell_name $spine]/A"]]
 
 # Trees of the taps
 set tap_nets [lmap tap [concat {*}[dict values $taps]] {
@@ -320,26 +430,66 @@ proc arrival_spread {clock corner} {
 foreach clock {clk clk_axi} {
     puts [format "cts: %s registers from %.1f over %.1f to %.1f ps at SS" $clock {*}[arrival_spread $clock SS]]
 }
+foreach cell [get_cells {clk_root* clk_spine_* clk_north_* clk_south_* clk_h*}] {
+    puts [format "cts: %s output at %.1f ps at SS" [get_full_name $cell] \
+        [pin_latency [get_full_name $cell]/Y clk SS]]
+}
 
-# Balance
+# Balance on global routes
 # A bank's registers are clocked its insertion delay after its clock pin, so the top's registers are to be
-# clocked that much after the mean arrival at the banks' pins, at SS. Each tap's registers get a chain of
-# buffers ahead of the tap until their mean arrival meets the latest tap's. If the banks then come early,
-# the H-tree's root gets a chain instead. The AXI registers are timed with the core ones as one synchronous
-# pair and are brought to the same arrival.
+# clocked that much after the mean arrival at the banks' pins, at SS. The insertion is the mean of the
+# earliest and latest clock tree paths of the bank's released SS view, read at the slew of the banks' clock
+# pins. The taps are balanced on global routes, since placement estimates read the long trunk and H-tree
+# wires apart from their routes by up to 40 ps. In each round every tap whose registers come early gets as
+# many buffers ahead of it as its lag is worth, and the H-tree's root gets them where the banks come early.
 proc bank_pin_mean {corner} {
     set times [lmap iterm [bank_clock_iterms] { pin_latency "[[$iterm getInst] getName]/clk" clk $corner }]
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Mean arrival at SS of up to 64 registers of a tap, a few from each branch of its tree
-proc tap_mean {tap clock} {
+proc view_insertion {corner slew} {
+    set file [open $::env(BANK_VIEWS)/scache_bank_${corner}.lib]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind;" $text]
+        if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $text -> template table]} {
+            error "cts: no $kind in the bank's $corner view"
+        }
+        set head [string first "lu_table_template($template)" $text]
+        if {$head < 0 || ![regexp -start $head {index_1\("([^"]+)"} $text -> index]} {
+            error "cts: no index of $template in the bank's $corner view"
+        }
+        lappend values [interpolate [split $index ,] [split $table ,] $slew]
+    }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+
+proc interpolate {points values at} {
+    set last [expr {[llength $points] - 2}]
+    for {set i 0} {$i < $last && $at > [lindex $points [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $points $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+    expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}
+}
+
+proc bank_slew {} {
+    set slews [lmap pin [bank_clock_pins] { get_property $pin slew_max_rise }]
+    expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}
+}
+
+proc bank_target {corner} {
+    expr {[bank_pin_mean $corner] + [view_insertion $corner [bank_slew]]}
+}
+
+# Every register clock pin below a tap, through buffers, inverters and clock gates
+proc tap_registers {tap} {
     set registers {}
     set front [list [[[[ord::get_db_block] findInst $tap] findITerm Y] getNet]]
     while {[llength $front]} {
         set net [lindex $front 0]
         set front [lrange $front 1 end]
-        set taken 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set load [$iterm getInst]
@@ -348,15 +498,138 @@ proc tap_mean {tap clock} {
                 lappend front [[$load findITerm Y] getNet]
             } elseif {[string match ICG* $master]} {
                 lappend front [[$load findITerm GCLK] getNet]
-            } elseif {$taken < 2} {
+            } else {
                 lappend registers "[$load getName]/[[$iterm getMTerm] getName]"
-                incr taken
             }
         }
     }
-    set registers [lrange $registers 0 63]
-    expr {[tcl::mathop::+ {*}[lmap pin $registers { pin_latency $pin $clock SS }]] / [llength $registers]}
+    return $registers
 }
+
+proc tap_mean {tap clock corner} {
+    set registers [dict get $::tap_members $tap]
+    expr {[tcl::mathop::+ {*}[lmap pin $registers { pin_latency $pin $clock $corner }]] / [llength $registers]}
+}
+
+# Buffers ahead of a pin, beside it, held in place
+proc delay_buffers {load name count} {
+    set db_pin [sta::sta_to_db_pin [get_pins $load]]
+    lassign [iterm_centre $db_pin] x y
+    set added {}
+    for {set i 0} {$i < $count} {incr i} {
+        set buffer [get_full_name [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $load] \
+            -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_]]
+        lappend added $buffer
+        set load $buffer/A
+    }
+    return $added
+}
+
+# The tap mean below which nine tenths of the top's registers are clocked. A few registers on taps later
+# than that are left late, since raising every other tap and the banks to them would cost more latency
+# and buffers than their skew costs hold repair.
+proc late_tap_mean {means} {
+    set ranked [lsort -real -index 1 [lmap {tap entry} $means { list $tap [lindex $entry 1] }]]
+    set total [tcl::mathop::+ {*}[lmap {tap entry} $means { llength [dict get $::tap_members $tap] }]]
+    set counted 0
+    foreach item $ranked {
+        incr counted [llength [dict get $::tap_members [lindex $item 0]]]
+        if {$counted >= 0.9 * $total} {
+            return [lindex $item 1]
+        }
+    }
+    lindex $ranked end 1
+}
+
+set tap_members [dict create]
+dict for {clock names} $taps {
+    foreach tap $names {
+        dict set tap_members $tap [tap_registers $tap]
+    }
+}
+file mkdir $::env(TOP_BUILD)/reports
+kit_placement_padding
+detailed_placement
+global_route -allow_congestion -congestion_report_file $::env(TOP_BUILD)/reports/cts_congestion.rpt
+estimate_parasitics -global_routing
+set chains {}
+set gains [dict create]
+set plan {}
+for {set round 1} {$round <= 5} {incr round} {
+    set bank [bank_target SS]
+    set means [dict create]
+    dict for {clock names} $taps {
+        foreach tap $names {
+            dict set means $tap [list $clock [tap_mean $tap $clock SS]]
+        }
+    }
+    if {$round == 1} {
+        set target [expr {max($bank, [late_tap_mean $means])}]
+        foreach cell [get_cells {clk_root* clk_spine_* clk_north_* clk_south_* clk_h*}] {
+            puts [format "cts: %s output at %.1f ps at SS on global routes" [get_full_name $cell] \
+                [pin_latency [get_full_name $cell]/Y clk SS]]
+        }
+    }
+    # What each chain gained per buffer in the last round sets its step in this one.
+    set now [dict create]
+    dict for {tap entry} $means {
+        dict set now $tap/A [lindex $entry 1]
+    }
+    dict set now "[cell_name $centre]/A" $bank
+    foreach {pin name count before} $plan {
+        set gain [expr {([dict get $now $pin] - $before) / $count}]
+        if {$gain > 4.0} {
+            dict set gains $pin $gain
+        }
+    }
+    set plan {}
+    dict for {pin mean} $now {
+        set step [expr {[dict exists $gains $pin] ? [dict get $gains $pin] : 20.0}]
+        set count [expr {int(round(($target - $mean) / $step))}]
+        if {$count > 0} {
+            set name [expr {[string match clk_h0* $pin] ? "clk_bank_delay" : "[file dirname $pin]_delay"}]
+            lappend plan $pin $name $count $mean
+        }
+    }
+    if {$round == 1} {
+        dict for {tap entry} $means {
+            puts [format "cts: tap %s, %d registers at %.1f ps at SS" $tap [llength [dict get $::tap_members $tap]] \
+                [lindex $entry 1]]
+        }
+    }
+    puts [format "cts: round %d, banks at %.1f, taps from %.1f to %.1f ps at SS, %d buffers to add" $round $bank \
+        [tcl::mathfunc::min {*}[lmap {tap entry} $means { lindex $entry 1 }]] $target \
+        [tcl::mathop::+ 0 {*}[lmap {pin name count mean} $plan { set count }]]]
+    if {![llength $plan]} break
+    global_route -start_incremental
+    set added {}
+    foreach {pin name count mean} $plan {
+        lappend added {*}[delay_buffers $pin $name $count]
+    }
+    kit_placement_padding
+    detailed_placement
+    foreach buffer $added {
+        [$block findInst $buffer] setPlacementStatus FIRM
+    }
+    lappend chains {*}$added
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+puts [format "cts: taps and banks balanced at %.1f ps with %d delay buffers" $target [llength $chains]]
+
+# Hand-placed cells stay where they are, and no repair resizes or removes them.
+set hand_placed [get_cells {clk_h* clk_root* clk_spine_* clk_north_* clk_south_* clk_tap_* clk_axi_tap_* clk_bank_delay_*}]
+foreach cell $hand_placed {
+    [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
+}
+set_dont_touch $hand_placed
+foreach clock {clk clk_axi} {
+    puts [format "cts: %s registers from %.1f over %.1f to %.1f ps at SS on global routes" $clock \
+        {*}[arrival_spread $clock SS]]
+}
+puts [format "cts: banks' registers at %.1f ps at SS, %.1f ps at FF on global routes" [bank_target SS] \
+    [bank_target FF]]
+estimate_parasitics -placement
 
 # Buffers ahead of the given pins, next to the first of them, until gap (a command that gives the time
 # still missing, in ps) is met to within half a buffer's delay. Returns the buffers added.
@@ -385,45 +658,6 @@ proc delay_chain {loads name gap} {
     }
     return $added
 }
-
-proc tap_gap {tap clock target} {
-    expr {$target - [tap_mean $tap $clock]}
-}
-proc bank_gap {target} {
-    expr {$target - [bank_pin_mean SS] - $::insertion}
-}
-
-set insertion [bank_insertion]
-set target [expr {[bank_pin_mean SS] + $insertion}]
-dict for {clock names} $taps {
-    foreach tap $names {
-        set target [expr {max($target, [tap_mean $tap $clock])}]
-    }
-}
-set chains {}
-dict for {clock names} $taps {
-    foreach tap $names {
-        lappend chains {*}[delay_chain [list $tap/A] ${tap}_delay [list tap_gap $tap $clock $target]]
-    }
-}
-lappend chains {*}[delay_chain [list "[cell_name $centre]/A"] clk_bank_delay [list bank_gap $target]]
-puts [format "cts: taps and banks balanced at %.1f ps with %d delay buffers" $target [llength $chains]]
-
-# Legal places for the hand-placed buffers
-kit_placement_padding
-detailed_placement
-
-# Hand-placed cells stay where they are, and no repair resizes or removes them.
-set hand_placed [get_cells {clk_h* clk_root* clk_tap_* clk_axi_tap_* clk_bank_delay_*}]
-foreach cell $hand_placed {
-    [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
-}
-set_dont_touch $hand_placed
-estimate_parasitics -placement
-foreach clock {clk clk_axi} {
-    puts [format "cts: %s registers from %.1f over %.1f to %.1f ps at SS" $clock {*}[arrival_spread $clock SS]]
-}
-
 # Later clock for the sweep's line count
 # u_l2_link.line_written compares each bank's write-back line with that bank's last line, 15 gates behind
 # the banks' wb_line outputs. Sign-off read it 56 ps and, with more margin in the repairs, 23 ps short at
@@ -462,6 +696,10 @@ estimate_parasitics -placement
 # Repair
 # On placement estimates, which read the short nets of the strips faster than they route. The repair on
 # global routes in the next stage closes most of that.
+# Hold is repaired with whole-drive buffers only. The coming kit update removes every cell of a fractional
+# drive (xp33, xp5, xp67 and so on), the HB delay cells among them. The setup repair mends hold too and is
+# held to the same cells, as are the later stages.
+set_dont_use [get_lib_cells *xp*]
 set hold_margin 5
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin {*}[tool_option PNR_HOLD_MISSED]

@@ -34,6 +34,9 @@ foreach corner {SS FF} {
 # Only the nets that the repair touched are routed again when the session ends.
 set hold_margin 5
 set setup_margin 20
+# Repairs here and on extracted wires take whole-drive cells only, since the coming kit update removes
+# every cell of a fractional drive and the HB delay cells with them. Setup repair mends hold too.
+set_dont_use [get_lib_cells *xp*]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -57,6 +60,238 @@ if {$antennas > 0} {
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Clock balance on extracted wires
+# The taps were balanced on global routes, which read the trunk wires of the south strip up to 40 ps slower
+# than extraction does, and the H-tree 20 ps slower. Here each tap's registers and the banks' registers
+# are brought together again on the routed and extracted top. The common arrival is the latest of the
+# earliest that each tap (and the banks) could reach with its delay chain cut to one buffer, among the taps
+# that hold nine tenths of the registers. Each chain then gains or loses buffers next to its tap. The round
+# is repeated once on the new routes.
+proc pin_latency {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "route: no arrival of $clock at $pin"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean_of {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc interpolate {points values at} {
+    set last [expr {[llength $points] - 2}]
+    for {set i 0} {$i < $last && $at > [lindex $points [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $points $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+    expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}
+}
+
+# The bank's insertion delay at SS from its released view, at the slew of the banks' clock pins
+proc view_insertion {slew} {
+    set file [open $::env(BANK_VIEWS)/scache_bank_SS.lib]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind;" $text]
+        if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $text -> template table]} {
+            error "route: no $kind in the bank's SS view"
+        }
+        set head [string first "lu_table_template($template)" $text]
+        if {$head < 0 || ![regexp -start $head {index_1\("([^"]+)"} $text -> index]} {
+            error "route: no index of $template in the bank's SS view"
+        }
+        lappend values [interpolate [split $index ,] [split $table ,] $slew]
+    }
+    mean_of $values
+}
+
+proc bank_target {} {
+    set pins [bank_clock_pins]
+    set latency [mean_of [lmap pin $pins { pin_latency [get_full_name $pin] clk SS }]]
+    set slew [mean_of [lmap pin $pins { get_property $pin slew_max_rise }]]
+    expr {$latency + [view_insertion $slew]}
+}
+
+proc tap_registers {tap} {
+    set registers {}
+    set front [list [[[[ord::get_db_block] findInst $tap] findITerm Y] getNet]]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend front [[$load findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend front [[$load findITerm GCLK] getNet]
+            } else {
+                lappend registers "[$load getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $registers
+}
+
+# The delay buffers ahead of a pin, nearest first
+proc chain_of {inst} {
+    set chain {}
+    while 1 {
+        set driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match *_delay_* [$driver getName]]} {
+            return $chain
+        }
+        lappend chain $driver
+        set inst $driver
+    }
+}
+
+set block [ord::get_db_block]
+set balanced {}
+set tap_clock [dict create]
+set tap_members [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clk(_axi)?_tap_} $name] && ![string match *_delay_* $name]} {
+        dict set tap_clock $name [expr {[string match clk_axi_* $name] ? "clk_axi" : "clk"}]
+        dict set tap_members $name [tap_registers $name]
+    }
+    if {[string match clk_h0* $name]} {
+        set bank_root $name
+    }
+}
+set rules $platform/rcx_patterns.rules
+set step 18.0
+# A buffer taken out of a chain: its loads move to its input net, and its output net goes with it.
+proc cut_buffer {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    $buffer setDoNotTouch 0
+    foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $buffer} continue
+        set keep [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $load setDoNotTouch $keep
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    return $input
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $reports/balance.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $reports/balance.spef
+    }
+    set means [dict create]
+    set floors {}
+    dict for {tap clock} $tap_clock {
+        set mean [mean_of [lmap pin [dict get $tap_members $tap] { pin_latency $pin $clock SS }]]
+        set chain [chain_of [$block findInst $tap]]
+        dict set means $tap $mean
+        lappend floors [list [expr {$mean - max([llength $chain] - 1, 0) * $step}] [llength [dict get $tap_members $tap]]]
+    }
+    set bank [bank_target]
+    set bank_chain [chain_of [$block findInst $bank_root]]
+    set total [tcl::mathop::+ {*}[lmap floor $floors { lindex $floor 1 }]]
+    set counted 0
+    foreach floor [lsort -real -index 0 $floors] {
+        incr counted [lindex $floor 1]
+        if {$counted >= 0.9 * $total} {
+            set late [lindex $floor 0]
+            break
+        }
+    }
+    set target [expr {max($bank - max([llength $bank_chain] - 1, 0) * $step, $late)}]
+    set values [dict values $means]
+    puts [format "route: round %d on extracted wires, banks at %.1f, taps from %.1f over %.1f to %.1f ps at SS, aim %.1f" \
+        $round $bank [tcl::mathfunc::min {*}$values] [mean_of $values] [tcl::mathfunc::max {*}$values] $target]
+
+    # Buffers to add (a positive count) or to take out (negative) next to each tap and the H-tree's root
+    set plan {}
+    dict set means $bank_root $bank
+    dict for {tap mean} $means {
+        set count [expr {int(round(($target - $mean) / $step))}]
+        set chain [chain_of [$block findInst $tap]]
+        set count [expr {max($count, -max([llength $chain] - 1, 0))}]
+        if {$count != 0} {
+            lappend plan $tap $count
+        }
+    }
+    if {![llength $plan] || $round == 3} break
+
+    global_route -start_incremental
+    set touched {}
+    set added {}
+    foreach {tap count} $plan {
+        set inst [$block findInst $tap]
+        if {$count > 0} {
+            lassign [iterm_centre [$inst findITerm A]] x y
+            set name [expr {$tap eq $bank_root ? "clk_bank_delay" : "${tap}_delay"}]
+            $inst setDoNotTouch 0
+            for {set i 0} {$i < $count} {incr i} {
+                set buffer [get_full_name [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+                    -load_pins [get_pins [$inst getName]/A] -location [list $x $y] -buffer_name ${name}_ \
+                    -net_name ${name}_]]
+                lappend added $buffer
+            }
+            $inst setDoNotTouch 1
+            lappend touched [[[$block findInst [lindex $added end]] findITerm A] getNet]
+        } else {
+            foreach buffer [lrange [chain_of $inst] 0 [expr {-$count - 1}]] {
+                set net [cut_buffer $buffer]
+            }
+            lappend touched $net
+        }
+    }
+
+    # Only the new buffers move in the legalization, since everything else is routed.
+    set status [dict create]
+    set new [dict create]
+    foreach buffer $added {
+        dict set new $buffer 1
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $new [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set status $inst PLACED
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    kit_placement_padding
+    detailed_placement
+    dict for {inst was} $status {
+        $inst setPlacementStatus $was
+    }
+    foreach buffer $added {
+        set inst [$block findInst $buffer]
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
+    foreach net $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    puts [format "route: round %d added %d and took out %d delay buffers" $round [llength $added] \
+        [tcl::mathop::+ 0 {*}[lmap {tap count} $plan { expr {$count < 0 ? -$count : 0} }]]]
+}
 
 # Repair on extracted wires
 # Global-route estimates read the bank-to-L2-link paths up to 30 ps better than extraction, which left
