@@ -847,9 +847,26 @@ along the north strip and along the channel between the rows, then left and righ
 banks 0 and 1, 2 and 3, 4 and 5, 6 and 7, and from each of those to its two banks. All branch points fall in a
 channel or the strip.
 
-The top's flops are balanced against the bank's insertion delay taken from its timing view, so a top register
-and a bank register see the same clock. Flat timing across both levels confirms the balance at all eight bank
-positions.
+The top's own registers get a tree of their own from the same root. Each strip carries a trunk shaped like an
+H, with a repeater every 50 um, and the registers of each strip are split at the column channels into four
+segments. Each segment has a tap for every class of clock gate whose trees are alike in depth and one for the
+registers that no gate feeds, so a register hangs on a short tree near it. The taps are balanced twice: first
+on global routes to the bank's insertion delay as its SS timing view gives it at the slew of the banks' clock
+pins, and again after detailed routing on extracted wires, once repeated, because global routes read the
+south trunk up to 40 ps slower than extraction did. A top register and a bank register then see nearly the
+same clock, and flat timing across both levels confirms it at all eight bank positions.
+
+The top's registers must stay within 10 ps of their mean arrival at FF and 15 ps at SS, a skew of 20 and
+30 ps. Two things set the bound. Port budgets count from the mean arrival, so a port register's offset from
+the mean adds straight to the hold delay that its input needs, on top of the 40 to 45 ps at FF that the
+derates and the hold uncertainty already take, and 10 ps is about one whole-drive hold buffer at FF. Between
+registers, the fastest path is a scan shift, with 33 ps of clock to output at FF less 6 ps of hold and 8 ps
+of uncertainty, which leaves 19 ps. The derate on the clock below a tap takes about 5 ps of it, so skew beyond
+about 14 ps at FF turns into hold buffers. Latency at SS is about 1.5 times that at FF. The L2 link's
+``line_written`` register is clocked about 50 ps late on purpose and is left out. The routed top of the
+runs record (Top: a clock tree for the top's own registers) meets the bound for 97.3% of its registers at SS and 84.6% at FF,
+and misses it on one class of L2 link gates (19 ps late at SS, with its delay chain down to one buffer) and
+on the south-west taps at FF (13 to 17 ps late), since the balance is made at SS alone.
 
 Inside the bank the tree is built from the north clock pin with the skew bounded at 20 ps. Before it is built,
 the clock pins of the three macros are taken off the clock net, and afterwards each macro is hung on a tap
