@@ -190,3 +190,133 @@ What failed or went unchecked
   no violations.
 - 1,684 HB cells remain at the top, none of them hold buffers: port buffers and repeaters that the
   placement stage's repairs sized to HB1xp67, which the placement stage does not yet hold off.
+
+Top: the skew bound checked at both corners
+===========================================
+
+The project's clock report now judges the bound of the clock plan. Every top register on ``clk`` is taken
+against the mean of the top's ``clk`` registers, within 15 ps at SS and 10 ps at FF, and the 80 registers on
+``clk_axi`` against their own mean. ``u_l2_link.line_written`` is left out of both the judged registers and
+their mean, and the item fails if the name matches anything but that one register. Each item prints the
+earliest and latest register, up to ten registers outside the bound and the count outside. The bound can be
+tightened for a run through ``CLOCK_TOP_LIMIT_SS`` and ``CLOCK_TOP_LIMIT_FF``, and a value looser than the
+clock plan fails the item. The new fault case of the own checks runs the report with the FF bound at 0.5 ps::
+
+   FAIL top FF clk: 5128 registers, offsets -22.3 to +37.2 ps from their mean, 5082 more than 0.5 ps from it (1 left out)
+   fault clocks-top-offsets: caught
+
+A run with ``CLOCK_TOP_LIMIT_SS=40`` ends with ``FAIL top SS: CLOCK_TOP_LIMIT_SS is 40, which is not a bound
+between 0 and the clock plan's 15.0 ps``. The top layout that the own checks read by default fails the new
+items, with 1,168 registers outside at SS and 1,475 at FF, so ``make own-clocks`` fails until a layout that
+meets the bound replaces it.
+
+Why the south-west taps were late at FF
+---------------------------------------
+
+Each half of a strip has one buffer that drives the delay chains of its two segments' taps. On the layout of
+attempt 3, the south-west half's buffer drove nine chain heads over 422 um of wire. The heads of the second
+segment, 45 to 130 um from the buffer, were reached 10 to 50 ps after those of the first segment, and by the
+same amount at both corners (SS 351 to 401 ps, FF 233 to 281 ps), so the difference is wire. The balance at
+SS paid for it with fewer chain buffers, which give back only two thirds of their delay at FF, and those
+taps came out 13 to 17 ps late at FF. The north-west half's net is 363 um long, but its heads spread over
+only 17 ps.
+
+Why the L2 link's gate class was late
+-------------------------------------
+
+The tap ``s3_g3`` fed seven clock gates. Six stand within 30 um of the tap, and the seventh, a copy of the
+L2 link's fill gate, stands 160 um up the east margin. The tree builder matched the near gates to the far
+one, and the tap's output reached the six near gates' clock pins 82 to 94 ps later at SS, against 31 to 43 ps
+for the same class in the south-west segment. The tap hung straight on the half's net, so no chain was left
+to take out, and its 71 registers stayed 19 ps late at SS.
+
+Attempts
+--------
+
+Attempt 4 changed the balance on extracted wires only, and started from the clock tree of attempt 3. Each
+tap's count of chain buffers could move by one from the SS balance where that brought the larger of its
+two offsets closer in, with each offset taken against its own bound. The layout tool moved eight taps in
+each round. Most of the south-west taps had one chain buffer left, so only ``s1_g3`` could move, and the
+FF offsets improved only a little. The routed hold repair ran one round more than in attempt 3 and added
+about 1,060 hold buffers, and the hold slack at FF came to 14.6 ps.
+
+Attempt 5 changed the clock tree as well. A tap more than 50 um from its half's buffer got repeaters on its
+run, as the trunk runs have, and a sink more than 80 um from the rest of its class got a tap of its own.
+The second segment's taps on the strip then came within 4 ps of the mean at FF, and ``s3_g3`` without the
+far gate came to +2 ps at SS and +1 ps at FF with three chain buffers. But the split-off sinks of the east
+margin (copies of the L2 link's fill and response gates with 155 registers, and two gates of nine registers
+each) now hung on runs of 100 to 160 um with repeaters, 32 to 53 ps late at SS and 30 to 43 ps at FF,
+with no chain to take out. Hold at FF ended 0.7 ps short on ``l2_rsp_data[164]`` into the L2 link's response
+register, so attempt 5 was not taken further, and the flow keeps the clock tree of attempt 3 with the
+balance of attempt 4.
+
+.. code-block:: text
+
+   attempt 4, route: round 1 on extracted wires, banks at 524.0, taps from 504.1 over 520.8 to 568.5 ps at SS, aim 511.1
+   attempt 4, route: 8 tap counts moved by one for FF, FF aim clk 326.5, clk_axi 286.4
+   attempt 4, route: round 1 added 1 and took out 20 delay buffers
+   attempt 4, final: SS worst setup slack 32.3 ps, total negative slack 0.0 ps, worst hold slack 29.7 ps
+   attempt 4, final: FF worst setup slack 213.6 ps, total negative slack 0.0 ps, worst hold slack 14.6 ps
+   attempt 5, cts: taps and banks balanced at 558.5 ps with 469 delay buffers
+   attempt 5, route: round 1 on extracted wires, banks at 509.3, taps from 495.9 over 515.0 to 559.6 ps at SS, aim 502.4
+   attempt 5, final: FF worst setup slack 206.6 ps, total negative slack 0.0 ps, worst hold slack -0.7 ps
+
+The figures are the project's clock report on each layout, with the routed bank in all eight positions.
+
+=============================================  ================  ================  ================
+Figure                                         Attempt 3         Attempt 4         Attempt 5
+=============================================  ================  ================  ================
+Top ``clk`` offsets at SS, ps                  -12.6 to +26.4    -17.8 to +23.6    -17.1 to +54.6
+Registers more than 15 ps off at SS            140 (97.3%)       106 (97.9%)       214 (95.8%)
+Top ``clk`` offsets at FF, ps                  -12.7 to +40.8    -12.2 to +39.2    -8.9 to +44.3
+Registers more than 10 ps off at FF            785 (84.7%)       700 (86.3%)       177 (96.5%)
+``clk_axi`` registers off at SS / FF           0 / 3             0 / 3             0 / 0
+Top ``clk`` mean at SS / FF, ps                510.4 / 325.0     513.3 / 326.7     506.3 / 320.8
+Banks after the top's mean at SS, ps           +19.1 to +21.7    +16.2 to +18.8    +23.2 to +27.3
+Banks after the top's mean at FF, ps           +6.0 to +7.5      +4.3 to +5.8      +9.9 to +13.0
+Delay buffers of the clock balance             311               315               435
+Hold buffers (HB among them)                   3,880 (0)         4,943 (0)         4,157 (0)
+Placed cells, without fill and taps            42,938            44,005            43,435
+Setup at SS, layout tool, ps                   +32.2             +32.3             +35.9
+Hold at SS / FF, layout tool, ps               +24.7 / +8.9      +29.7 / +14.6     +11.4 / -0.7
+=============================================  ================  ================  ================
+
+The shares count the registers within the bound, out of 5,128. The offsets are taken from the mean of the
+judged registers, which leaves out ``line_written``, and the banks are taken from the mean of all the top's
+``clk`` registers, as before. The project's flat timing on attempt 4 gives +32.8 ps of setup at SS and
++5.9 ps of hold at FF between registers (inside ``u_bank5``, as before), and the ports +35.3 ps of setup
+against budgets from the flat mean, where attempt 3 had +21.7 ps.
+
+``signoff run`` with ``--only slack,clocks`` on a copy of the top's configuration pointed at the layout of
+attempt 4 passed both checks (42 and 16 items) in 20 minutes.
+
+=============================================  ======================  ======================
+Sign-off figure, both modes                    Attempt 3               Attempt 4
+=============================================  ======================  ======================
+Setup at SS, ps                                +33.8                   +31.1
+Hold at SS / TT / FF, ps                       +20.5 / +13.0 / +8.9    +25.7 / +20.4 / +11.2
+Port registers from the mean, ps               23.9                    22.1
+Clock skew, ps                                 66.3                    68.6
+=============================================  ======================  ======================
+
+Its worst hold at FF is now an input, ``l2_rsp_data[40]`` into the L2 link's response register, and its
+farthest port register is ``u_return_crossbar.gen_port[0].data_q[0]``, 22.1 ps after the mean at FF.
+
+What failed or went unchecked
+-----------------------------
+
+- The bound is still not met. At SS 106 registers lie more than 15 ps from the mean, most of them under
+  ``s3_g3``, whose registers are 16 ps late on average, and two of one request crossbar gate. At FF 700
+  lie more than 10 ps from it, most of them on the second segment of the south strip, whose chains were
+  already down to one buffer. Three ``clk_axi`` registers (``u_axi_regs.axi_rdata``) sit 0.3 to 0.7 ps
+  beyond 10 ps at FF.
+- Attempt 5 showed that the repeaters on the runs to the taps put the south-west taps on the mean at FF,
+  and that the far gate was what held ``s3_g3`` late. Its split-off taps in the east margin need a feed that
+  reaches them as early as the strip's own taps, which was not tried within the two attempts.
+- The clock report reads a copy of the bank's routed netlist and SPEF of the 08:40 release, the one whose
+  views the layout was built against. On it the bank alone fails its own skew item at SS (21.3 ps against
+  20 ps), as it did on attempt 3. That item is the bank's and was left as it is.
+- Attempt 4 carries about 1,060 more hold buffers than attempt 3, from one more round of the routed hold
+  repair.
+- Static drop, design rules and the flat scan shift were not run again. The power grid is unchanged, and
+  the router ended with no violations.

@@ -5,6 +5,7 @@ source scripts/flat_design.tcl
 set corners {SS FF}
 set bank_skew_limit 20.0
 set level_offset_limit 30.0
+set top_offset_limits {SS 15.0 FF 10.0}
 
 puts "INFO bound: skew within a bank at most $bank_skew_limit ps (specification, Clock plan: the bank's tree\
       is built with its skew bounded at 20 ps), alone and at every position"
@@ -13,6 +14,9 @@ puts "INFO bound: each bank copy's mean register latency within $level_offset_li
       budgets, derived in its constraints, allow 30 ps of skew between the levels)"
 puts "INFO bound: every SRAM clock pin ahead of its bank's mean register latency (specification, Clock plan:\
       each macro hangs on a tap that leads the mean register arrival)"
+puts "INFO bound: every top register within [dict get $top_offset_limits SS] ps of the mean of the top's registers\
+      on its clock at SS and [dict get $top_offset_limits FF] ps at FF, u_l2_link.line_written left out (specification,\
+      Clock plan: port budgets count from the mean arrival, and skew beyond 14 ps at FF turns into hold buffers)"
 puts "INFO latency is taken at each register's clock pin midway between early and late arrival, skew is the\
       spread of those latencies, and clock gates and SRAMs are no registers here"
 
@@ -30,6 +34,7 @@ proc latency {pin corner} {
 proc measure {corners banks rest} {
     set registers {}
     set macros {}
+    set ::named {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
         set cell [$pin instance]
         if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
@@ -42,6 +47,9 @@ proc measure {corners banks rest} {
                 error "no rising clock arrival at [get_full_name $pin] at $corner"
             }
             dict lappend registers $group $corner [lindex $found 0] [lindex $found 1]
+            if {$group eq $rest} {
+                dict lappend ::named $corner [lindex $found 0] [get_full_name $pin] [lindex $found 1]
+            }
         }
     }
     foreach cell [get_cells -hierarchical -filter "is_memory" *] {
@@ -116,6 +124,62 @@ proc macro_leads {name corner pins register_mean} {
         (more than 0)" $name $corner [llength $leads] $low [tcl::mathfunc::max {*}$leads]]
 }
 
+# Each top register against the mean of the top's registers on its clock
+# The bound can be tightened, never loosened, through CLOCK_TOP_LIMIT_SS and CLOCK_TOP_LIMIT_FF.
+proc top_offset_limit {corner default} {
+    set name CLOCK_TOP_LIMIT_$corner
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        return $default
+    }
+    set value $::env($name)
+    if {![string is double -strict $value] || $value < 0 || $value > $default} {
+        error "$name is $value, which is not a bound between 0 and the clock plan's $default ps"
+    }
+    return $value
+}
+
+proc top_offsets {corner clock pairs limit excluded} {
+    set kept {}
+    set left_out {}
+    foreach {name value} $pairs {
+        if {[string match $excluded $name]} {
+            lappend left_out $name
+        } else {
+            lappend kept $name $value
+        }
+    }
+    if {$clock eq "clk" && [llength $left_out] != 1} {
+        result 0 "top $corner $clock: [llength $left_out] registers match $excluded, expected exactly one"
+    }
+    if {![llength $kept]} {
+        result 0 "top $corner $clock: no register to judge"
+        return
+    }
+    set centre [mean [dict values $kept]]
+    set offsets {}
+    foreach {name value} $kept {
+        lappend offsets [list $name [expr {$value - $centre}]]
+    }
+    set offsets [lsort -real -index 1 $offsets]
+    lassign [lindex $offsets 0] early_name early
+    lassign [lindex $offsets end] late_name late
+    set outside {}
+    foreach pair $offsets {
+        if {abs([lindex $pair 1]) > $limit} {
+            lappend outside $pair
+        }
+    }
+    puts [format "INFO top %s %s: earliest %s %+.1f ps, latest %s %+.1f ps from the mean %.1f ps" $corner $clock \
+        $early_name $early $late_name $late $centre]
+    foreach pair [lrange [lsort -real -decreasing -index 1 [lmap pair $outside {
+            list [lindex $pair 0] [expr {abs([lindex $pair 1])}] [lindex $pair 1] }]] 0 9] {
+        puts [format "INFO top %s %s outside: %s %+.1f ps" $corner $clock [lindex $pair 0] [lindex $pair 2]]
+    }
+    result [expr {![llength $outside]}] [format "top %s %s: %d registers, offsets %+.1f to %+.1f ps from their\
+        mean, %d more than %.1f ps from it (%d left out)" $corner $clock [llength $offsets] $early $late \
+        [llength $outside] $limit [llength $left_out]]
+}
+
 # Bank alone, with its own constraints
 if {[catch {
     set inputs [flat_inputs]
@@ -141,6 +205,7 @@ foreach corner $corners {
 if {[catch {
     set banks [read_flat_design $inputs]
     lassign [measure $corners $banks top] registers macros
+    set named $::named
 } error]} {
     result 0 "flat design: $error"
     finish
@@ -166,7 +231,22 @@ if {[catch {
         set top_values [dict get $registers top $corner clk]
         set top_mean [mean $top_values]
         dict for {clock values} [dict get $registers top $corner] {
-            puts "INFO top $corner $clock: [spread $values] (no bound in the clock plan; the top's sign-off judges it)"
+            puts "INFO top $corner $clock: [spread $values]"
+        }
+
+        # u_l2_link.line_written is clocked about 50 ps late on purpose, to give its compare of the banks'
+        # write-back lines more time (runs record, Top: clock trees and their balance against the banks), so
+        # it is left out of the judged registers and of their mean.
+        if {[catch {top_offset_limit $corner [dict get $top_offset_limits $corner]} limit]} {
+            result 0 "top $corner: $limit"
+        } else {
+            set pairs [dict create]
+            foreach {clock name value} [dict get $named $corner] {
+                dict lappend pairs $clock $name $value
+            }
+            dict for {clock flat} $pairs {
+                top_offsets $corner $clock $flat $limit {u_l2_link.line_written*}
+            }
         }
         foreach bank $banks {
             if {![dict exists $registers $bank $corner clk]} {

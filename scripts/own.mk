@@ -24,8 +24,12 @@ own_run = mkdir -p $(dir $(1)) && start=$$(date +%s) && status=0 && \
     { grep -E "^(PASS|FAIL|INFO|[0-9]+ passed, [0-9]+ failed)" $(1) || tail -20 $(1); } && \
     echo "$(notdir $(1)): $$(( $$(date +%s) - start )) s, exit status $$status" && exit $$status
 
-own_flat_timing = $(PNR_RUN) scripts/flat_timing.tcl
-own_clocks = $(PNR_RUN) scripts/clock_report.tcl
+# The levels' netlists and SPEF, unless a fault run names its own copies
+own_flat_inputs = FLAT_BANK_NETLIST=$${FLAT_BANK_NETLIST:-$(OWN_BANK)/final.v} \
+    FLAT_BANK_SPEF=$${FLAT_BANK_SPEF:-$(OWN_BANK)/final.spef} FLAT_TOP_NETLIST=$${FLAT_TOP_NETLIST:-$(OWN_TOP)/final.v} \
+    FLAT_TOP_SPEF=$${FLAT_TOP_SPEF:-$(OWN_TOP)/final.spef}
+own_flat_timing = $(own_flat_inputs) $(PNR_RUN) scripts/flat_timing.tcl
+own_clocks = $(own_flat_inputs) $(PNR_RUN) scripts/clock_report.tcl
 own_cells = python3 scripts/cell_mix.py --bank $(1) --top $(OWN_TOP)/final.def
 # $(call own_scan_shift,LEVEL,TOP,NETLISTS,OUT)
 own_scan_shift = python3 scripts/scan_shift/run.py --level $(1) --top $(2) $(addprefix --netlist ,$(3)) \
@@ -80,6 +84,10 @@ own-faults:
 	@$(call own_fault,clocks,FLAT_OUT=$(OWN_FAULTS)/clocks_clean $(own_clocks),\
 	    FLAT_OUT=$(OWN_FAULTS)/clocks FLAT_BANK_NETLIST=$(OWN_FAULTS)/bank_slow_leaf.v $(own_clocks),\
 	    ^FAIL bank FF: .* skew)
+
+	@$(call own_fault,clocks-top-offsets,FLAT_OUT=$(OWN_FAULTS)/clocks_clean $(own_clocks),\
+	    FLAT_OUT=$(OWN_FAULTS)/clocks_top CLOCK_TOP_LIMIT_FF=0.5 $(own_clocks),\
+	    ^FAIL top FF clk: .* more than 0\.5 ps from it)
 
 	@python3 tests/faults/own_faults.py slvt-share $(OWN_BANK)/final.def $(OWN_FAULTS)/bank_slvt.def --share 0.40
 	@$(call own_fault,cells,$(call own_cells,$(OWN_BANK)/final.def),\

@@ -190,6 +190,72 @@ proc cut_buffer {buffer} {
     return $input
 }
 
+# Each tap is also judged at FF. A tap whose path has more wire than the others comes out late at FF when
+# it is balanced at SS, because the wire delay stays the same while the cells are a third faster. A tap's
+# count may move by one buffer from the SS balance where that brings the larger of its two offsets closer
+# in, each taken against the clock plan's bound (15 ps at SS from the aim, 10 ps at FF from the mean of the
+# top's registers). A buffer is taken to give two thirds at FF of what it gives at SS.
+set fast_step [expr {$step / 1.5}]
+proc chain_floors {counts} {
+    set floors [dict create]
+    dict for {tap count} $counts {
+        dict set floors $tap [expr {-max([llength [chain_of [[ord::get_db_block] findInst $tap]]] - 1, 0)}]
+    }
+    return $floors
+}
+
+proc judge_fast {counts means fast_means target floors} {
+    global step fast_step tap_clock tap_members
+    set weights [dict create]
+    dict for {tap clock} $tap_clock {
+        dict set weights $tap [llength [dict get $tap_members $tap]]
+    }
+    set balanced_counts $counts
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set aims [dict create]
+        dict for {tap clock} $tap_clock {
+            set count [expr {[dict exists $counts $tap] ? [dict get $counts $tap] : 0}]
+            dict lappend aims $clock [dict get $weights $tap] \
+                [expr {[dict get $fast_means $tap] + $count * $fast_step}]
+        }
+        set fast_aim [dict create]
+        dict for {clock pairs} $aims {
+            set sum 0.0
+            set total 0
+            foreach {weight value} $pairs {
+                set sum [expr {$sum + $weight * $value}]
+                incr total $weight
+            }
+            dict set fast_aim $clock [expr {$sum / $total}]
+        }
+        dict for {tap clock} $tap_clock {
+            set base [dict get $balanced_counts $tap]
+            set best $base
+            set best_cost ""
+            foreach count [list $base [expr {$base - 1}] [expr {$base + 1}]] {
+                if {$count < [dict get $floors $tap]} continue
+                set slow [expr {abs([dict get $means $tap] + $count * $step - $target) / 15.0}]
+                set fast [expr {abs([dict get $fast_means $tap] + $count * $fast_step - [dict get $fast_aim $clock]) / 10.0}]
+                set cost [expr {max($slow, $fast)}]
+                if {$best_cost eq "" || $cost < $best_cost - 0.05} {
+                    set best $count
+                    set best_cost $cost
+                }
+            }
+            dict set counts $tap $best
+        }
+    }
+    set moved 0
+    dict for {tap count} $counts {
+        if {$count != [dict get $balanced_counts $tap]} {
+            incr moved
+        }
+    }
+    puts [format "route: %d tap counts moved by one for FF, FF aim %s" $moved \
+        [join [dict values [dict map {clock value} $fast_aim { format "%s %.1f" $clock $value }]] ", "]]
+    return $counts
+}
+
 for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics -ext_model_file $rules
     write_spef $reports/balance.spef
@@ -197,11 +263,13 @@ for {set round 1} {$round <= 3} {incr round} {
         read_spef -corner $corner $reports/balance.spef
     }
     set means [dict create]
+    set fast_means [dict create]
     set floors {}
     dict for {tap clock} $tap_clock {
         set mean [mean_of [lmap pin [dict get $tap_members $tap] { pin_latency $pin $clock SS }]]
         set chain [chain_of [$block findInst $tap]]
         dict set means $tap $mean
+        dict set fast_means $tap [mean_of [lmap pin [dict get $tap_members $tap] { pin_latency $pin $clock FF }]]
         lappend floors [list [expr {$mean - max([llength $chain] - 1, 0) * $step}] [llength [dict get $tap_members $tap]]]
     }
     set bank [bank_target]
@@ -222,11 +290,16 @@ for {set round 1} {$round <= 3} {incr round} {
 
     # Buffers to add (a positive count) or to take out (negative) next to each tap and the H-tree's root
     set plan {}
+    set counts [dict create]
     dict set means $bank_root $bank
     dict for {tap mean} $means {
         set count [expr {int(round(($target - $mean) / $step))}]
         set chain [chain_of [$block findInst $tap]]
         set count [expr {max($count, -max([llength $chain] - 1, 0))}]
+        dict set counts $tap $count
+    }
+    set counts [judge_fast $counts $means $fast_means $target [chain_floors $counts]]
+    dict for {tap count} $counts {
         if {$count != 0} {
             lappend plan $tap $count
         }
