@@ -27,11 +27,19 @@ foreach iterm $macro_pins {
     $iterm disconnect
 }
 
+# Clock layers and rule
+# The builder prices each trunk by the layers that it will be routed on, so these are set ahead of the
+# tree. Every level above the registers gets the double-spacing rule, so that all trunks route alike.
+# With the rule on the upper half of the levels alone, the ruled trunks routed faster and the unruled
+# trunks of the gated branches slower than the builder had priced them, and routing spread the registers
+# from 11 to 21 ps.
+set_routing_layers -signal M2-M5 -clock M2-M5
+
 # Register tree
 # Skew is bounded so that the builder does not trade it for slack, and the tree uses buffers alone, so
 # that every net of it carries the clock upright and can feed a macro.
 set tree_skew 20
-clock_tree_synthesis {*}[tool_option PNR_TREE_SKEW $tree_skew] {*}[tool_option PNR_TREE_BUFFERS]
+clock_tree_synthesis {*}[tool_option PNR_TREE_SKEW $tree_skew] {*}[tool_option PNR_TREE_BUFFERS] -apply_ndr full
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

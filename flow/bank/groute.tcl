@@ -18,8 +18,8 @@ source $platform/setRC.tcl
 kit_dont_use
 
 # Global route
-# Signals and the clock stay on M2 to M5. M1 holds the rails and the cells' own pins, and the top owns M6
-# and above.
+# Signals and the clock stay on M2 to M5, the layers that the tree was built for. M1 holds the rails and
+# the cells' own pins, and the top owns M6 and above.
 set_routing_layers -signal M2-M5 -clock M2-M5
 set reports $out/reports
 file mkdir $reports
@@ -43,9 +43,12 @@ hang_macro_clocks [macro_clock_pins] $lead FF {
 
 # Repair on routed estimates
 # The repair works inside an incremental session, so that only the nets it touched are routed again.
+# Setup is repaired to a margin. Without one the repair stops at the first positive slack, which left 27
+# to 54 ps here depending on the tree's settings, and the bank's setup slack at sign-off moved with it.
+set setup_margin 20
 set hold_margin 10
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}[tool_option PNR_HOLD_MISSED]
 kit_placement_padding
 detailed_placement
