@@ -437,8 +437,8 @@ foreach cell [get_cells {clk_root* clk_spine_* clk_north_* clk_south_* clk_h*}] 
 
 # Balance on global routes
 # A bank's registers are clocked its insertion delay after its clock pin, so the top's registers are to be
-# clocked that much after the mean arrival at the banks' pins, at SS. The insertion is the mean of the
-# earliest and latest clock tree paths of the bank's released SS view, read at the slew of the banks' clock
+# clocked that much after the mean arrival at the banks' pins, at SS. The insertion is the latest clock
+# tree path of the bank's released SS view (setup.tcl says why), read at the slew of the banks' clock
 # pins. The taps are balanced on global routes, since placement estimates read the long trunk and H-tree
 # wires apart from their routes by up to 40 ps. In each round every tap whose registers come early gets as
 # many buffers ahead of it as its lag is worth, and the H-tree's root gets them where the banks come early.
@@ -452,7 +452,7 @@ proc view_insertion {corner slew} {
     set text [read $file]
     close $file
     set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
+    foreach kind {max_clock_tree_path} {
         set at [string first "timing_type : $kind;" $text]
         if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $text -> template table]} {
             error "cts: no $kind in the bank's $corner view"
@@ -463,7 +463,7 @@ proc view_insertion {corner slew} {
         }
         lappend values [interpolate [split $index ,] [split $table ,] $slew]
     }
-    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+    lindex $values 0
 }
 
 proc interpolate {points values at} {

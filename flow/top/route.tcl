@@ -88,13 +88,14 @@ proc interpolate {points values at} {
     expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}
 }
 
-# The bank's insertion delay at SS from its released view, at the slew of the banks' clock pins
+# The bank's insertion delay at SS from its released view, its latest clock tree path at the slew of the
+# banks' clock pins (setup.tcl says why)
 proc view_insertion {slew} {
     set file [open $::env(BANK_VIEWS)/scache_bank_SS.lib]
     set text [read $file]
     close $file
     set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
+    foreach kind {max_clock_tree_path} {
         set at [string first "timing_type : $kind;" $text]
         if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $text -> template table]} {
             error "route: no $kind in the bank's SS view"
@@ -105,7 +106,7 @@ proc view_insertion {slew} {
         }
         lappend values [interpolate [split $index ,] [split $table ,] $slew]
     }
-    mean_of $values
+    lindex $values 0
 }
 
 proc bank_target {} {

@@ -40,22 +40,19 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# The bank's insertion delay, from its timing view at SS: the mean of the earliest and the latest clock
-# tree path at the sharpest clock edge. The top's own registers are clocked this much after the banks'
-# clock pins.
+# The bank's insertion delay, from its timing view at SS: the latest clock tree path at the sharpest clock
+# edge. The earliest path of the view ends at the SRAMs' taps, which lead the registers on purpose, so it
+# says nothing of the registers; the latest lies about half the bank's register skew (6 ps) after their mean.
+# The top's own registers are clocked this much after the banks' clock pins.
 proc bank_insertion {} {
     set file [open $::env(BANK_VIEWS)/scache_bank_SS.lib]
     set text [read $file]
     close $file
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set at [string first "timing_type : $kind;" $text]
-        if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)} $text -> first]} {
-            error "setup: no $kind in the bank's SS view"
-        }
-        lappend values $first
+    set at [string first "timing_type : max_clock_tree_path;" $text]
+    if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)} $text -> first]} {
+        error "setup: no max_clock_tree_path in the bank's SS view"
     }
-    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+    return $first
 }
 
 proc bank_clock_pins {} {
