@@ -91,3 +91,25 @@ hash := \#
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Equivalence of two netlists of one level, register by register, such as an ECO's netlist with the
+# routed netlist that it started from:
+#   $(call equivalence_netlists,TOP,DIR,GOLDEN,CANDIDATE[,CLOCKS[,EXTRA_LIBS]])
+# DIR must be a real folder, and the netlists are copied one folder below it. Hardened blocks are compared
+# at their pins through EXTRA_LIBS. With several clocks the guard against new clock pulses is off, as above.
+equivalence_netlists = rm -rf $(2) && mkdir -p $(2)/in && cp $(3) $(2)/in/golden.v && cp $(4) $(2)/in/candidate.v && \
+    { echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+      echo "verilog_design1_top: '$(1)'"; \
+      echo "verilog_design2_top: '$(1)'"; \
+      echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIBS) $(abspath $(6))))]"; \
+      echo "registers: paired"; \
+      echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(or $(5),clk)))]"; \
+      $(if $(word 2,$(5)),echo "control_rule: off";) \
+      echo "report_json: 'report.json'"; \
+      echo "log_file: 'eqcheck.log'"; \
+      echo "threads: $(THREADS)"; \
+      echo "budget_wall_s: $(EQ_BUDGET_S)"; } > $(2)/job.yaml || exit 1; \
+    status=0; cd $(2) && { eqcheck --config job.yaml > run.log 2>&1 || status=$$?; }; \
+    tail -20 run.log; \
+    if [ $$status -ne 0 ]; then echo "equivalence: FAILED (exit $$status)"; exit 1; fi; \
+    echo "equivalence: PASS"
