@@ -110,12 +110,14 @@ runs/scache_bank_routed.png: $(BANK)/final.def flow/bank/image.tcl
 
 # Whole sign-off of the bank; build/signoff/scache_bank/report.json holds the verdict and the figures.
 SIGNOFF_JOBS ?= 8
+# After a change that moves the main figures, make signoff SIGNOFF_RECORD=--record renews runs/signoff.csv.
+SIGNOFF_RECORD ?=
 signoff-bank: $(BANK)/final.gds
-	signoff run signoff/scache_bank.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/scache_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Equivalence of the placed netlist, scan stitched, with the RTL in functional operation
 eq-bank: $(BANK)/placed.def
-	@$(call equivalence,scache_bank,$(realpath build)/scache_bank/eqcheck,$(BANK)/placed.v,$(BANK)/synth/hints,$(wildcard $(BANK_SNAPSHOT)/*.sv),scan_out,{scan_en: 0})
+	@$(call equivalence,scache_bank,$(realpath build)/scache_bank/equivalence,$(BANK)/placed.v,$(BANK)/synth/hints,$(wildcard $(BANK_SNAPSHOT)/*.sv),scan_out,{scan_en: 0})
 
 early-bank: $(BANK)/placed.def
 	signoff run signoff/scache_bank.toml --early $(BANK)/placed.def
@@ -137,29 +139,65 @@ $(TOP_VIEWS)/scache_%.lib: build/scache/final.def flow/top/views.tcl
 
 $(TOP_VIEWS)/scache.lef: $(TOP_VIEWS)/scache_SS.lib
 
-# Hand-off views of both levels for chip integration: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+# Views of the top after the ECO, one session a corner, from the ECO's database and SPEF
+ECO_TOP_VIEWS := build/scache_eco/views
+.PHONY: views-top-eco signoff-bank-eco signoff-top-eco own-eco-checks
+views-top-eco: $(ECO_TOP_VIEWS)/scache.lef $(foreach corner,SS TT FF,$(ECO_TOP_VIEWS)/scache_$(corner).lib)
+
+$(ECO_TOP_VIEWS)/scache_%.lib: build/scache_eco/final.def flow/top/views.tcl
+	mkdir -p $(ECO_TOP_VIEWS)
+	$(TOP_ENV) TOP_BUILD=build/scache_eco BANK_VIEWS=build/scache_eco/bank TOP_CORNER=$* TOP_TIMING_VIEW=1 \
+	    $(PNR_RUN) flow/top/views.tcl > $(ECO_TOP_VIEWS)/$*.log 2>&1 || { tail -30 $(ECO_TOP_VIEWS)/$*.log; exit 1; }
+
+$(ECO_TOP_VIEWS)/scache.lef: $(ECO_TOP_VIEWS)/scache_SS.lib
+
+# Hand-off views of both levels for chip integration, before and after the kit-update ECO: GDS, LEF, Liberty
+# by corner, netlist, SPEF and SDC, with the ECO's scripts beside them
 HANDOFF := build/handoff
-handoff: gds-bank views-bank gds-top views-top
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/scache_bank $(HANDOFF)/scache
-	cp $(BANK)/final.gds $(BANK)/final.v $(BANK)/final.spef $(HANDOFF)/scache_bank/
-	cp $(BANK)/abstract/scache_bank.lef $(BANK)/abstract/scache_bank_*.lib $(BANK_SDC) $(HANDOFF)/scache_bank/
-	cp build/scache/final.gds build/scache/final.v build/scache/final.spef $(HANDOFF)/scache/
-	cp $(TOP_VIEWS)/scache.lef $(TOP_VIEWS)/scache_*.lib constraints/scache.sdc $(HANDOFF)/scache/
-	cd $(HANDOFF) && for level in scache_bank scache; do \
-	    mv $$level/final.gds $$level/$$level.gds; mv $$level/final.v $$level/$$level.v; mv $$level/final.spef $$level/$$level.spef; \
-	done
-	ls -l $(HANDOFF)/*
+handoff_level = mkdir -p $(2) && cp $(1)/final.gds $(2)/$(3).gds && cp $(1)/final.v $(2)/$(3).v && \
+    cp $(1)/final.spef $(2)/$(3).spef && cp $(4)/$(3).lef $(4)/$(3)_*.lib $(5) $(2)/
+
+handoff: gds-bank views-bank gds-top views-top eco-bank eco-top views-top-eco
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	$(call handoff_level,$(BANK),$(HANDOFF)/frozen/scache_bank,scache_bank,$(BANK)/abstract,$(BANK_SDC))
+	$(call handoff_level,build/scache,$(HANDOFF)/frozen/scache,scache,$(TOP_VIEWS),constraints/scache.sdc)
+	$(call handoff_level,build/scache_bank_eco,$(HANDOFF)/eco/scache_bank,scache_bank,build/scache_bank_eco/abstract,$(BANK_SDC))
+	$(call handoff_level,build/scache_eco,$(HANDOFF)/eco/scache,scache,$(ECO_TOP_VIEWS),constraints/scache.sdc)
+	mkdir -p $(HANDOFF)/eco/scripts
+	cp -r flow/eco $(HANDOFF)/eco/scripts/
+	cp scripts/kit_update.py scripts/eco_checks.py signoff/scache_bank_eco.toml signoff/scache_eco.toml $(HANDOFF)/eco/scripts/
+	cp build/kit_update/banned_masters.txt $(HANDOFF)/eco/
+	ls -l $(HANDOFF)/*/*
+
+# Sign-off of each level after the ECO, and the project's own checks on the ECO'd levels
+signoff-bank-eco: eco-bank
+	signoff run signoff/scache_bank_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+signoff-top-eco: eco-top
+	signoff run signoff/scache_eco.toml -j $(THREADS) $(SIGNOFF_RECORD)
+
+own-eco-checks:
+	@failed=""; \
+	for check in own-eco-banned own-eco-fixed own-eco-changes eq-eco-bank eq-eco-top; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory own-checks OWN=build/own_eco OWN_BANK=build/scache_bank_eco OWN_TOP=build/scache_eco \
+	    || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi; \
+	echo "own checks of the ECO: all passed"
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks
 own-signoff-checks: check-floorplan-bank check-floorplan-top check-reset-x own-checks
 
 # A failing sign-off of one level does not stop the others; the target fails at the end if any step failed.
+# Steps that need different layouts run side by side, two or three at a time. The two sign-offs of the top
+# need about 30 GB each, so they never run together, and neither runs beside a bank sign-off.
 signoff:
 	$(MAKE) bank
 	status=0; \
-	$(MAKE) signoff-bank || status=1; \
-	$(MAKE) top || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-signoff-checks || status=1; \
+	$(MAKE) -k -j 3 --output-sync=target signoff-bank top eco-bank || status=1; \
+	$(MAKE) -k -j 2 --output-sync=target signoff-top eco-top || status=1; \
+	$(MAKE) -k -j 2 --output-sync=target signoff-bank-eco own-signoff-checks || status=1; \
+	$(MAKE) -k -j 2 --output-sync=target signoff-top-eco views-top-eco || status=1; \
+	$(MAKE) own-eco-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -8,7 +8,7 @@ TB_RUNS := test=smoke test=hits test=stores test=atomics test=ordering test=miss
            test=resets test=errors test=backpressure test=workload test=random,seed=2
 TB_FOUR_STATE_RUNS := test=smoke test=resets
 
-.PHONY: bench bench-poppy bench-cases
+.PHONY: bench bench-four-state bench-cases
 
 # Sign-off splits the generated C++ the same way, which is where a build problem of the bench shows.
 $(TB_BUILD)/verilator/scache_tb: $(TB_SOURCES)
@@ -34,7 +34,7 @@ bench: $(TB_BUILD)/verilator/scache_tb $(TB_CASES)
 	printf "%-24s %6.2f s  %d failed\n" "all runs" "$$total" "$$failed"; \
 	test $$failed -eq 0
 
-bench-poppy: $(TB_SOURCES) $(TB_CASES)
+bench-four-state: $(TB_SOURCES) $(TB_CASES)
 	mkdir -p $(TB_BUILD)/four_state
 	printf "%s\n" $(TB_SOURCES) > $(TB_BUILD)/four_state/files.f
 	@failed=0; \

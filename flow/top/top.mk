@@ -95,7 +95,7 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(BANK_GDS) $(TOP_FLOW)/stream.py
 	tail -4 $(TOP_OUT)/stream.log
 
 signoff-top: $(TOP_OUT)/final.gds
-	signoff run signoff/scache.toml -j $(THREADS)
+	signoff run signoff/scache.toml -j $(THREADS) $(SIGNOFF_RECORD)
 
 # The picture is drawn at 0.15 um a pixel, where cells show, and scaled down.
 runs/scache_placed.png: $(TOP_OUT)/placed.def $(BANK_VIEWS)/scache_bank.lef flow/common/kit.tcl $(TOP_FLOW)/picture.tcl
