@@ -247,3 +247,64 @@ as built and pass without change; the fifth failed and was fixed.
        under traffic; no output moves between edges of its own clock and no sweep starts. Failed on the
        earlier RTL ("an AXI output changed at 264.625 ns, between edges of clk_axi"), passes now; the
        four-state reset simulation passes too.
+
+Closure before the kit update
+=============================
+
+Closing both levels for the kit update raised six more points. Each changed the design, its layout scripts
+or its checks, and each is covered by a run or a check that was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR19. Top registers hung on taps in the middle channel
+     - The strips' registers had no tree of their own and were balanced to the banks on placement
+       estimates. On the routed top they spread over 106 ps at SS, the banks came 37 to 39 ps after them
+       against the clock plan's 30 ps, and S1 at the north edge sat up to 90 ps after the mean arrival, so
+       each north input carried up to six delay cells of hold repair.
+     - medium
+     - Trunks for the north and south strips with a repeater every 50 um, zone taps by gate class, a
+       balance to the bank's view on global routes and again on extracted wires at SS and FF. The
+       Specification (Clock plan) now bounds the top registers at 10 ps from the mean at FF and 15 ps at SS.
+     - ``make own-clocks``: banks within 30 ps of the top's mean, and the new item on the top registers,
+       which the fault ``clocks-top-offsets`` fails. The bound is still missed by 106 registers at SS and
+       700 at FF (runs record, Top: a clock tree for the top's own registers).
+   * - DR20. Hold repair built from banned cells
+     - The top's hold repair used 5,021 fractional-drive ``HB`` delay cells, all of which the kit update
+       bans, and under the raised wire capacitance a setup path through one of them missed by 8.7 ps.
+     - medium
+     - The top's repairs take whole-drive cells only, in the frozen flow already, and the ECO remaps the
+       rest by function (Specification, Kit update).
+     - Margin read on both frozen levels (runs record, Kit update: margin of the frozen layouts under the
+       new RC), and ``own-eco-banned`` on the ECO layouts.
+   * - DR21. Bank utilization band wider than the target
+     - The floorplan check accepted 50 to 62% where the plan asks for 54%, so an outline that was 7% loose
+       would have passed, and the figure of record was a depth-8 one.
+     - low
+     - The Specification (Bank floorplan) counts the 54% on the placed bank, cells and taps with the
+       macros over the core, and the check holds it to 53 to 55%. The depth-4 bank reads 53.6%.
+     - ``make check-floorplan-bank``, and the fault ``cells-dropped`` in ``make check-faults``.
+   * - DR22. Store queue paths that depth 4 never uses
+     - The allocation retry pick and the wait for a merge buffer were said to be unused at depth 4, with no
+       argument and no check. If a sequence reached them, nothing in the bench would notice.
+     - low
+     - The Specification (Store queue sizing) derives the bound of three queued entries ahead of a request
+       in S3, from which neither path can act, and counts the 145 cells a bank that synthesis keeps for them.
+     - ``full_queue`` in ``+test=misses`` holds the bound at the ports. It fails with
+       ``STORE_QUEUE_DEPTH`` at 8, where the fifth request enters the queue, and passes at 4.
+   * - DR23. Bank register skew that grows in routing
+     - The bank's tree, balanced to 9.7 ps on the tree builder's estimates at any bound from 5 to 20 ps,
+       routed at 21.3 ps at SS against the clock plan's 20 ps. Only the upper half of the tree's levels got
+       the double-spacing rule, so the trunks of the gated branches routed with 17% more capacitance than
+       priced and the ruled trunks with 5% less.
+     - medium
+     - Every level of the tree above the registers gets the rule, set with the clock's routing layers before
+       the tree is built, and the repair at global route keeps 20 ps of setup margin.
+     - ``make own-clocks`` on the routed bank, whose skew item the fault ``clocks`` fails (runs record, Bank:
+       register clock skew on the routed bank), and the whole bank sign-off.
