@@ -26,14 +26,15 @@ before and after the stage, and a wrong table is refused (``make eco-check-table
    check_remap: 35 functions, 120 masters rebuilt and 43 swaps equal to the kit's functions
 
 Most of the area comes from the swaps, since the smallest allowed drive is usually x1. The largest shares
-are ``OAI22xp33`` (about 1,900 cells, +0.058 um2 each), ``OAI221xp5`` (about 930 rebuilds, +0.117 um2)
-and ``OAI322xp33`` (about 700 rebuilds, +0.073 um2). ``build/scache_bank_eco/reports/remap.rpt`` lists
+are ``OAI22xp33`` (1,936 cells, +112.9 um2), ``OAI221xp5`` (835 rebuilds, +97.4 um2), ``OAI322xp33``
+(672 rebuilds, +49.0 um2) and ``HB1xp67`` (1,636 cells, +23.9 um2). ``build/scache_bank_eco/reports/remap.rpt`` lists
 every master.
 
 Placement and routing
 ---------------------
 
-Every unchanged cell is locked, and only the remapped cells move. Legalized at their old places, the
+Every unchanged cell is locked, and only the remapped cells move. In the first runs (on the frozen bank
+before the rebuild noted at the end) the remapped cells were legalized at their old places, and the
 larger cells filled the logic beside the data macros' pin edge to 85 to 96% in 10 um tiles, where the
 frozen layout had 66 to 81%. The detailed router then left 4,545 markers there. Routing every wire afresh
 (8,163 left), wires between tracks (4,577) and a 20-minute limit (1,078) did not close it either. The place
@@ -41,8 +42,8 @@ stage now has the placer spread the remapped cells around the locked ones (incre
 density 0.7) before legalization. Densities of 0.65 (8,034 left) and 0.8 (6,830 left) did worse.
 
 Even so the router needs time at the pin edge (global routing reads 205% of capacity near x 34.2, y 59.3).
-The first call stopped at 974 markers after 11 minutes, and re-routing the nets that the markers named
-from scratch made it worse (5,376). The route stage now allows the router an hour a call and lets it go on
+In one run the router stopped on its own at 1,473 markers after 10 minutes, and re-routing the nets that
+the markers named from scratch made it worse (5,376). The route stage now allows the router an hour a call and lets it go on
 from what is there after the tool's own mending: 974, 1,100, then 0 markers after about 21 minutes in all.
 
 Timing
@@ -97,7 +98,33 @@ netlist equal to the frozen one register by register:
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+The whole sign-off (``signoff/scache_bank_eco.toml``, 27 checks passed) fails on three: ``frozen``,
+``clocks`` and ``record``. Setup is met by 29.7 ps at SS and hold by 5.4 ps at FF, with no DRC marker.
+
+.. code-block:: text
+
+   FAIL  frozen       4 of 5 items passed
+           fail clock_tree: 3 changes: clkbuf_7_6__f_clk (was HB1xp67_ASAP7_75t_L ..., is BUFx2_ASAP7_75t_L ...),
+           clkbuf_7_7__f_clk (...), clkbuf_leaf_7__07092_ (... at 47.25 66.15 MX, is ... at 47.304 66.15 MX)
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 67.28 ps (at most 60), u_late_skid.g_entry[1].data[179]$_DFF_P_/CLK; 15 of 6500 pins over
+   ERROR record       runs/signoff.csv has no row for scache_bank_eco
+
+Two tree buffers of the frozen bank were ``HB1xp67`` cells, which the update bans, and the repair on
+extracted wires moved one leaf buffer by one site. The configuration now lists the three under ``except``,
+and ``--only frozen`` passes with it.
+
+The clock slew comes with the ECO and not with the raised rules alone: the frozen bank passes ``clocks``
+with the raised rules (44.7 ps at most). Its cause is not found yet. The failing leaf net
+(``clknet_leaf_3__07083_``, a ``BUFx16f`` with 37 flops, none of them moved) and the net that feeds its
+buffer extract within 8% of the frozen ones under the same rules (21.1 against 19.6 fF, 20.7 against
+20.2 fF), and the branch from the clock port to that leaf has the same cells as in the frozen bank. A trial
+route stage that gave the clock nets first claim on the tracks (``detailed_route -first_nets``) wrote a
+byte-identical DEF, so the detailed router does not redo these nets. The wire resistance of the branch,
+which the capacitance does not show, is the next thing to compare. Until then the figures above are those
+of a layout that misses clock slew on 15 pins.
+
+The ``record`` check wants the bank ECO's row in ``runs/signoff.csv``.
 
 Notes
 -----

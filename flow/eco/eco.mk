@@ -6,7 +6,7 @@ ECO_FROZEN_BANK := build/scache_bank
 ECO_FROZEN_TOP := build/scache
 
 # The kit update's files, from make kit-update
-KIT_UPDATE := build/kit_update
+KIT_UPDATE ?= build/kit_update
 KIT_UPDATE_GOAL ?= kit-update
 ECO_BANNED := $(KIT_UPDATE)/banned_masters.txt
 ECO_XP_ONLY := $(KIT_UPDATE)/xp_only_functions.txt
