@@ -21,14 +21,11 @@ rcx = "build/kit_update/rcx_patterns_cap8.rules"
 name = "FF"
 rcx = "build/kit_update/rcx_patterns_cap8.rules"
 
-# The ECO remaps cells and repairs timing inside the frozen outline, pins and clock tree. Two buffers of the
-# tree were HB1xp67 delay cells, which the update bans, and the repair on extracted wires moved one leaf
-# buffer by 0.054 um.
+# The ECO remaps cells and repairs timing inside the frozen outline, pins and clock tree.
 [frozen]
 start = "build/scache_bank/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["clkbuf_7_6__f_clk", "clkbuf_7_7__f_clk", "clkbuf_leaf_7__07092_"]
-reason = "the top places the bank eight times at fixed positions and routes to its pins, and the clock tree stays but for two HB1xp67 tree buffers that became BUFx2 under the kit update's ban, and one leaf buffer that the repair on the new extracted wires moved by 0.054 um"
+reason = "the top places the bank eight times at fixed positions and routes to its pins, and the ECO leaves the clock tree as it was"
 
 [[mode]]
 name = "func"
