@@ -23,11 +23,13 @@ name = "FF"
 rcx = "build/kit_update/rcx_patterns_cap8.rules"
 
 # The ECO remaps cells and repairs timing inside the frozen outline, pins and clock trees. The banks stay
-# where the frozen top placed them.
+# where the frozen top placed them. Two leaf buffers below one tap of the top's tree are HB1xp67 cells in
+# the frozen layout, which the update bans, so they become BUFx2 on the same nets.
 [frozen]
 start = "build/scache/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the chip routes to the top's pins at fixed places, and the ECO leaves the H-tree, the taps and the banks' clock pins as they were"
+except = ["clkbuf_leaf_11_clk_tap_n1_g3_34652", "clkbuf_leaf_13_clk_tap_n1_g3_34652"]
+reason = "the chip routes to the top's pins at fixed places, and the ECO leaves the H-tree, the taps and the banks' clock pins as they were; the two excepted leaf buffers were HB1xp67 cells, banned by the kit update, and are BUFx2 on the same nets with the same sinks, legalized next to their old places"
 
 [[mode]]
 name = "func"
@@ -121,6 +123,8 @@ name = "scache_bank"
 lef = "build/scache_eco/bank/scache_bank.lef"
 gds = "build/scache_eco/bank/scache_bank.gds"
 lib = { slow = "build/scache_eco/bank/scache_bank_SS.lib", typical = "build/scache_eco/bank/scache_bank_TT.lib", fast = "build/scache_eco/bank/scache_bank_FF.lib" }
+# The ECO'd bank's own sign-off judged this GDS.
+report = "build/signoff/scache_bank_eco/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

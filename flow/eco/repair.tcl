@@ -23,6 +23,18 @@ foreach net [$block getNets] {
 }
 puts "repair: $tree clock tree buffers held"
 
+# Port nets held
+# Each port that switches keeps the buffer of its own that placement gave it. On the top the setup repair
+# otherwise moved loads of five north op ports in front of their hold buffers, onto the port nets.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    incr port_nets
+}
+puts "repair: $port_nets port nets held"
+
 # Global route
 # Every net is routed globally again, so that the repair times the remapped and the unchanged nets alike
 # with the new capacitance. The detailed wires of the unchanged nets stay in the database.
