@@ -308,3 +308,14 @@ or its checks, and each is covered by a run or a check that was seen to fail on 
        the tree is built, and the repair at global route keeps 20 ps of setup margin.
      - ``make own-clocks`` on the routed bank, whose skew item the fault ``clocks`` fails (runs record, Bank:
        register clock skew on the routed bank), and the whole bank sign-off.
+   * - DR24. ECO cells legalized where the frozen bank is densest
+     - Remapped in place, the larger allowed cells filled the logic beside the data macros' pins, already at
+       80 to 90% in the frozen bank, to over 90% in 10 um tiles, and the detailed router left 4,545 markers
+       there. A partial placement blockage of 65% beside the pins, tried on the frozen bank, emptied that
+       strip entirely and the frozen route failed with 22,056 markers.
+     - low
+     - The ECO's place stage spreads the remapped cells around the locked unchanged ones before
+       legalizing, and the route stage lets the router go on while its count falls. The top's ECO also
+       holds the port nets, since its setup repair had moved loads of five ports onto them.
+     - The bank's ECO routes clean, and both ECO sign-offs judge routing, DRC and the port buffers (runs
+       record, Bank: kit-update ECO).

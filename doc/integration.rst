@@ -100,16 +100,18 @@ after the clock tree is built.
 Hand-off views
 ==============
 
-The Makefile builds all views from a clean checkout and the installed tools. ``make views`` writes the
-views of the frozen design, and ``make views-eco`` writes them again after the technology-change ECO, both
-for the bank and for the top.
+The Makefile builds all views from a clean checkout and the installed tools. ``make handoff`` collects the
+views of the frozen design in ``build/handoff/frozen/LEVEL/`` and the views after the technology-change ECO
+in ``build/handoff/eco/LEVEL/``, for LEVEL = ``scache_bank`` and ``scache``. ``build/handoff/eco/scripts``
+holds the ECO's scripts and sign-off configurations, and ``build/handoff/eco/banned_masters.txt`` the list of
+masters that the kit update bans, as ``make kit-update`` derived it from the installed kit.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 44 40
 
    * - View
-     - File, for LEVEL = ``scache_bank`` and ``scache``
+     - File
      - Notes
    * - GDS
      - ``LEVEL.gds``
@@ -131,9 +133,22 @@ for the bank and for the top.
      - constraints of both modes in ps and fF. The environment variable ``SIGNOFF_MODE`` selects
        ``func`` (the default) or ``shift``.
 
-The frozen views go to ``build/views/frozen/LEVEL/`` and the ECO views to ``build/views/eco/LEVEL/``. The ECO
-keeps the outline, pins, macro placement and bank positions, so a chip floorplan made with the frozen LEF
-stays valid. The figures that rest on the SRAMs' typical-only views are estimates.
+What the chip sees change in the ECO
+------------------------------------
+
+The ECO keeps the outline, the pins and their order, the macro placement, the bank positions and the clock
+tree, so a chip floorplan made with the frozen LEF stays valid, and the ECO checks that the bank's LEF has the
+same outline and pins. Inside, every cell of a fractional drive is replaced by allowed cells of the same
+function, and timing is repaired under the raised wire capacitance. For the chip this means:
+
+* The netlists hold no banned master. Registers keep their names, and the equivalence checker proves each
+  level's ECO netlist equal to its frozen netlist. Gate and net names of the remapped logic are new.
+* The scan chains keep their flops and order, so patterns generated on the frozen netlists stay valid.
+* The Liberty views and SPEF change, since cells and wire capacitance changed. Chip timing must use the ECO
+  views and extract with the raised rules.
+* The GDS changes inside the outline only.
+
+The figures that rest on the SRAMs' typical-only views are estimates.
 
 Physical integration
 ====================

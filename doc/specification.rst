@@ -868,7 +868,12 @@ runs record (Top: a clock tree for the top's own registers) meets the bound for 
 and misses it on one class of L2 link gates (19 ps late at SS, with its delay chain down to one buffer) and
 on the south-west taps at FF (13 to 17 ps late), since the balance is made at SS alone.
 
-Inside the bank the tree is built from the north clock pin with the skew bounded at 20 ps. Before it is built,
+Inside the bank the tree is built from the north clock pin with the skew bounded at 20 ps. The clock's routing
+layers (M2 to M5) and the double-spacing rule on every level above the registers are set before the tree is
+built, because the tree builder prices each trunk by its layers and its rule. With the rule on the upper
+half of the levels alone, the trunks of the gated branches routed with 17% more capacitance than priced, and
+routing spread the registers from 11 to 21 ps. With the rule throughout, the routed bank reads 12.1 ps at SS
+and 13.2 ps at FF (runs record, Bank: register clock skew on the routed bank). Before the tree is built,
 the clock pins of the three macros are taken off the clock net, and afterwards each macro is hung on a tap
 that leads the mean register arrival. The lead covers most of the macros' 50 ps hold check, so the 670 macro
 inputs of each bank need no hold buffers. The cost is that the tag compare into the macro launch, which is
@@ -1148,19 +1153,72 @@ Technology change
 =================
 
 After first sign-off the kit update bans fractional-drive logic cells, fillers excepted, and raises the wire
-capacitance of M1 to M7 by 8%. The installed kit has 61 such cells with the suffixes xp2, xp25, xp33, xp5,
-xp67 and xp75, so the ban covers all cell names with ``xp`` and a number. A script derives the updated
-views from the installed kit at build time.
+capacitance of M1 to M7 by 8%. The installed kit has 61 such cells in each flavour, with the suffixes xp2,
+xp25, xp33, xp5, xp67 and xp75, so the ban covers all cell names with ``xp`` and a number. A script derives
+the updated views from the installed kit at build time (Kit update, below).
 
-The frozen design is built with the installed kit, fractional drives included, and keeps setup margin for the
-extra capacitance. A plain swap cannot remove the banned cells, because 35 functions exist only in fractional
-drives, among them the half adder ``HAxp5``, the hold buffers ``HB1xp67`` to ``HB4xp67``, ``NAND4xp25`` and
-``OAI211xp5``. The ECO is therefore a script on the frozen database at each level. It remaps each banned
-instance by function to allowed cells, proves the result equal to the frozen netlist, repairs timing under the
-new RC and routes incrementally. Outline, pins, macro placement and bank positions stay fixed, and each
-level's ECO sign-off configuration has the same limits with a ``[frozen]`` table of what must not move. The
-result must show no banned instance, and the changed instances are counted per level as added, removed and
-resized.
+The frozen design is built with the installed kit, fractional drives included, except that the top's
+repairs already take whole-drive cells only. A plain swap cannot remove the banned cells, because 35
+functions exist only in fractional drives, among them the half adder ``HAxp5``, the delay cells ``HB1xp67``
+to ``HB4xp67``, ``NAND4xp25`` and ``OAI211xp5``. The ECO is therefore a script on the frozen routed database
+at each level, in four stages with a database after each:
+
+#. Remap. Fillers are removed, a banned cell whose function has an allowed drive with the same pins gets that
+   master in its own flavour, and the other functions are rebuilt from two allowed cells each by a table
+   that a script checks against the kit's Liberty functions. Delay cells become ``BUFx2``.
+#. Place. Unchanged cells are locked, and the placer spreads the remapped cells around them before
+   legalization. Legalized in place, they filled the logic beside the data macros' pins to over 90% and the
+   router could not close there.
+#. Repair. Setup at SS and hold at FF are repaired on global routes with the new layer RC, clock tree cells
+   held, with allowed cells only.
+#. Route. The changed nets are routed again, the top repairs once more on wires extracted with the new rules
+   as its frozen flow does, and the level gets fillers, its netlist, its SPEF from the new rules, GDS and
+   views.
+
+Outline, pins, macro placement, bank positions and the clock tree stay fixed, and each level's ECO sign-off
+configuration has the same limits with the new rules at every corner and a ``[frozen]`` table. The
+equivalence checker proves each level's ECO netlist equal to its frozen netlist, register by register.
+
+The ECO of the release (runs record, Release: the frozen layout and the kit-update ECO) left no banned
+instance at either level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Bank
+     - Top
+   * - banned instances in the frozen layout
+     - 11,565
+     - 12,218
+   * - swapped to an allowed drive
+     - 9,195
+     - 10,547
+   * - rebuilt from two allowed cells
+     - 2,370
+     - 1,671
+   * - cell area, frozen and after the ECO
+     - 3,696 and 4,276 um\ :sup:`2`
+     - 6,020 and 6,791 um\ :sup:`2`
+   * - cells added
+     - 6,157
+     - 7,133
+   * - cells removed
+     - 3,108
+     - 2,891
+   * - cells resized
+     - 9,438
+     - 16,894
+   * - cells moved
+     - 389
+     - 771
+   * - worst setup at SS and hold at FF after the ECO, sign-off
+     - +35.1 and +1.9 ps
+     - +26.9 and +9.0 ps
+
+The counts are the ECO's own check of changed instances, with fillers and decaps apart. The repair held
+the clock tree and every port net, so that each switching port keeps its own buffer.
 
 Kit update
 ==========

@@ -146,3 +146,102 @@ cells' area without fill. The records explain the runs that decided something.
      - 0
      - 5,493
      - Own checks: flat timing, clocks, cell mix and scan shift
+   * - Bank, clock rule on every tree level
+     - whole sign-off
+     - +65.9
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 3,696
+     - Bank: register clock skew on the routed bank
+   * - Top, strip trunks and zone taps (third layout)
+     - route, sign-off slack and clocks
+     - +33.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     -
+     - Top: a clock tree for the top's own registers
+   * - Top, balance on extracted wires at FF too (fourth layout)
+     - route, sign-off slack and clocks
+     - +31.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     -
+     - Top: a clock tree for the top's own registers
+   * - Bank ECO on the earlier frozen bank
+     - whole sign-off, failed on frozen, clocks and record
+     - +29.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,307
+     - Bank: kit-update ECO
+   * - Top ECO on the earlier frozen top
+     - route, sign-off
+     - +18.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 6,625
+     - Top: kit-update ECO
+   * - Bank, frozen layout (make signoff at ebd3308)
+     - whole sign-off, PASS
+     - +65.9
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 3,696
+     - Release: the frozen layout and the kit-update ECO
+   * - Top, frozen layout (make signoff at ebd3308)
+     - whole sign-off, OPEN on mutants
+     - +40.5
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 6,020
+     - Release: the frozen layout and the kit-update ECO
+   * - Bank after the ECO (make signoff at ebd3308)
+     - whole sign-off, failed on frozen exceptions alone
+     - +27.1
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 4,273
+     - Release: the frozen layout and the kit-update ECO
+   * - Top after the ECO (make signoff at ebd3308)
+     - whole sign-off, failed on frozen, port buffers, levels
+     - +25.5
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 6,757
+     - Release: the frozen layout and the kit-update ECO
+   * - Bank after the ECO, port nets held (d3e738f)
+     - whole sign-off, PASS
+     - +35.1
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 4,276
+     - Release: the frozen layout and the kit-update ECO
+   * - Top after the ECO, port nets held (d3e738f)
+     - whole sign-off, OPEN on mutants once power, ir, levels ran again
+     - +26.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 6,791
+     - Release: the frozen layout and the kit-update ECO

@@ -8,37 +8,80 @@ scache,bench_sweep_cycles,1038
 scache,bench_workload_end_ns,3443
 scache,bench_workload_requests_per_cycle,1.669
 scache,bench_workload_start_ns,447
-scache,cell_area_um2,5493.15
+scache,cell_area_um2,6019.89
 scache,core_area_um2,149266
 scache,die_area_um2,150947
 scache,excepted_endpoints,168
 scache,exceptions,7
-scache,hold_slack_ns,0.012748
+scache,hold_slack_ns,0.017231
 scache,max_delays_ns,6.5
 scache,period_ns,1
-scache,power_mw,186.162
-scache,setup_slack_ns,0.007458
-scache,synth_cells,20347
-scache,timed_endpoints,29648
-scache,wire_length_um,1.775e+06
+scache,power_mw,186.773
+scache,setup_slack_ns,0.040458
+scache,synth_cells,20422
+scache,timed_endpoints,29612
+scache,wire_length_um,1.86929e+06
 scache_bank,bench_bank_loads_per_cycle,1
 scache_bank,bench_bank_stores_per_cycle,0.5
 scache_bank,bench_hit_latency_cycles,7
 scache_bank,bench_return_bytes_per_cycle,64
-scache_bank,bench_store_rate_under_misses,0.104
+scache_bank,bench_store_rate_under_misses,0.103
 scache_bank,bench_sweep_cycles,1038
-scache_bank,bench_workload_end_ns,3452
-scache_bank,bench_workload_requests_per_cycle,1.666
-scache_bank,bench_workload_start_ns,450
-scache_bank,cell_area_um2,3707.71
+scache_bank,bench_workload_end_ns,3443
+scache_bank,bench_workload_requests_per_cycle,1.669
+scache_bank,bench_workload_start_ns,447
+scache_bank,cell_area_um2,3696.29
 scache_bank,core_area_um2,12932.5
 scache_bank,die_area_um2,13438.6
 scache_bank,excepted_endpoints,0
 scache_bank,exceptions,1
-scache_bank,hold_slack_ns,0.003612
+scache_bank,hold_slack_ns,0.00254
 scache_bank,period_ns,1
-scache_bank,power_mw,21.2733
-scache_bank,setup_slack_ns,0.079603
+scache_bank,power_mw,21.2813
+scache_bank,setup_slack_ns,0.06585
 scache_bank,synth_cells,17802
 scache_bank,timed_endpoints,28584
-scache_bank,wire_length_um,254564
+scache_bank,wire_length_um,256956
+scache_bank_eco,bench_bank_loads_per_cycle,1
+scache_bank_eco,bench_bank_stores_per_cycle,0.5
+scache_bank_eco,bench_hit_latency_cycles,7
+scache_bank_eco,bench_return_bytes_per_cycle,64
+scache_bank_eco,bench_store_rate_under_misses,0.103
+scache_bank_eco,bench_sweep_cycles,1038
+scache_bank_eco,bench_workload_end_ns,3443
+scache_bank_eco,bench_workload_requests_per_cycle,1.669
+scache_bank_eco,bench_workload_start_ns,447
+scache_bank_eco,cell_area_um2,4275.66
+scache_bank_eco,core_area_um2,12932.5
+scache_bank_eco,die_area_um2,13438.6
+scache_bank_eco,excepted_endpoints,0
+scache_bank_eco,exceptions,1
+scache_bank_eco,hold_slack_ns,0.001927
+scache_bank_eco,period_ns,1
+scache_bank_eco,power_mw,21.5779
+scache_bank_eco,setup_slack_ns,0.035125
+scache_bank_eco,synth_cells,21993
+scache_bank_eco,timed_endpoints,28584
+scache_bank_eco,wire_length_um,264700
+scache_eco,bench_bank_loads_per_cycle,1
+scache_eco,bench_bank_stores_per_cycle,0.5
+scache_eco,bench_hit_latency_cycles,7
+scache_eco,bench_return_bytes_per_cycle,64
+scache_eco,bench_store_rate_under_misses,0.103
+scache_eco,bench_sweep_cycles,1038
+scache_eco,bench_workload_end_ns,3443
+scache_eco,bench_workload_requests_per_cycle,1.669
+scache_eco,bench_workload_start_ns,447
+scache_eco,cell_area_um2,6790.74
+scache_eco,core_area_um2,149266
+scache_eco,die_area_um2,150947
+scache_eco,excepted_endpoints,168
+scache_eco,exceptions,7
+scache_eco,hold_slack_ns,0.008972
+scache_eco,max_delays_ns,6.5
+scache_eco,period_ns,1
+scache_eco,power_mw,190.788
+scache_eco,setup_slack_ns,0.026862
+scache_eco,synth_cells,50286
+scache_eco,timed_endpoints,29612
+scache_eco,wire_length_um,1.87975e+06

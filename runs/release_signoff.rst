@@ -1,0 +1,182 @@
+Release: the frozen layout and the kit-update ECO
+=================================================
+
+``make signoff SIGNOFF_RECORD=--record`` ran on a clean clone of commit ``ebd3308`` with 8 threads a step and
+an empty build folder. It synthesized and laid out the bank and the top, ran the sign-off of each, the
+floorplan, reset and own checks, then the kit update, the ECO of each level, the ECO sign-offs, the ECO's own
+checks and the hand-off. This layout is the frozen layout: the bank's clock tree with the double-spacing rule
+on every level (runs record, Bank: register clock skew on the routed bank), and the top's strip trunks
+balanced to the bank's view on global routes and on extracted wires (runs record, Top: a clock tree for the
+top's own registers). The frozen flow repeats exactly at 8 threads: the bank's figures equal those of the
+bank run that preceded it, and the top's those of a trial build of the same commit.
+
+Frozen levels
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Earlier release (``88f9a1e``)
+     - Bank, frozen
+     - Top, frozen
+   * - verdict
+     - bank PASS, top OPEN
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF OPEN, 28 checks, mutants open
+   * - setup at SS, both modes
+     - +79.6 / +7.5 ps
+     - +65.9 ps
+     - +40.5 ps
+   * - hold at FF, both modes
+     - +3.6 / +12.7 ps
+     - +2.5 ps
+     - +17.2 ps
+   * - clock skew
+     - 21.7 / 108.3 ps
+     - 13.5 ps
+     - 64.0 ps
+   * - port skew
+     - 11.4 / 45.4 ps
+     - 6.5 ps
+     - 24.2 ps
+   * - static drop
+     - met / 1.40%
+     - 0.35%
+     - 1.40%
+   * - power
+     - 21.27 / 186.16 mW
+     - 21.28 mW
+     - 186.77 mW
+   * - placed cells, cell area
+     - 21,766 / 44,752
+     - 21,993, 3,696 um2
+     - 50,286, 6,020 um2
+   * - banned (fractional-drive) instances
+     - 11,161 / 21,048
+     - 11,565
+     - 12,218
+
+The top's mutant score is 25 of 30 against 26, as before (``signoff/pending``). The own checks on the frozen
+levels: flat timing passes (+42.7 ps setup and +5.0 ps hold on register paths, +60.1 and +8.8 ps on port
+paths, every bank boundary met), cells pass (SLVT 8.4% of 226,230 placed cells), all 72 scan chains shift,
+the floorplan and scan checks of both levels pass (bank utilization 53.6%) and so does the four-state reset
+simulation. The clock check fails on one item only:
+
+.. code-block:: text
+
+   PASS bank SS: 6500 registers, latency 224.7 / 231.5 / 236.8 ps (min / mean / max), skew 12.1 ps (at most 20.0)
+   PASS u_bank0 SS: mean register latency -16.6 ps from the top's own (at most 30 either way), skew across both levels 71.5 ps
+   FAIL top SS clk_axi: 80 registers, offsets -17.2 to +2.9 ps from their mean, 4 more than 15.0 ps from it (0 left out)
+   FAIL top SS clk: 5128 registers, offsets -15.0 to +13.6 ps from their mean, 1 more than 15.0 ps from it (1 left out)
+   FAIL top FF clk: 5128 registers, offsets -15.3 to +22.2 ps from their mean, 653 more than 10.0 ps from it (1 left out)
+
+The balance now takes the bank view's latest clock tree path as the bank's insertion. The mean of the
+earliest and latest paths, which the earlier layouts used, fell on the SRAMs' early taps once the dirty
+macro's feed moved to the root net, and read the banks 38 to 42 ps late against the top in a trial build of
+``1904b1a``. With the latest path they come 12 to 17 ps early, within the plan's 30. The top then carries
+10,026 hold buffers, all ``BUFx2`` (the earlier release had 5,026 ``HB`` delay cells), 7,139 of them in chains
+that start at registers or logic inside the top and 2,240 at input ports. The spread of the top's registers
+at FF turns into shift-path hold buffers, as the clock plan's bound predicts, and centring the banks on the
+top's mean would take the rest. Neither was tried in this release.
+
+The kit-update ECO
+------------------
+
+``make kit-update`` banned 183 masters (61 in each flavour; 35 functions have fractional drives only). The
+ECO ran at each level from the frozen routed database. In the run of ``ebd3308`` both levels routed clean
+with no banned instance, and two sign-off checks of the top's ECO failed besides its mutant score:
+
+.. code-block:: text
+
+   FAIL  frozen       4 of 5 items passed, 314 s
+           fail clock_tree: 2 changes: clkbuf_leaf_11_clk_tap_n1_g3_34652 (was HB1xp67_ASAP7_75t_SL on clk_tap_n1_g3_35559.Y
+           at 154.062 336.42 R0, is BUFx2_ASAP7_75t_SL ...), clkbuf_leaf_13_clk_tap_n1_g3_34652 (was HB1xp67_ASAP7_75t_SL ...)
+   FAIL  electrical   12 of 13 items passed, 725 s
+           fail port_buffers: 5 ports meet logic with no buffer or pad between: req0_op[2], req0_op[4], req1_op[1], req1_op[3], req1_op[4]
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail scache_bank: no run of its own has judged this GDS; see 'signoff help levels'
+
+The tree builder had put two ``HB1xp67`` cells in the frozen top's tree as leaf buffers, so the ECO must
+change them, and they are now excepted with that reason. The setup repair had moved loads of five north op
+ports from their hold buffers onto the port nets, which leaves those ports without a buffer of their own.
+The repair stage now holds every port net (commit ``d3e738f``). The top's configuration now names the bank
+ECO's own report, since that run, not the frozen bank's, judged the bank's GDS. The bank's ECO sign-off had
+failed on ``frozen`` alone, because its exceptions named clock cells of the earlier frozen bank that did not
+change on this one, and they were taken out (commit ``65b0da6``). The ECO stages were then run again on the
+same frozen build, both levels from the repair on, since the repair script changed, and both ECO sign-offs,
+the ECO's own checks and the hand-off followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Stage
+     - Bank
+     - Top
+   * - remap
+     - 11,565 banned: 9,195 swapped, 2,370 rebuilt into 4,740 cells, +503 um2
+     - 12,218 banned: 10,547 swapped, 1,671 rebuilt into 3,342 cells, +502 um2
+   * - repair on global routes, new RC
+     - SS -92.0 to +33.1 ps, FF hold -11.0 to +8.8 ps, 879 port nets held
+     - SS -142.0 to -64.4 ps, FF hold -7.3 to +5.6 ps, 1,680 port nets held
+   * - route
+     - 0 markers, SS +19.7 ps, FF hold +5.1 ps
+     - 0 markers, SS +21.1 ps, FF hold +20.1 ps after the repair on extracted wires
+   * - cell area
+     - 4,276 um2 (frozen 3,696)
+     - 6,791 um2 (frozen 6,020)
+   * - banned instances left
+     - 0
+     - 0
+   * - changed instances (cells; fillers and decaps apart)
+     - 6,157 added, 3,108 removed, 9,438 resized, 389 moved, 10,692 unchanged
+     - 7,133 added, 2,891 removed, 16,894 resized, 771 moved, 42,826 unchanged
+
+The ECO'd bank's LEF has the frozen outline and the same 882 pins, the macros and the eight banks stand where
+they stood, and the equivalence checker proves each level's ECO netlist equal to its frozen netlist,
+register by register. The own checks on the ECO'd levels: flat timing passes (+19.6 ps setup and +7.2 ps
+hold on register paths, every bank boundary met), cells pass (SLVT 6.9% of 254,864 placed cells), all 72
+scan chains shift, and the clock check fails on the same item as before the ECO, a little wider (at FF,
+1,188 top registers more than 10 ps from their mean, against 653), since the frozen tree now drives the
+remapped loads under the raised capacitance.
+
+Sign-offs after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Bank after the ECO
+     - Top after the ECO
+   * - verdict
+     - SIGNOFF PASS, 29 checks
+     - every check but mutants passes (25 of 30, open)
+   * - setup at SS, hold at FF, both modes
+     - +35.1 ps, +1.9 ps
+     - +26.9 ps, +9.0 ps
+   * - static drop, power
+     - 0.35%, 21.58 mW
+     - 1.42%, 190.79 mW
+   * - clock skew, port skew
+     - 14.5 ps, 6.6 ps
+     - 73.3 ps, 28.4 ps
+   * - frozen
+     - passes: ports, pins, pin order, outline, clock tree
+     - passes, with the two banned leaf buffers excepted
+   * - the sign-off's frozen figures: added, removed, resized, moved
+     - 6,157, 3,108, 9,438, 9,389
+     - 7,133, 2,891, 16,894, 13,009
+
+The sign-off counts a resized cell that also moved among the moved ones, and the project's own count does
+not, so the two moved figures differ. The top's whole ECO sign-off ran beside the bank's, whose run had
+emptied its folder when the top's power, ir and levels checks looked for the bank's report, so those three
+failed to run. Run again alone once the bank's report stood, they passed (``runs/scache_eco_signoff.txt``).
+Not run on the ECO'd levels: the floorplan check (the outline, pins and macros are held by ``frozen`` and
+the ECO's own check instead) and the four-state reset simulation, which reads the RTL alone.
+
+``make signoff`` took 1 hour 54 minutes on 15 cores, with up to three steps side by side. It ends in failure
+while the own clock check and the top's mutant score stay open.
