@@ -185,6 +185,17 @@ own-eco-checks:
 	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi; \
 	echo "own checks of the ECO: all passed"
 
+# The release bars on the final configurations, the two levels after the ECO, on the layouts that make signoff
+# built. Nothing may stand open there, so a pending item fails. The two run one after the other for memory, and
+# the top's run still reads the bank's report of make signoff.
+RELEASE_OUT := build/signoff/release
+.PHONY: release
+release:
+	status=0; \
+	signoff run signoff/scache_bank_eco.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/scache_bank_eco || status=1; \
+	signoff run signoff/scache_eco.toml --release -j $(THREADS) --out $(RELEASE_OUT)/scache_eco || status=1; \
+	exit $$status
+
 # Every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks
 own-signoff-checks: check-floorplan-bank check-floorplan-top check-reset-x own-checks
 
