@@ -50,7 +50,9 @@ bank-release-top:
 	cp $(BANK_BUILD)/final.gds $(BANK_GDS)
 	md5sum $(BANK_VIEWS)/*
 
-$(BANK_VIEWS)/scache_bank.lef $(foreach corner,SS TT FF,$(BANK_VIEWS)/scache_bank_$(corner).lib) $(BANK_GDS):
+# One grouped rule, so that a parallel make copies the release once: with a rule a file, three copies started
+# together and one failed on a file that another had just written.
+$(BANK_VIEWS)/scache_bank.lef $(foreach corner,SS TT FF,$(BANK_VIEWS)/scache_bank_$(corner).lib) $(BANK_GDS) &:
 	$(MAKE) --no-print-directory bank-release-top
 
 $(TOP_OUT)/synth.v: $(TOP_SOURCES) $(TOP_BOXES) $(TOP_SDC) $(TOP_BANK_LIB) tools/synth.tcl
