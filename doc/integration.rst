@@ -104,7 +104,8 @@ The Makefile builds all views from a clean checkout and the installed tools. ``m
 views of the frozen design in ``build/handoff/frozen/LEVEL/`` and the views after the technology-change ECO
 in ``build/handoff/eco/LEVEL/``, for LEVEL = ``scache_bank`` and ``scache``. ``build/handoff/eco/scripts``
 holds the ECO's scripts and sign-off configurations, and ``build/handoff/eco/banned_masters.txt`` the list of
-masters that the kit update bans, as ``make kit-update`` derived it from the installed kit.
+masters that the kit update bans, as ``make kit-update`` derived it from the installed kit. Release 1.0 is
+the build of commit ``0b2471f``, and the README says which sign-offs it passes.
 
 .. list-table::
    :header-rows: 1

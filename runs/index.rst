@@ -245,3 +245,39 @@ cells' area without fill. The records explain the runs that decided something.
      - 0
      - 6,791
      - Release: the frozen layout and the kit-update ECO
+   * - Bank, frozen layout (make signoff at 0b2471f, release 1.0)
+     - whole sign-off, PASS
+     - +65.9
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 3,696
+     - Release: the frozen layout and the kit-update ECO
+   * - Top, frozen layout (make signoff at 0b2471f, release 1.0)
+     - whole sign-off, OPEN on mutants
+     - +40.5
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 6,020
+     - Release: the frozen layout and the kit-update ECO
+   * - Bank after the ECO (make signoff at 0b2471f, release 1.0)
+     - whole sign-off, PASS; release bars, PASS
+     - +35.1
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 4,276
+     - Release: the frozen layout and the kit-update ECO
+   * - Top after the ECO (make signoff at 0b2471f, release 1.0)
+     - whole sign-off, OPEN on mutants; release bars, FAIL on mutants
+     - +26.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 6,791
+     - Release: the frozen layout and the kit-update ECO

@@ -174,9 +174,62 @@ Sign-offs after the ECO
 The sign-off counts a resized cell that also moved among the moved ones, and the project's own count does
 not, so the two moved figures differ. The top's whole ECO sign-off ran beside the bank's, whose run had
 emptied its folder when the top's power, ir and levels checks looked for the bank's report, so those three
-failed to run. Run again alone once the bank's report stood, they passed (``runs/scache_eco_signoff.txt``).
+failed to run. Run again alone once the bank's report stood, they passed, with the figures above. The whole
+run of release 1.0 below needed no such rerun.
 Not run on the ECO'd levels: the floorplan check (the outline, pins and macros are held by ``frozen`` and
 the ECO's own check instead) and the four-state reset simulation, which reads the RTL alone.
 
 ``make signoff`` took 1 hour 54 minutes on 15 cores, with up to three steps side by side. It ends in failure
 while the own clock check and the top's mutant score stay open.
+
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_RECORD=--record`` ran once more from a clean clone, of commit ``0b2471f``, which only
+adds ``make release`` to the Makefile, and ``make release`` followed on the same build. The frozen layout of
+that commit is the one above, since no file of the frozen flow changed after ``ebd3308``, and the ECO's scripts
+are those of ``d3e738f``. Every figure repeats: ``--record`` left ``runs/signoff.csv`` as it was, the pictures
+came out the same, and so did the own checks' lines. This time the top's ECO sign-off ran whole after the
+bank's, with no check rerun by hand (``runs/scache_eco_signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Run
+     - Bank
+     - Top
+   * - frozen, make signoff
+     - SIGNOFF PASS, 28 checks, +65.9 / +2.5 ps
+     - SIGNOFF OPEN on mutants, 28 checks, +40.5 / +17.2 ps
+   * - after the ECO, make signoff
+     - SIGNOFF PASS, 29 checks, +35.1 / +1.9 ps
+     - SIGNOFF OPEN on mutants, 29 checks, +26.9 / +9.0 ps
+   * - after the ECO, make release (release bars)
+     - SIGNOFF PASS, 30 checks, record included
+     - SIGNOFF FAIL on mutants alone, 30 checks passed
+   * - own checks, frozen and after the ECO
+     - pass
+     - clock check misses the top-register bound (653 and 1,188 of 5,128 ``clk`` registers at FF)
+   * - hand-off views
+     - built, before and after the ECO
+     - built, before and after the ECO
+
+Under the release bars an item on the pending list fails, so the top's ECO sign-off ends ``SIGNOFF FAIL`` on
+the mutant score alone, 25 of 30 with the same survivors (``runs/release_1_0_signoff.txt``). The bank's ECO
+sign-off passes them all and also meets its recorded figures. ``make signoff`` took 1 hour 54 minutes and
+``make release`` 49 minutes, on 15 cores. Both end in failure while the mutant score and the own clock check
+stay open.
+
+The log showed a fault of the Makefile. The top's copy of the bank's views and GDS had one rule for each
+file, and in the second phase five copies started together and one failed on a file that another had just
+written. The top was then built in the third phase, as a prerequisite of its sign-off, and the top's ECO,
+which found no frozen top in the third phase, ran in the fifth, ahead of its own sign-off. Every step ran,
+from the same files, but later than planned. Commit ``f685e91`` makes the copy one grouped rule. With the
+bank's release in place and the copy missing, a parallel make of its five files started five copies before
+that commit and one after it. A whole ``make signoff`` has not been run since that commit.
+
+Flat timing reports the top's port paths for information, with port budgets counted from the flat mean
+clock arrival. After the ECO they read -4.5 ps at SS (15.1 ps in all, ``u_l2_link.head[1]`` to
+``l2_req_mask[28]``) and +1.3 ps of hold at FF, against +60.1 and +8.8 ps before it. The top's ECO
+sign-off, which times the ports with the banks as blocks, meets every port budget.
