@@ -227,7 +227,11 @@ written. The top was then built in the third phase, as a prerequisite of its sig
 which found no frozen top in the third phase, ran in the fifth, ahead of its own sign-off. Every step ran,
 from the same files, but later than planned. Commit ``f685e91`` makes the copy one grouped rule. With the
 bank's release in place and the copy missing, a parallel make of its five files started five copies before
-that commit and one after it. A whole ``make signoff`` has not been run since that commit.
+that commit and one after it. ``make signoff`` from a clean clone of ``f685e91``, without ``--record``, then
+copied the bank's release once, built the top in the second phase and the top's ECO in the third, and took
+1 hour 47 minutes. Each of the four sign-offs met its recorded figures (``record`` passes at each level), the
+four reports' figures equal those of release 1.0 apart from the simulators' run times, and the run ends in
+failure on the own clock check alone.
 
 Flat timing reports the top's port paths for information, with port budgets counted from the flat mean
 clock arrival. After the ECO they read -4.5 ps at SS (15.1 ps in all, ``u_l2_link.head[1]`` to
