@@ -87,6 +87,14 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
     if [ $$status -ne 0 ]; then echo "equivalence: FAILED (exit $$status)"; exit 1; fi; \
     echo "equivalence: PASS"
 
+# $(call equivalence_difference,DIR): the first point where a failed check's report shows the designs apart, and
+# the cycle of its witness. It fails unless the checker ended with exit 1 and a difference, since exit 2 (no
+# answer) or a crash also fails the check.
+equivalence_difference = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+    found = report["comparison"]["differences"] if report["exit_code"] == 1 else []; \
+    found or sys.exit("no difference in " + sys.argv[1]); \
+    print(found[0]["golden"], "in cycle", found[0]["frames"])' $(1)/report.json
+
 hash := \#
 empty :=
 space := $(empty) $(empty)
