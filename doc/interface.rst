@@ -91,7 +91,10 @@ South edge, to the scalar register file
      - 256
      - returned data
 
-``retP_wave``, ``retP_dest`` and ``retP_data`` carry meaning only while ``retP_valid`` is high.
+``retP_wave``, ``retP_dest`` and ``retP_data`` carry meaning only while ``retP_valid`` is high. Between
+beats they keep the values of the last beat, so the data bus toggles only when a beat arrives. The
+exceptions are scan shifting and the edge where a core reset takes hold, which can load a beat while it
+clears ``retP_valid``.
 
 East edge, to L2
 ----------------
@@ -466,7 +469,9 @@ The cache holds ``l2_req_valid`` and all ``l2_req_*`` fields steady from the cyc
 accepts it, except that a core reset removes the request. A miss reads the whole line with one read request.
 A dirty line is written back as one write beat for each half that has a dirty byte, with the mask of its dirty
 bytes, and a half with no dirty byte is skipped. The data of bytes whose mask bit is 0 is undefined, and so is
-``l2_req_data`` for a read. ``l2_req_write`` and ``l2_req_mask`` are 0 while no request is held.
+``l2_req_data`` for a read. While no request is held, ``l2_req_write``, ``l2_req_mask`` and ``l2_req_data``
+carry the fields of the last beat at the head of the buffer and mean nothing, so L2 must look at them only
+while ``l2_req_valid`` is high.
 
 The cache keeps these orders at the link:
 

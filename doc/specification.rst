@@ -201,6 +201,10 @@ The data macros are single-port. The dirty macro has a separate read and write p
 write, so the bank sets a store's dirty bits without reading the row first. The dirty summary bit lets
 the sweep skip clean lines without reading the dirty macro.
 
+Only a victim or sweep line read-out uses the dirty row, so the dirty macro's ``ren_in`` is high exactly in
+the cycle where the bank's scheduler takes a read-out (see Read-modify-write), once for each line, and low in
+every other cycle to save read power. The row is at ``rdata_out`` after the edge that ends that cycle.
+
 Store queue
 -----------
 
@@ -506,8 +510,9 @@ Write beats are opened ahead of read requests, banks take turns round-robin, and
 kept, so a bank's read never overtakes an earlier write-back of that bank and a line is always written back
 before it is read again.
 
-The link holds ``l2_req_*`` steady until L2 accepts it. ``l2_req_data`` is undefined for a read, and
-``l2_req_write`` and ``l2_req_mask`` are 0 while the buffer holds no beat. Response beats are registered at
+The link holds ``l2_req_*`` steady until L2 accepts it. ``l2_req_data`` is undefined for a read. While the
+buffer holds no beat, ``l2_req_write``, ``l2_req_mask`` and ``l2_req_data`` show the stale beat at the head
+pointer, and only ``l2_req_valid`` is low. Response beats are registered at
 the port and booked into their bank's S2 slot at the next edge, routed by ``l2_rsp_id[4:2]``, with
 ``l2_rsp_id[1:0]`` as the miss entry. One fill register, shared by all eight banks, carries the data.
 

@@ -52,6 +52,7 @@ step floorplan-bank make check-floorplan-bank
 step floorplan-top make check-floorplan-top
 step reset-x make check-reset-x
 step check-faults make check-faults
+step bench-faults make bench-faults
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

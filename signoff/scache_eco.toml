@@ -109,6 +109,16 @@ names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "ax
          "axi_wdata[30]", "axi_wdata[31]"]
 reason = "the register map is word-aligned, wstrb is ignored, and only CTRL[2:0] and STATUS[8] are writable"
 
+# Dirty macro reads
+# The specification (Tags and macros) reads the dirty macro only when the bank takes a line read-out. The
+# read enable shows at no port, and the design's bench may not look inside the design, so a second build of
+# the bench binds a monitor to the macro and checks its reads against the L2 write beats at the port.
+[[extra_bench]]
+top = "scache_tb"
+files = ["tb/scache_tb.sv", "tests/dirty_read_check.sv"]
+inc = ["tb"]
+plusargs = ["+test=smoke", "+test=sweep", "+test=workload"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/memory/fakeram7_64x256.sv"]

@@ -1698,6 +1698,25 @@ module scache_tb;
     if (axi_edge) drive_axi();
   endfunction
 
+  // Between beats each port's wave, dest and data keep the last beat's values. A beat can still load at the
+  // edge where a core reset reaches the return registers, with its valid cleared, so only samples from the
+  // sixth edge after rst_n rises are judged.
+  logic [267:0] return_last [2];
+
+  function automatic void check_return_hold();
+    logic [267:0] fields [2];
+    logic valid [2];
+    fields[0] = {ret0_wave, ret0_dest, ret0_data};
+    fields[1] = {ret1_wave, ret1_dest, ret1_data};
+    valid[0] = ret0_valid;
+    valid[1] = ret1_valid;
+    for (int p = 0; p < 2; p++) begin
+      if (rst_n && core_rise_edges >= RESET_OPEN_EDGE && valid[p] === 1'b0 && fields[p] !== return_last[p])
+        fail($sformatf("ret%0d_wave, ret%0d_dest or ret%0d_data changed while ret%0d_valid was low", p, p, p, p));
+      return_last[p] = fields[p];
+    end
+  endfunction
+
   function automatic void sample();
     if (rst_n) begin
       core_high_edges++;
@@ -1718,6 +1737,7 @@ module scache_tb;
 
     // nothing is judged before the first edge, where the reset has acted
     if (edge_n > 1) check_reset_outputs();
+    check_return_hold();
 
     // Beats sampled up to the third edge after rst_n falls count as given, and the
     // cache forgets at that edge whatever it took at the first two. Late beats of
