@@ -12,6 +12,7 @@ include tools/tools.mk
 -include model/model.mk
 -include scripts/own.mk
 -include flow/eco/eco.mk
+-include scripts/mutant_proof.mk
 
 # Bank
 BANK := build/scache_bank
@@ -197,7 +198,7 @@ release:
 	exit $$status
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks
-own-signoff-checks: check-floorplan-bank check-floorplan-top check-reset-x own-checks
+own-signoff-checks: check-floorplan-bank check-floorplan-top check-reset-x own-checks eq-mutant-alu eq-mutant-alu-fault
 
 # A failing sign-off of one level does not stop the others; the target fails at the end if any step failed.
 # Steps that need different layouts run side by side, two or three at a time. The two sign-offs of the top

@@ -54,6 +54,10 @@ step reset-x make check-reset-x
 step check-faults make check-faults
 step bench-faults make bench-faults
 
+# The atomic unit's mutant that sign-off's proof leaves undecided, proved at the bank's boundary, and a
+# mutant that changes an output, which the same proof must refuse
+step mutant-proof make eq-mutant-alu eq-mutant-alu-fault THREADS="$jobs"
+
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
 fi
