@@ -161,6 +161,12 @@ proc top_offsets {corner clock pairs limit excluded} {
         lappend offsets [list $name [expr {$value - $centre}]]
     }
     set offsets [lsort -real -index 1 $offsets]
+    set table [open [output_folder build/own/clocks]/top_${corner}_${clock}.tsv w]
+    puts $table "register\toffset ps"
+    foreach pair $offsets {
+        puts $table [format "%s\t%.1f" {*}$pair]
+    }
+    close $table
     lassign [lindex $offsets 0] early_name early
     lassign [lindex $offsets end] late_name late
     set outside {}

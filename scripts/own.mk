@@ -214,3 +214,11 @@ own-eco-faults: $(KIT_UPDATE)/banned_masters.txt
 	    $(call own_eco_changes,$(OWN_ECO_FAULTS)/bank_clean.def,$(OWN_ECO_FAULTS)/top_clean.def,$(OWN_ECO_FAULTS)/changes_clean.rst),\
 	    $(call own_eco_changes,$(OWN_ECO_FAULTS)/bank_cut.def,$(OWN_ECO_FAULTS)/top_clean.def,$(OWN_ECO_FAULTS)/changes.rst),\
 	    ^FAIL .*bank_cut.def: not a complete DEF)
+
+# Hold buffers of the routed top by class (a report, not a check)
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(OWN)
+	HOLD_DB=$(OWN_TOP)/final.odb $(PNR_RUN) scripts/hold_buffers.tcl > $(OWN)/hold_buffers.log 2>&1 \
+	    || { tail -20 $(OWN)/hold_buffers.log; exit 1; }
+	@grep "^hold buffers" $(OWN)/hold_buffers.log

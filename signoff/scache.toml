@@ -96,6 +96,15 @@ files = ["tb/scache_tb.sv", "tests/dirty_read_check.sv"]
 inc = ["tb"]
 plusargs = ["+test=smoke", "+test=sweep", "+test=workload"]
 
+# Lockup latches of the scan chains
+# The layout flow puts a latch that is open while the clock is low wherever a chain of the top passes from
+# one clock tap's leaves to another's. It carries scan data alone and is held out of the functional paths
+# by scan_en.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the top's scan chains cross between clock taps, so that shift paths between taps need no hold buffers"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/memory/fakeram7_64x256.sv"]

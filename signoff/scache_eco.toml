@@ -23,13 +23,11 @@ name = "FF"
 rcx = "build/kit_update/rcx_patterns_cap8.rules"
 
 # The ECO remaps cells and repairs timing inside the frozen outline, pins and clock trees. The banks stay
-# where the frozen top placed them. Two leaf buffers below one tap of the top's tree are HB1xp67 cells in
-# the frozen layout, which the update bans, so they become BUFx2 on the same nets.
+# where the frozen top placed them, and the top's tree holds no cell that the update bans.
 [frozen]
 start = "build/scache/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["clkbuf_leaf_11_clk_tap_n1_g3_34652", "clkbuf_leaf_13_clk_tap_n1_g3_34652"]
-reason = "the chip routes to the top's pins at fixed places, and the ECO leaves the H-tree, the taps and the banks' clock pins as they were; the two excepted leaf buffers were HB1xp67 cells, banned by the kit update, and are BUFx2 on the same nets with the same sinks, legalized next to their old places"
+reason = "the chip routes to the top's pins at fixed places, and the ECO leaves the H-tree, the taps, the lockup latches and the banks' clock pins as they were"
 
 [[mode]]
 name = "func"
@@ -118,6 +116,15 @@ top = "scache_tb"
 files = ["tb/scache_tb.sv", "tests/dirty_read_check.sv"]
 inc = ["tb"]
 plusargs = ["+test=smoke", "+test=sweep", "+test=workload"]
+
+# Lockup latches of the scan chains
+# The layout flow puts a latch that is open while the clock is low wherever a chain of the top passes from
+# one clock tap's leaves to another's. It carries scan data alone and is held out of the functional paths
+# by scan_en.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the top's scan chains cross between clock taps, so that shift paths between taps need no hold buffers"
 
 [[macro]]
 name = "fakeram7_64x256"

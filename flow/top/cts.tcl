@@ -219,6 +219,10 @@ proc gated_nets {} {
     }
     return $nets
 }
+# The trees and every later repair take whole-drive cells only, since the coming kit update removes every
+# cell of a fractional drive (xp33, xp5, xp67 and so on), the HB delay cells among them. Two HB1xp67 leaf
+# buffers of release 1.0's tree had to be changed by the ECO.
+set_dont_use [get_lib_cells *xp*]
 set gated [gated_nets]
 clock_tree_synthesis -clk_nets $gated {*}[tool_option PNR_TREE_SKEW 20] {*}[tool_option PNR_TREE_BUFFERS]
 set_propagated_clock [all_clocks]
@@ -260,11 +264,13 @@ proc gate_depth {gate clock} {
 # Register taps
 # The top's own sinks of clk (registers and clock gates) are grouped by place. The middle of the row
 # channel divides them between the north and the south strip, and the middles of the column channels
-# divide each strip into four segments, one over each column of banks. Registers in the side margins join
-# the segment beside them, so the L2 link's registers that climb the east margin stay with the east end of
-# the south strip. Within a segment the gates are classed by the depth of their own trees in steps of
-# 15 ps, the ungated registers make one more class, and each class gets a tap at the centre of its sinks.
-# The AXI registers, at the west end of the north strip, keep their taps by the clk_axi pin.
+# divide each strip into four segments, one over each column of banks. Registers in the west margin join
+# the segment beside them. The east margin beside the banks, where the L2 link's registers climb, is a
+# zone of its own: hung on the south strip, its gates sat 100 to 160 um up the margin from their taps and
+# came out 20 to 50 ps late, most of it wire, so they were late at FF even where they were on time at SS.
+# Within a zone the gates are classed by the depth of their own trees in steps of 15 ps, the ungated
+# registers make one more class, and each class gets a tap at the centre of its sinks. The AXI registers,
+# at the west end of the north strip, keep their taps by the clk_axi pin.
 proc clock_sinks {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     lmap iterm [$net getITerms] {
@@ -284,6 +290,7 @@ foreach inst [$block getInsts] {
     }
 }
 set bank_bottoms [lsort -real -unique [lmap box $bank_boxes { lindex $box 1 }]]
+set banks_right [tcl::mathfunc::max {*}[lmap box $bank_boxes { lindex $box 2 }]]
 set bank_tops [lsort -real -unique [lmap box $bank_boxes { lindex $box 3 }]]
 lassign [micron_box [$block getCoreArea]] core_left core_bottom core_right core_top
 set split_y [expr {([lindex $bank_tops 0] + [lindex $bank_bottoms end]) / 2.0}]
@@ -293,6 +300,9 @@ set segment_edges [list [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}] $centre
     [expr {([lindex $xs 2] + [lindex $xs 3]) / 2.0}]]
 
 proc zone_of {x y} {
+    if {$x > $::banks_right && $y > [lindex $::bank_bottoms 0] && $y < [lindex $::bank_tops end]} {
+        return e
+    }
     set segment 0
     foreach edge $::segment_edges {
         if {$x > $edge} {
@@ -339,7 +349,31 @@ proc tap_classes {port clock} {
         }
         dict lappend classes ${zone}_$class $sink
     }
-    return $classes
+    return [split_classes $classes]
+}
+
+# A class whose sinks lie in groups more than 40 um apart along its strip gets a tap for each group. One tap's tree over two such groups, 90 um apart in the south strip, came out
+# balanced at SS and 10 ps late at FF, since its long wires do not speed up with the cells.
+proc split_classes {classes} {
+    set split [dict create]
+    dict for {key sinks} $classes {
+        if {![regexp {^[ns][0-9]_} $key]} {
+            dict set split $key $sinks
+            continue
+        }
+        set placed [lsort -real -index 0 [lmap sink $sinks { list [lindex [sink_centre $sink] 0] $sink }]]
+        set part 0
+        set last ""
+        foreach item $placed {
+            lassign $item along sink
+            if {$last ne "" && $along - $last > 40.0} {
+                incr part
+            }
+            set last $along
+            dict lappend split [expr {$part ? "${key}_$part" : $key}] $sink
+        }
+    }
+    return $split
 }
 
 proc centre_of_sinks {sinks} {
@@ -389,6 +423,17 @@ proc repeated_run {name from to pin} {
     return $pin
 }
 
+# A tap more than 50 um from the buffer that drives it gets repeaters on its run too. Without them the
+# second segment's taps of the south-west half, 45 to 130 um from its buffer, came out 13 to 17 ps late at
+# FF when balanced at SS.
+proc tap_loads {taps x y} {
+    lmap tap $taps {
+        set inst [[ord::get_db_block] findInst $tap]
+        lassign [iterm_centre [$inst findITerm A]] tap_x tap_y
+        repeated_run clk_taprun_[string range $tap 8 end] [list $x $y] [list $tap_x $tap_y] $tap/A
+    }
+}
+
 set trunks {}
 foreach strip {n s} y [list $north_y $south_y] name {north south} {
     set halves {}
@@ -396,7 +441,7 @@ foreach strip {n s} y [list $north_y $south_y] name {north south} {
         set loads {}
         foreach segment $segments {
             if {[dict exists $zone_taps $strip$segment]} {
-                lappend loads {*}[lmap tap [dict get $zone_taps $strip$segment] { string cat $tap /A }]
+                lappend loads {*}[tap_loads [dict get $zone_taps $strip$segment] $x $y]
             }
         }
         if {![llength $loads]} continue
@@ -408,6 +453,18 @@ foreach strip {n s} y [list $north_y $south_y] name {north south} {
         lappend trunks [repeated_run clk_${name}_feed [list $centre_x $centre_y] [list $centre_x $y] $trunk]
     }
     puts [format "cts: %s trunk at y %.2f with %d halves" $name $y [llength $halves]]
+}
+# East margin feed
+# The east margin's taps hang on a buffer at the margin's end of the row channel, which a run from the
+# middle column channel and along the row channel feeds from the spine. That run comes in ahead of the
+# strips' taps, so that the balance gives the east taps delay chains of cell delay like every other tap.
+if {[dict exists $zone_taps e]} {
+    set east_x [expr {($banks_right + $core_right) / 2.0}]
+    set pin "[cell_name [tree_buffer clk_east_ [list $east_x $split_y] [tap_loads [dict get $zone_taps e] $east_x $split_y]]]/A"
+    set pin [repeated_run clk_east_channel [list $centre_x $split_y] [list $east_x $split_y] $pin]
+    set pin "[cell_name [tree_buffer clk_east_corner_ [list $centre_x $split_y] [list $pin]]]/A"
+    lappend trunks [repeated_run clk_east_feed [list $centre_x $centre_y] [list $centre_x $split_y] $pin]
+    puts [format "cts: east margin feed at x %.2f with %d taps" $east_x [llength [dict get $zone_taps e]]]
 }
 set spine [tree_buffer clk_spine_ [list [expr {$centre_x - 3.0}] $centre_y] \
     [concat [list "[cell_name $centre]/A"] $trunks]]
@@ -430,7 +487,7 @@ proc arrival_spread {clock corner} {
 foreach clock {clk clk_axi} {
     puts [format "cts: %s registers from %.1f over %.1f to %.1f ps at SS" $clock {*}[arrival_spread $clock SS]]
 }
-foreach cell [get_cells {clk_root* clk_spine_* clk_north_* clk_south_* clk_h*}] {
+foreach cell [get_cells {clk_root* clk_spine_* clk_north_* clk_south_* clk_east_* clk_h*}] {
     puts [format "cts: %s output at %.1f ps at SS" [get_full_name $cell] \
         [pin_latency [get_full_name $cell]/Y clk SS]]
 }
@@ -480,7 +537,7 @@ proc bank_slew {} {
 }
 
 proc bank_target {corner} {
-    expr {[bank_pin_mean $corner] + [view_insertion $corner [bank_slew]]}
+    expr {[bank_pin_mean $corner] + [view_insertion $corner [bank_slew]] - $::bank_view_lead}
 }
 
 # Every register clock pin below a tap, through buffers, inverters and clock gates
@@ -565,7 +622,7 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     if {$round == 1} {
         set target [expr {max($bank, [late_tap_mean $means])}]
-        foreach cell [get_cells {clk_root* clk_spine_* clk_north_* clk_south_* clk_h*}] {
+        foreach cell [get_cells {clk_root* clk_spine_* clk_north_* clk_south_* clk_east_* clk_h*}] {
             puts [format "cts: %s output at %.1f ps at SS on global routes" [get_full_name $cell] \
                 [pin_latency [get_full_name $cell]/Y clk SS]]
         }
@@ -618,7 +675,7 @@ for {set round 1} {$round <= 5} {incr round} {
 puts [format "cts: taps and banks balanced at %.1f ps with %d delay buffers" $target [llength $chains]]
 
 # Hand-placed cells stay where they are, and no repair resizes or removes them.
-set hand_placed [get_cells {clk_h* clk_root* clk_spine_* clk_north_* clk_south_* clk_tap_* clk_axi_tap_* clk_bank_delay_*}]
+set hand_placed [get_cells {clk_h* clk_root* clk_spine_* clk_north_* clk_south_* clk_east_* clk_taprun_* clk_tap_* clk_axi_tap_* clk_bank_delay_*}]
 foreach cell $hand_placed {
     [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
 }
@@ -690,19 +747,16 @@ set scan_width [llength [get_ports scan_in*]]
 set top_chains [lmap offset {8 7 6 5 4 3 2 1} { expr {$scan_width - $offset} }]
 scan_check_chains $top_chains
 scan_order_by_clock $top_chains
+scan_lockups $top_chains
 scan_check_chains $top_chains
 estimate_parasitics -placement
 
-# Repair
+# Setup repair
 # On placement estimates, which read the short nets of the strips faster than they route. The repair on
-# global routes in the next stage closes most of that.
-# Hold is repaired with whole-drive buffers only. The coming kit update removes every cell of a fractional
-# drive (xp33, xp5, xp67 and so on), the HB delay cells among them. The setup repair mends hold too and is
-# held to the same cells, as are the later stages.
-set_dont_use [get_lib_cells *xp*]
-set hold_margin 5
+# global routes in the next stage closes most of that. Hold waits for the routed and extracted clocks:
+# buffers put in here and on global routes stayed where they were after the later balances, and some
+# inputs kept 30 ps more hold delay than their final clocks needed.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin {*}[tool_option PNR_HOLD_MISSED]
 kit_placement_padding
 detailed_placement
 check_placement -verbose

@@ -30,17 +30,17 @@ foreach corner {SS FF} {
         [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
-# Repair on routed estimates
-# Only the nets that the repair touched are routed again when the session ends.
-set hold_margin 5
+# Setup repair on routed estimates
+# Only the nets that the repair touched are routed again when the session ends. Hold is repaired once, on
+# extracted wires after the last clock balance: put in here, the buffers stayed where they were after the
+# later balances, and some inputs kept 30 ps more hold delay than their final clocks needed. Repairs here
+# and on extracted wires take whole-drive cells only, since the coming kit update removes every cell of a
+# fractional drive and the HB delay cells with them.
 set setup_margin 20
-# Repairs here and on extracted wires take whole-drive cells only, since the coming kit update removes
-# every cell of a fractional drive and the HB delay cells with them. Setup repair mends hold too.
 set_dont_use [get_lib_cells *xp*]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}[tool_option PNR_HOLD_MISSED]
 kit_placement_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
@@ -113,7 +113,7 @@ proc bank_target {} {
     set pins [bank_clock_pins]
     set latency [mean_of [lmap pin $pins { pin_latency [get_full_name $pin] clk SS }]]
     set slew [mean_of [lmap pin $pins { get_property $pin slew_max_rise }]]
-    expr {$latency + [view_insertion $slew]}
+    expr {$latency + [view_insertion $slew] - $::bank_view_lead}
 }
 
 proc tap_registers {tap} {
@@ -370,11 +370,19 @@ for {set round 1} {$round <= 3} {incr round} {
 # Repair on extracted wires
 # Global-route estimates read the bank-to-L2-link paths up to 30 ps better than extraction, which left
 # four of them short at SS. The repair routes and extracts again after each round, and keeps 20 ps of
-# setup and 20 ps of hold in hand for the fillers and for extraction at sign-off. With 10 ps of hold in
-# hand, sign-off read 23 input paths from l2_rsp_data into the L2 link's response register up to 2.2 ps
-# short at FF, 12 ps below this tool's reading: those registers sit behind a clock gate 77 ps after the
-# register that the port budgets count from, so their hold rests on the repair's buffers alone.
-layout_repair_routed 20 20 $platform/rcx_patterns.rules
+# setup and 5 ps of hold in hand for the fillers and for extraction at sign-off. A margin of 20 ps on every
+# path had given nearly every scan shift path a hold buffer, since a shift path between two flops of one
+# leaf keeps only about 14 ps at FF.
+# Inputs are asked for 12 ps more hold than the constraints ask. With 10 ps of hold in hand, sign-off read
+# 23 input paths from l2_rsp_data into the L2 link's response register up to 2.2 ps short at FF, 12 ps
+# below this tool's reading: those registers sit behind a clock gate 77 ps after the register that the
+# port budgets count from, so their hold rests on the repair's buffers alone.
+set input_lead 12
+set core_inputs [get_ports -filter "direction == input" {req* l2_* scan_in*}]
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set_input_delay {*}[at_mean_arrival clk] -min -$input_lead $core_inputs
+set_input_delay {*}[at_mean_arrival clk_axi] -min -$input_lead $axi_inputs
+layout_repair_routed 20 5 $platform/rcx_patterns.rules
 set left [layout_finish_route]
 check_antennas -report_file $reports/route_antenna.rpt
 puts "route: $left violations left after the detailed route"

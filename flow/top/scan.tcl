@@ -188,7 +188,11 @@ proc scan_is_repeater {inst} {
     regexp {^(BUF|HB[1-4]|INV|CKINV)} [[$inst getMaster] getName]
 }
 
-# The SI pins that a net reaches directly or through repeaters
+proc scan_is_lockup {inst} {
+    string match DLLx1_* [[$inst getMaster] getName]
+}
+
+# The SI pins that a net reaches directly or through repeaters and lockup latches
 proc scan_next {net} {
     set front [list $net]
     set found {}
@@ -200,6 +204,8 @@ proc scan_next {net} {
             set inst [$iterm getInst]
             if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $iterm
+            } elseif {[scan_is_lockup $inst] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend front [[$inst findITerm Q] getNet]
             } elseif {[scan_is_repeater $inst]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} {
@@ -265,10 +271,34 @@ proc scan_check_chains {bits} {
     }
 }
 
+# The tap above a clock net, through the tree's buffers and clock gates
+proc scan_tap_of {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set name [$driver getName]
+        if {[regexp {^clk(_axi)?_tap_} $name] && ![string match *_delay_* $name]} {
+            return $name
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 # Orders the top's chains again once the clock tree stands, so that the flops of one leaf net follow each
-# other and their shift paths need no hold buffers. Leaf groups keep the order of the location stitching.
-# Unlike order_scan_chains_by_clock, this takes the chains by their scan_in bits, since the top's first
-# 64 bits pass through the banks.
+# other and their shift paths need no hold buffers, and the leaves of one tap follow each other, so that a
+# chain crosses between taps, whose arrivals differ by more than a leaf's, as seldom as it can. Taps and
+# the leaves under each keep the order of the location stitching. Unlike order_scan_chains_by_clock, this
+# takes the chains by their scan_in bits, since the top's first 64 bits pass through the banks.
 proc scan_order_by_clock {bits} {
     set block [ord::get_db_block]
     foreach bit $bits {
@@ -289,17 +319,23 @@ proc scan_order_by_clock {bits} {
         }
 
         set groups [dict create]
+        set tap_ranks [dict create]
         set rank 0
         foreach flop $flops {
-            dict lappend groups [[$flop findITerm CLK] getNet] [list $rank $flop]
+            set leaf [[$flop findITerm CLK] getNet]
+            dict lappend groups $leaf [list $rank $flop]
+            dict lappend tap_ranks [scan_tap_of $leaf] $rank
             incr rank
         }
         set keyed [lmap {leaf members} $groups {
-            list [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}] $members
+            set ranks [dict get $tap_ranks [scan_tap_of $leaf]]
+            list [expr {[tcl::mathop::+ {*}$ranks] / double([llength $ranks])}] \
+                [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}] \
+                $members
         }]
         set previous $head
-        foreach entry [lsort -real -index 0 $keyed] {
-            foreach member [lindex $entry 1] {
+        foreach entry [lsort -real -index 0 [lsort -real -index 1 $keyed]] {
+            foreach member [lindex $entry 2] {
                 set flop [lindex $member 1]
                 set pin [$flop findITerm SI]
                 $pin disconnect
@@ -309,7 +345,7 @@ proc scan_order_by_clock {bits} {
         }
         $tail disconnect
         $tail connect $previous
-        puts "scan: chain $bit of [llength $flops] flops in [dict size $groups] leaf groups"
+        puts "scan: chain $bit of [llength $flops] flops in [dict size $groups] leaf groups under [dict size $tap_ranks] taps"
     }
     puts "scan: [scan_remove_dead] repeaters left without loads removed"
 }
@@ -333,4 +369,44 @@ proc scan_remove_dead {} {
         }
     }
     return $removed
+}
+
+# Lockup latches
+# Where a chain passes from the leaves of one tap to those of another, a latch that is open while the
+# clock is low takes the crossing, clocked from the leaf of the flop that launches. Two taps may lie up
+# to 20 ps apart at FF within the clock plan's bound, more than the 14 ps that a shift path between two
+# flops of one leaf keeps, so each crossing would otherwise need a row of hold buffers. The capturing flop
+# then sees the data half a period after the edge, and the shift order is unchanged. The latch stands by
+# the launching flop, so that its leaf's wire stays short.
+proc scan_lockups {bits} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+    set count 0
+    foreach bit $bits {
+        set flops [scan_chain_flops $bit]
+        set previous ""
+        foreach flop $flops {
+            set tap [scan_tap_of [[$flop findITerm CLK] getNet]]
+            if {$previous ne "" && $tap ne [lindex $previous 1]} {
+                set launch [lindex $previous 0]
+                set latch [odb::dbInst_create $block $master scan_lockup_$count]
+                set output [odb::dbNet_create $block scan_lockup_${count}_q]
+                set input [$flop findITerm SI]
+                set data [$input getNet]
+                $input disconnect
+                [$latch findITerm D] connect $data
+                [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+                [$latch findITerm Q] connect $output
+                $input connect $output
+                lassign [$launch getLocation] x y
+                $latch setLocation $x $y
+                $latch setPlacementStatus PLACED
+                incr count
+            }
+            set previous [list $flop $tap]
+        }
+    }
+    global_connect
+    puts "scan: $count lockup latches where the chains cross between taps"
+    return $count
 }

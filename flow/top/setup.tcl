@@ -55,6 +55,12 @@ proc bank_insertion {} {
     return $first
 }
 
+# Flat timing of the routed bank in its eight places reads the banks' registers earlier than the clock pins'
+# arrival plus that insertion: release 1.0's clock report put them 12 to 17 ps before the top's mean at SS
+# and 12 to 14 ps at FF, where the balance on extracted wires had them 3 ps before it. The balances
+# therefore count the banks this much earlier than the view gives.
+set bank_view_lead 13.0
+
 proc bank_clock_pins {} {
     get_pins -of_objects [get_cells -filter "ref_name == scache_bank" *] -filter "name == clk"
 }

@@ -118,7 +118,7 @@ def read_cell_pins(model_files):
 
 
 class ChainTracer:
-    """Follows a scan path through buffers, inverters, scan flops and the ports of lower modules."""
+    """Follows a scan path through buffers, inverters, lockup latches, scan flops and the ports of lower modules."""
 
     def __init__(self, modules, cells):
         self.modules = modules
@@ -138,6 +138,8 @@ class ChainTracer:
             return "inverter", pins["output"]
         if re.match(r"^(BUF|HB)", base):
             return "buffer", pins["output"]
+        if re.match(r"^DLL", base):
+            return "latch", pins["output"]
         return "other", pins["output"]
 
     def next_steps(self, module, net):
@@ -160,7 +162,7 @@ class ChainTracer:
                     found.append(("flop", instance, inversions))
                 elif kind == "module" and re.match(r"^scan_in\[\d+\]$", pin):
                     found.append(("down", (instance, pin), inversions))
-                elif kind in ("buffer", "inverter"):
+                elif kind in ("buffer", "inverter") or (kind == "latch" and pin == "D"):
                     step = 1 if kind == "inverter" else 0
                     for output in outputs:
                         if output in pins:
