@@ -319,3 +319,73 @@ or its checks, and each is covered by a run or a check that was seen to fail on 
        holds the port nets, since its setup repair had moved loads of five ports onto them.
      - The bank's ECO routes clean, and both ECO sign-offs judge routing, DRC and the port buffers (runs
        record, Bank: kit-update ECO).
+
+Closure of the top for release 1.1
+==================================
+
+Closing the top's clock, scan and hold for release 1.1 raised six more points. Each changed the design, its
+layout scripts or its checks, and each is covered by a run or a check that was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR25. Hold margin that padded every shift path
+     - Release 1.0's top carried 10,026 hold buffers, a fifth of its placed cells: 4,052 on input ports,
+       3,923 on scan shift paths, 826 at the banks' boundary and 1,225 between the top's registers. The
+       repair on extracted wires kept 20 ps of hold in hand on every path, while a shift path between two
+       flops of one leaf keeps only about 14 ps at FF, and the buffers put in on placement estimates and global
+       routes stayed after the later balances moved the clocks.
+     - medium
+     - Hold is repaired once, on extracted wires after the last balance, with 5 ps in hand and 12 ps more on
+       the inputs, whose extra margin rests on a sign-off reading 12 ps below the layout tool's.
+     - ``scripts/hold_buffers.tcl`` counts the buffers by class, and the top's sign-off judges hold in both
+       modes at every corner (runs record, Top: closure for release 1.1).
+   * - DR26. Scan chains crossing between clock taps
+     - Ordered by leaf alone, a top chain ran through the leaves of 10 to 41 taps, and two taps may lie
+       20 ps apart at FF within the clock plan's bound. Each crossing needed a row of hold buffers, and with a
+       5 ps margin one of them was read 1.3 ps short by sign-off.
+     - medium
+     - Chains are ordered by tap, then by leaf, and a lockup latch takes each remaining crossing between taps
+       (139 on the top). The latches are listed in the sign-off configuration.
+     - ``make own-scan-shift``, whose tracer passes through the latches and whose fault cuts a chain, and
+       the sign-off's hold check on the latches' paths.
+   * - DR27. Banks early against the top's registers
+     - The balance counted a bank's registers at the view's latest clock tree path, which flat timing of the
+       routed bank reads 13 ps later than the registers' mean. The banks sat 12 to 17 ps before the top's
+       mean, which the bank-to-top paths and the chains leaving the banks paid for in hold.
+     - low
+     - The balances count the banks 13 ps earlier than the view gives, and the banks now sit within 4 ps of
+       the top's mean at SS and FF.
+     - ``make own-clocks``, whose bank items the fault ``clocks`` fails.
+   * - DR28. East margin gates late at FF
+     - Copies of the L2 link's fill and response gates in the east margin hung on the south strip's taps by
+       runs of 100 to 160 um of wire. On time at SS, their registers came out up to 22 ps late at FF, where
+       wire delay does not shrink with the cells.
+     - medium
+     - The east margin is a zone of its own, fed from the spine ahead of the strips, with repeaters on
+       every run to a tap more than 50 um away, and classes split where their sinks lie more than 40 um
+       apart along a strip.
+     - ``make own-clocks``. The clock plan's bound is still missed by a few taps (``signoff/pending``).
+   * - DR29. Dirty macro read rule not written down
+     - A mutant that holds the dirty macro's read enable high survived, since no output changes. The
+       specification did not say when the macro is read, so nothing could test it.
+     - low
+     - The specification (Tags and macros) reads the dirty macro only when a line read-out takes it. A
+       second bench binds a read counter to each dirty macro and checks it against the L2 write beats, and
+       the top's sign-off runs it.
+     - The fault ``dirty_read_always`` of ``make bench-faults``, and the sign-off's mutant runs, which now
+       catch that mutant.
+   * - DR30. Equivalent mutant whose proof outlasts the sign-off's limit
+     - The atomic ALU mutant (``signed_compare`` with ``op[4]`` stuck at 1) takes 282 s of CPU to prove equal,
+       and the sign-off's proof stops at 20 s whatever ``patience`` says, so it counts as a survivor.
+     - low
+     - The equivalence checker proves the mutated bank equal to the bank's RTL in 14 s.
+     - ``make eq-mutant-alu``, and ``make eq-mutant-alu-fault``, in which a mutant of ``wide`` must be refused
+       with a difference.
+

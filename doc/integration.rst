@@ -90,12 +90,18 @@ constraints give ``scan_in`` and ``scan_out`` 40% of the ``clk`` period as input
    * - 71
      - ``clk_axi``
      - the top's register block chain
-     - 72
+     - 76
 
 For example, bits 24 to 31 are the eight chains of bank 3. The RTL ties all ``scan_out`` bits to 0, and the
 chains exist only in the netlists after layout, which are the ones to hand to pattern generation. The order
-of the flops in each chain comes from the layout flow, which orders the bank's chains again by clock leaf
-after the clock tree is built.
+of the flops in each chain comes from the layout flow, which orders each level's chains again by clock leaf
+after the clock tree is built, and at the top groups the leaves of each clock tap.
+
+Where a top chain passes from one tap's leaves to another's, a lockup latch (``scan_lockup_``\ *n*, a
+``DLLx1`` open while the clock is low) sits between the launching flop's ``QN`` and the next flop's ``SI``,
+clocked from the launching flop's leaf. The latch adds no shift stage, so pattern generation must treat it as
+a transparent lockup element and not as a scan cell. It holds no functional state and is outside every
+functional path while ``scan_en`` is low.
 
 Hand-off views
 ==============
@@ -144,7 +150,8 @@ function, and timing is repaired under the raised wire capacitance. For the chip
 
 * The netlists hold no banned master. Registers keep their names, and the equivalence checker proves each
   level's ECO netlist equal to its frozen netlist. Gate and net names of the remapped logic are new.
-* The scan chains keep their flops and order, so patterns generated on the frozen netlists stay valid.
+* The scan chains keep their flops, lockup latches and order, so patterns generated on the frozen netlists
+  stay valid.
 * The Liberty views and SPEF change, since cells and wire capacitance changed. Chip timing must use the ECO
   views and extract with the raised rules.
 * The GDS changes inside the outline only.

@@ -696,9 +696,13 @@ the depth-8 bank, and at depth 4 the bank's chains are shorter.
 
 That makes 72 chains at the top, on ``scan_in[71:0]`` and ``scan_out[71:0]``. The RTL ties all ``scan_out``
 bits to 0, and the layout flow swaps the flops for scan flops and stitches the chains by location after a
-first global placement. After the bank's clock tree is built, its chains are ordered again by clock leaf,
-keeping each chain's flops. A chain that crosses between gated branches otherwise needs hold buffers on many
-of its shift paths. Clock gating is used throughout, always through ``scache_clock_gate``, which wraps the
+first global placement. After each level's clock tree is built, its chains are ordered again by clock leaf,
+keeping each chain's flops, and at the top the leaves of one tap follow each other. A chain that crosses
+between gated branches otherwise needs hold buffers on many of its shift paths. Where a chain of the top
+passes from one tap's leaves to another's, a lockup latch (``DLLx1``, open while the clock is low) takes
+the crossing, clocked from the leaf of the flop that launches. Two taps may lie 20 ps apart at FF within the
+clock plan's bound, more than a shift path between two flops of one leaf keeps, and the latch gives the
+crossing half a period of hold without changing the shift order. Clock gating is used throughout, always through ``scache_clock_gate``, which wraps the
 kit's ICG cell and holds its test enable on ``scan_en`` so that gated clocks run during shift.
 
 Floorplan
@@ -855,11 +859,23 @@ channel or the strip.
 The top's own registers get a tree of their own from the same root. Each strip carries a trunk shaped like an
 H, with a repeater every 50 um, and the registers of each strip are split at the column channels into four
 segments. Each segment has a tap for every class of clock gate whose trees are alike in depth and one for the
-registers that no gate feeds, so a register hangs on a short tree near it. The taps are balanced twice: first
-on global routes to the bank's insertion delay as its SS timing view gives it at the slew of the banks' clock
-pins, and again after detailed routing on extracted wires, once repeated, because global routes read the
-south trunk up to 40 ps slower than extraction did. A top register and a bank register then see nearly the
-same clock, and flat timing across both levels confirms it at all eight bank positions.
+registers that no gate feeds, so a register hangs on a short tree near it. A class whose sinks lie in groups
+more than 40 um apart along the strip gets a tap for each group, and a tap more than 50 um from the buffer
+that drives it gets repeaters on its run too. The east margin, where the L2 link's registers climb beside the
+banks, is a zone of its own. Its taps hang on a buffer at the margin's end of the row channel, fed from the
+spine along the middle column channel and the row channel, so that they arrive ahead of the strips' taps and
+take delay chains like every other tap. Long runs of wire are late at FF against their SS delay, because wire
+delay does not shrink with the cells, and the repeaters keep every run mostly cell delay.
+
+The taps are balanced twice: first on global routes, and again after detailed routing on extracted wires,
+once repeated, because global routes read the south trunk up to 40 ps slower than extraction did. The second
+balance judges each tap at SS and at FF together and may move its chain by one buffer where that brings the
+larger of its two offsets closer in. A bank's registers count as the mean arrival at the banks' clock pins
+plus the insertion delay that the bank's SS view gives at the pins' slew, less 13 ps. Flat timing of the
+routed bank in its eight places reads the registers that much before the view's latest clock tree path, and
+without the correction release 1.0's banks sat 12 to 17 ps before the top's mean. A top register and a bank
+register then see nearly the same clock, and flat timing across both levels confirms it at all eight bank
+positions.
 
 The top's registers must stay within 10 ps of their mean arrival at FF and 15 ps at SS, a skew of 20 and
 30 ps. Two things set the bound. Port budgets count from the mean arrival, so a port register's offset from
@@ -868,10 +884,14 @@ derates and the hold uncertainty already take, and 10 ps is about one whole-driv
 registers, the fastest path is a scan shift, with 33 ps of clock to output at FF less 6 ps of hold and 8 ps
 of uncertainty, which leaves 19 ps. The derate on the clock below a tap takes about 5 ps of it, so skew beyond
 about 14 ps at FF turns into hold buffers. Latency at SS is about 1.5 times that at FF. The L2 link's
-``line_written`` register is clocked about 50 ps late on purpose and is left out. The routed top of the
-runs record (Top: a clock tree for the top's own registers) meets the bound for 97.3% of its registers at SS and 84.6% at FF,
-and misses it on one class of L2 link gates (19 ps late at SS, with its delay chain down to one buffer) and
-on the south-west taps at FF (13 to 17 ps late), since the balance is made at SS alone.
+``line_written`` register is clocked about 50 ps late on purpose and is left out. The bound is not met yet:
+a few taps at the ends of the longest runs come out up to 10 ps later at FF against their SS offset than
+the others, and a balance by whole buffers cannot move one corner without the other (runs record, Top:
+closure for release 1.1).
+
+Hold at the top is repaired once, on extracted wires after the last balance, with 5 ps of margin and 12 ps
+more on the inputs. Buffers put in before the balances stayed where they were, and a margin of 20 ps on every
+path had given nearly every scan shift path a hold buffer.
 
 Inside the bank the tree is built from the north clock pin with the skew bounded at 20 ps. The clock's routing
 layers (M2 to M5) and the double-spacing rule on every level above the registers are set before the tree is
