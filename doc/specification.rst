@@ -885,7 +885,7 @@ registers, the fastest path is a scan shift, with 33 ps of clock to output at FF
 of uncertainty, which leaves 19 ps. The derate on the clock below a tap takes about 5 ps of it, so skew beyond
 about 14 ps at FF turns into hold buffers. Latency at SS is about 1.5 times that at FF. The L2 link's
 ``line_written`` register is clocked about 50 ps late on purpose and is left out. The bound is not met yet:
-a few taps at the ends of the longest runs come out up to 10 ps later at FF against their SS offset than
+a few taps at the ends of the longest runs come out up to 13 ps later at FF against their SS offset than
 the others, and a balance by whole buffers cannot move one corner without the other (runs record, Top:
 closure for release 1.1).
 

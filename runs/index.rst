@@ -281,3 +281,102 @@ cells' area without fill. The records explain the runs that decided something.
      - 0
      - 6,791
      - Release: the frozen layout and the kit-update ECO
+   * - Top, layout A of the closure for release 1.1
+     - routed
+     - +29.8
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - -
+     - Top: closure for release 1.1
+   * - Top, layout B of the closure for release 1.1
+     - routed, hold not closed
+     - +28.2
+     - 0
+     - -55.6
+     - 0
+     - 0
+     - -
+     - Top: closure for release 1.1
+   * - Top, layout C of the closure for release 1.1
+     - routed
+     - +21.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - -
+     - Top: closure for release 1.1
+   * - Top, layout D of the closure for release 1.1
+     - routed
+     - +27.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - -
+     - Top: closure for release 1.1
+   * - Top, layout E of the closure for release 1.1
+     - routed, hold not closed
+     - +22.9
+     - 0
+     - -61.4
+     - 0
+     - 0
+     - -
+     - Top: closure for release 1.1
+   * - Top, layout F of the closure for release 1.1
+     - routed
+     - +21.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - -
+     - Top: closure for release 1.1
+   * - Top, layout G of the closure for release 1.1
+     - routed
+     - +22.7
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - -
+     - Top: closure for release 1.1
+   * - Bank, frozen layout (make signoff at 0702ae1, release 1.1)
+     - whole sign-off, PASS
+     - +65.9
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 3,696
+     - Release: the frozen layout and the kit-update ECO
+   * - Top, frozen layout (make signoff at 0702ae1, release 1.1)
+     - whole sign-off, PASS
+     - +16.7
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 5,243
+     - Release: the frozen layout and the kit-update ECO
+   * - Bank after the ECO (make signoff at 0702ae1, release 1.1)
+     - whole sign-off, PASS; release bars, PASS
+     - +35.1
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 4,276
+     - Release: the frozen layout and the kit-update ECO
+   * - Top after the ECO (make signoff at 0702ae1, release 1.1)
+     - whole sign-off, PASS; release bars, FAIL on mutants
+     - +21.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 6,179
+     - Release: the frozen layout and the kit-update ECO

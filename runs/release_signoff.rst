@@ -237,3 +237,96 @@ Flat timing reports the top's port paths for information, with port budgets coun
 clock arrival. After the ECO they read -4.5 ps at SS (15.1 ps in all, ``u_l2_link.head[1]`` to
 ``l2_req_mask[28]``) and +1.3 ps of hold at FF, against +60.1 and +8.8 ps before it. The top's ECO
 sign-off, which times the ports with the banks as blocks, meets every port budget.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``0702ae1``. It rebuilds the top with the clock tree, scan order, lockup latches and
+hold repair of the runs record (Top: closure for release 1.1), adds the second bench that checks the dirty
+macro's reads, and runs the ECO again from the new frozen top. The bank's flow did not change, and its
+layout, views and sign-off figures repeat release 1.0's exactly. ``make signoff SIGNOFF_RECORD=--record`` ran
+from a clean clone with an empty build folder in 1 hour 59 minutes on 15 cores and renewed
+``runs/signoff.csv`` for the top, and ``make release`` followed on the same build
+(``runs/release_1_1_signoff.txt``). The frozen top came out byte for byte as the trial build of the same
+scripts, and so did its ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Run
+     - Bank
+     - Top
+   * - frozen, make signoff
+     - SIGNOFF PASS, 28 checks, +65.9 / +2.5 ps
+     - SIGNOFF PASS, 29 checks, +16.7 / +4.2 ps
+   * - after the ECO, make signoff
+     - SIGNOFF PASS, 29 checks, +35.1 / +1.9 ps
+     - SIGNOFF PASS, 30 checks, +21.2 / +6.1 ps
+   * - after the ECO, make release (release bars)
+     - SIGNOFF PASS, 30 checks, record included
+     - SIGNOFF FAIL on mutants alone, 30 checks passed
+   * - own checks, frozen and after the ECO
+     - pass
+     - clock check misses the top-register bound (139 and 492 of 5,128 ``clk`` registers at FF)
+   * - hand-off views
+     - built, before and after the ECO
+     - built, before and after the ECO
+
+The top's figures beside release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup at SS / hold at FF, frozen
+     - +40.5 / +17.2 ps
+     - +16.7 / +4.2 ps
+   * - setup at SS / hold at FF, after the ECO
+     - +26.9 / +9.0 ps
+     - +21.2 / +6.1 ps
+   * - static drop, frozen / after the ECO
+     - 1.40% / 1.42%
+     - 1.39% / 1.41%
+   * - power, frozen / after the ECO, banks included
+     - 186.77 / 190.79 mW
+     - 185.89 / 190.13 mW
+   * - placed cells, frozen / after the ECO
+     - 50,286 / 54,528
+     - 41,439 / 45,850
+   * - cell area, frozen / after the ECO
+     - 6,020 / 6,791 um2
+     - 5,243 / 6,179 um2
+   * - hold buffers, frozen
+     - 10,026
+     - 2,769
+   * - mutants caught, make signoff / release bars
+     - 25 / 25 of 30
+     - 26 / 25 of 30
+   * - changed instances of the ECO (added, removed, resized, moved)
+     - 7,133, 2,891, 16,894, 771
+     - 6,413, 2,002, 16,019, 243
+   * - ``clk`` registers outside the bound at SS / FF, frozen
+     - 5 / 653
+     - 68 / 139
+   * - the same after the ECO
+     - 16 / 1,188
+     - 95 / 492
+   * - banks against the top's mean at SS, frozen
+     - -14.7 to -16.8 ps
+     - -0.8 to +3.3 ps
+
+Both ECO netlists are proved equal to their frozen netlists, no banned instance is left at either level, and
+the macros and banks stand where they were. The project's own checks pass on both layouts but the clock
+check: flat timing reads +52.7 / +5.0 ps between registers before the ECO and +19.6 / +6.5 ps after it, the
+port paths +18.7 / +16.3 ps and +21.7 / +13.0 ps against budgets from the flat mean, SLVT is 8.5% of 217,383
+placed cells, all 72 chains shift with the lockup latches in, the floorplan and reset checks pass, and the
+ALU mutant's equivalence proof and its fault pass.
+
+Under the release bars only the design's own bench counts for the mutant score, where it catches 25 of 30 as
+in release 1.0 (``signoff/pending``, the release row, gives the two survivors that the command's own limits
+leave). The second bench catches the dirty macro's read enable held high, and the top's sign-off passes with
+it at 26 of 30.
