@@ -19,7 +19,8 @@ $(ECO_KIT): | $(KIT_UPDATE_GOAL)
 ECO_COMMON := flow/eco/common.tcl flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl \
     flow/common/options.tcl
 ECO_BANK_COMMON := $(ECO_COMMON) flow/bank/macro_clock.tcl constraints/scache_bank.sdc $(LAYOUT_HOOKS)
-ECO_TOP_COMMON := $(ECO_COMMON) flow/top/setup.tcl flow/top/scan.tcl constraints/scache.sdc $(LAYOUT_HOOKS)
+ECO_TOP_COMMON := $(ECO_COMMON) flow/top/setup.tcl flow/top/scan.tcl flow/top/clock_balance.tcl constraints/scache.sdc \
+    $(LAYOUT_HOOKS)
 
 ECO_ENV = ECO_BANNED=$(ECO_BANNED) ECO_XP_ONLY=$(ECO_XP_ONLY) ECO_LAYER_RC=$(ECO_LAYER_RC) ECO_RCX=$(ECO_RCX) \
     PNR_HOOKS=$(LAYOUT_HOOKS)

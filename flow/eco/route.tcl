@@ -55,6 +55,22 @@ for {set round 1} {$violations && $round <= 2} {incr round} {
 }
 check_antennas -report_file $reports/route_antenna.rpt
 
+# Clock trim on the updated wires
+# The raised wire capacitance slows the taps whose paths carry more wire, and the frozen tree's delay chains
+# were balanced under the old values. On the top each chain may swap buffers between their SLVT and LVT
+# masters of the same footprint (clock_balance.tcl), which moves no wire, so that the top's registers keep
+# the clock plan's bound at both corners. The swapped buffers are listed in clock_trim.txt, and the
+# sign-off's [frozen] table excepts the chain buffers from the frozen clock tree.
+if {[eco_level] eq "top"} {
+    extract_parasitics -ext_model_file $::env(ECO_RCX)
+    write_spef $reports/trim.spef
+    read_spef -corner SS $reports/trim.spef
+    read_spef -corner FF $reports/trim.spef
+    source $::env(TOP_FLOW)/clock_balance.tcl
+    set trimmed [clock_trim route BUFx4f_ASAP7_75t_L $::delay_cell]
+    eco_write_names $::env(ECO_OUT)/clock_trim.txt $trimmed
+}
+
 # Repair on extracted wires
 # The top keeps in hand what its frozen route stage keeps, now with the new rules. The bank's frozen flow
 # had no such step, but with the new rules its routed layout read 1.9 ps short at SS, so it keeps 10 ps

@@ -74,6 +74,10 @@ proc fix_on_row {inst x y} {
                 $inst setOrient [$row getOrient]
                 $inst setLocation $left $row_y
                 $inst setPlacementStatus FIRM
+                set moved [expr {hypot($left + $width / 2 - $target_x - $width / 2, $row_y - $target_y) / double($dbu)}]
+                if {$moved > 5.0} {
+                    puts [format "cts: %s placed %.1f um from %.2f %.2f" [$inst getName] $moved $x $y]
+                }
                 return
             }
         }
@@ -402,28 +406,39 @@ foreach port {clk clk_axi} {
 }
 
 # Strip trunks
-# The taps of each strip hang on a small H like the banks' own. A buffer at the middle of the strip, over
-# the middle channel, drives one at the middle of each half, over the channel between its two columns, and
-# that one drives the taps of both its segments. The two strip buffers and the banks' H-tree are fed from
-# one buffer beside the H-tree's root, which the clock root on the west edge drives.
+# The taps of each strip hang on a trunk along it. A buffer at the middle of the strip, over the middle
+# channel, starts a run towards each half, which ends over the channel between the half's two columns, and
+# every tap hangs on the buffer of its strip's trunk nearest to it: the middle one, a repeater of a run or
+# the buffer at a run's end. The two strip buffers and the banks' H-tree are fed from one buffer beside the
+# H-tree's root, which the clock root on the west edge drives.
 #
-# Every straight run of the trunks gets a repeater at least every 50 um. A long run is mostly wire delay,
+# Every straight run of the trunks gets a repeater at least every 35 um. A long run is mostly wire delay,
 # which stays the same from SS to FF while the cells speed up: with one repeater on the 236 um run to the
-# south strip, the south taps, balanced at SS, came out 16 ps later than the north ones at FF. With the
-# repeaters, the runs are mostly cell delay, as are the delay chains of the north taps.
-proc repeated_run {name from to pin} {
+# south strip, the south taps, balanced at SS, came out 16 ps later than the north ones at FF, and with one
+# every 50 um a repeater stage still took 0.65 of its SS delay at FF against 0.57 for a delay buffer. With
+# the repeaters, the runs are mostly cell delay, as are the delay chains of the north taps.
+set run_spacing 35.0
+proc run_points {from to} {
     lassign $from x0 y0
     lassign $to x1 y1
-    set count [expr {int(ceil(hypot($x1 - $x0, $y1 - $y0) / 50.0)) - 1}]
-    for {set i $count} {$i >= 1} {incr i -1} {
-        set x [expr {$x0 + ($x1 - $x0) * $i / ($count + 1.0)}]
-        set y [expr {$y0 + ($y1 - $y0) * $i / ($count + 1.0)}]
-        set pin "[cell_name [tree_buffer ${name}_${i}_ [list $x $y] [list $pin]]]/A"
+    set count [expr {int(ceil(hypot($x1 - $x0, $y1 - $y0) / $::run_spacing)) - 1}]
+    set points {}
+    for {set i 1} {$i <= $count} {incr i} {
+        lappend points [list [expr {$x0 + ($x1 - $x0) * $i / ($count + 1.0)}] \
+            [expr {$y0 + ($y1 - $y0) * $i / ($count + 1.0)}]]
+    }
+    return $points
+}
+
+proc repeated_run {name from to pin} {
+    set points [run_points $from $to]
+    for {set i [llength $points]} {$i >= 1} {incr i -1} {
+        set pin "[cell_name [tree_buffer ${name}_${i}_ [lindex $points [expr {$i - 1}]] [list $pin]]]/A"
     }
     return $pin
 }
 
-# A tap more than 50 um from the buffer that drives it gets repeaters on its run too. Without them the
+# A tap more than 35 um from the buffer that drives it gets repeaters on its run too. Without them the
 # second segment's taps of the south-west half, 45 to 130 um from its buffer, came out 13 to 17 ps late at
 # FF when balanced at SS.
 proc tap_loads {taps x y} {
@@ -434,33 +449,96 @@ proc tap_loads {taps x y} {
     }
 }
 
-set trunks {}
-foreach strip {n s} y [list $north_y $south_y] name {north south} {
-    set halves {}
-    foreach half {west east} x [list [lindex $segment_edges 0] [lindex $segment_edges 2]] segments {{0 1} {2 3}} {
-        set loads {}
-        foreach segment $segments {
-            if {[dict exists $zone_taps $strip$segment]} {
-                lappend loads {*}[tap_loads [dict get $zone_taps $strip$segment] $x $y]
+# A trunk from a buffer at start through runs to each of ends (a list of name, x, y), with each tap on the
+# trunk's buffer nearest to it. A run stops at the last buffer that has a tap, and a run with none is left
+# out. Returns the input pin of the buffer at start. Hung at the end of a half's run, the taps of a strip's
+# middle segments sat up to 107 um from it and came out late, one group 25 ps past every other tap at both
+# corners, since the run to it could not be cut below the repeaters that it needed.
+proc tap_trunk {name start ends taps} {
+    set points [list [list start {*}$start]]
+    foreach end $ends {
+        lassign $end label x y
+        set index 0
+        foreach point [run_points $start [list $x $y]] {
+            lappend points [list ${label}_run_[incr index] {*}$point]
+        }
+        lappend points [list $label $x $y]
+    }
+    set attached [dict create]
+    foreach tap $taps {
+        lassign [iterm_centre [[[ord::get_db_block] findInst $tap] findITerm A]] tap_x tap_y
+        set best ""
+        foreach point $points {
+            lassign $point label x y
+            set distance [expr {hypot($tap_x - $x, $tap_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $label
+                set best_distance $distance
             }
         }
-        if {![llength $loads]} continue
-        set pin "[cell_name [tree_buffer clk_${name}_${half}_ [list $x $y] $loads]]/A"
-        lappend halves [repeated_run clk_${name}_${half}_run [list $centre_x $y] [list $x $y] $pin]
+        dict lappend attached $best $tap
     }
-    if {[llength $halves]} {
-        set trunk "[cell_name [tree_buffer clk_${name}_trunk_ [list $centre_x $y] $halves]]/A"
-        lappend trunks [repeated_run clk_${name}_feed [list $centre_x $centre_y] [list $centre_x $y] $trunk]
+    set branches {}
+    foreach end $ends {
+        lassign $end label
+        set run [lmap point $points {
+            if {[lindex $point 0] ne $label && ![string match ${label}_run_* [lindex $point 0]]} continue
+            set point
+        }]
+        while {[llength $run] && ![dict exists $attached [lindex $run end 0]]} {
+            set run [lrange $run 0 end-1]
+        }
+        set pin ""
+        for {set i [expr {[llength $run] - 1}]} {$i >= 0} {incr i -1} {
+            lassign [lindex $run $i] label x y
+            set loads [expr {$pin eq "" ? {} : [list $pin]}]
+            if {[dict exists $attached $label]} {
+                lappend loads {*}[tap_loads [dict get $attached $label] $x $y]
+            }
+            set pin "[cell_name [tree_buffer ${name}_${label}_ [list $x $y] $loads]]/A"
+        }
+        if {$pin ne ""} {
+            lappend branches $pin
+        }
     }
-    puts [format "cts: %s trunk at y %.2f with %d halves" $name $y [llength $halves]]
+    set loads $branches
+    if {[dict exists $attached start]} {
+        lappend loads {*}[tap_loads [dict get $attached start] {*}$start]
+    }
+    puts [format "cts: %s trunk with %s" $name [join [lmap {label list} $attached { format "%s %d" $label [llength $list] }] ", "]]
+    return "[cell_name [tree_buffer ${name}_trunk_ $start $loads]]/A"
+}
+
+set trunks {}
+foreach strip {n s} y [list $north_y $south_y] name {north south} {
+    set strip_taps {}
+    foreach segment {0 1 2 3} {
+        if {[dict exists $zone_taps $strip$segment]} {
+            lappend strip_taps {*}[dict get $zone_taps $strip$segment]
+        }
+    }
+    if {![llength $strip_taps]} continue
+    set trunk [tap_trunk clk_${name} [list $centre_x $y] \
+        [list [list west [lindex $segment_edges 0] $y] [list east [lindex $segment_edges 2] $y]] $strip_taps]
+    lappend trunks [repeated_run clk_${name}_feed [list $centre_x $centre_y] [list $centre_x $y] $trunk]
 }
 # East margin feed
-# The east margin's taps hang on a buffer at the margin's end of the row channel, which a run from the
-# middle column channel and along the row channel feeds from the spine. That run comes in ahead of the
-# strips' taps, so that the balance gives the east taps delay chains of cell delay like every other tap.
+# The east margin's taps hang on a trunk that starts at the margin's end of the row channel and runs up and
+# down the margin as far as its taps lie, fed by a run from the middle column channel and along the row
+# channel from the spine. That run comes in ahead of the strips' taps, so that the balance gives the east
+# taps delay chains of cell delay like every other tap.
 if {[dict exists $zone_taps e]} {
     set east_x [expr {($banks_right + $core_right) / 2.0}]
-    set pin "[cell_name [tree_buffer clk_east_ [list $east_x $split_y] [tap_loads [dict get $zone_taps e] $east_x $split_y]]]/A"
+    set east_taps [dict get $zone_taps e]
+    set tap_ys [lmap tap $east_taps { lindex [iterm_centre [[$block findInst $tap] findITerm A]] 1 }]
+    set ends {}
+    if {[tcl::mathfunc::max {*}$tap_ys] > $split_y + $run_spacing / 2.0} {
+        lappend ends [list up $east_x [tcl::mathfunc::max {*}$tap_ys]]
+    }
+    if {[tcl::mathfunc::min {*}$tap_ys] < $split_y - $run_spacing / 2.0} {
+        lappend ends [list down $east_x [tcl::mathfunc::min {*}$tap_ys]]
+    }
+    set pin [tap_trunk clk_east [list $east_x $split_y] $ends $east_taps]
     set pin [repeated_run clk_east_channel [list $centre_x $split_y] [list $east_x $split_y] $pin]
     set pin "[cell_name [tree_buffer clk_east_corner_ [list $centre_x $split_y] [list $pin]]]/A"
     lappend trunks [repeated_run clk_east_feed [list $centre_x $centre_y] [list $centre_x $split_y] $pin]
@@ -574,7 +652,7 @@ proc delay_buffers {load name count} {
     lassign [iterm_centre $db_pin] x y
     set added {}
     for {set i 0} {$i < $count} {incr i} {
-        set buffer [get_full_name [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $load] \
+        set buffer [get_full_name [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $load] \
             -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_]]
         lappend added $buffer
         set load $buffer/A
@@ -582,20 +660,12 @@ proc delay_buffers {load name count} {
     return $added
 }
 
-# The tap mean below which nine tenths of the top's registers are clocked. A few registers on taps later
-# than that are left late, since raising every other tap and the banks to them would cost more latency
-# and buffers than their skew costs hold repair.
+# The latest tap mean. Every tap is raised to it: release 1.1 left the taps above the mean below which nine
+# tenths of the registers are clocked late, and once the east margin's fill and response registers (295)
+# were among them, they stood 25 ps past the others at FF and their inputs from l2_rsp_data missed hold by
+# 74 ps, more than the repair could give within their setup budget.
 proc late_tap_mean {means} {
-    set ranked [lsort -real -index 1 [lmap {tap entry} $means { list $tap [lindex $entry 1] }]]
-    set total [tcl::mathop::+ {*}[lmap {tap entry} $means { llength [dict get $::tap_members $tap] }]]
-    set counted 0
-    foreach item $ranked {
-        incr counted [llength [dict get $::tap_members [lindex $item 0]]]
-        if {$counted >= 0.9 * $total} {
-            return [lindex $item 1]
-        }
-    }
-    lindex $ranked end 1
+    tcl::mathfunc::max {*}[lmap {tap entry} $means { lindex $entry 1 }]
 }
 
 set tap_members [dict create]
@@ -641,7 +711,7 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     set plan {}
     dict for {pin mean} $now {
-        set step [expr {[dict exists $gains $pin] ? [dict get $gains $pin] : 20.0}]
+        set step [expr {[dict exists $gains $pin] ? [dict get $gains $pin] : 15.0}]
         set count [expr {int(round(($target - $mean) / $step))}]
         if {$count > 0} {
             set name [expr {[string match clk_h0* $pin] ? "clk_bank_delay" : "[file dirname $pin]_delay"}]

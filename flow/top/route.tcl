@@ -65,20 +65,9 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_
 # The taps were balanced on global routes, which read the trunk wires of the south strip up to 40 ps slower
 # than extraction does, and the H-tree 20 ps slower. Here each tap's registers and the banks' registers
 # are brought together again on the routed and extracted top. The common arrival is the latest of the
-# earliest that each tap (and the banks) could reach with its delay chain cut to one buffer, among the taps
-# that hold nine tenths of the registers. Each chain then gains or loses buffers next to its tap. The round
-# is repeated once on the new routes.
-proc pin_latency {pin clock corner} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "route: no arrival of $clock at $pin"
-    }
-    expr {($early + $late) / 2.0}
-}
-
-proc mean_of {values} {
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
+# earliest that each tap (and the banks) could reach with its delay chain cut to one buffer. Each chain then
+# gains or loses buffers next to its tap. The round is repeated once on the new routes.
+source $::env(TOP_FLOW)/clock_balance.tcl
 
 proc interpolate {points values at} {
     set last [expr {[llength $points] - 2}]
@@ -116,62 +105,34 @@ proc bank_target {} {
     expr {$latency + [view_insertion $slew] - $::bank_view_lead}
 }
 
-proc tap_registers {tap} {
-    set registers {}
-    set front [list [[[[ord::get_db_block] findInst $tap] findITerm Y] getNet]]
-    while {[llength $front]} {
-        set net [lindex $front 0]
-        set front [lrange $front 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set load [$iterm getInst]
-            set master [[$load getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master]} {
-                lappend front [[$load findITerm Y] getNet]
-            } elseif {[string match ICG* $master]} {
-                lappend front [[$load findITerm GCLK] getNet]
-            } else {
-                lappend registers "[$load getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    return $registers
-}
-
-# The delay buffers ahead of a pin, nearest first
-proc chain_of {inst} {
-    set chain {}
-    while 1 {
-        set driver ""
-        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match *_delay_* [$driver getName]]} {
-            return $chain
-        }
-        lappend chain $driver
-        set inst $driver
-    }
-}
-
 set block [ord::get_db_block]
-set balanced {}
-set tap_clock [dict create]
-set tap_members [dict create]
+lassign [clock_taps] tap_clock tap_members
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^clk(_axi)?_tap_} $name] && ![string match *_delay_* $name]} {
-        dict set tap_clock $name [expr {[string match clk_axi_* $name] ? "clk_axi" : "clk"}]
-        dict set tap_members $name [tap_registers $name]
-    }
-    if {[string match clk_h0* $name]} {
-        set bank_root $name
+    if {[string match clk_h0* [$inst getName]]} {
+        set bank_root [$inst getName]
     }
 }
 set rules $platform/rcx_patterns.rules
-set step 18.0
+
+# What one delay buffer of the taps' chains gives at SS and at FF, as the mean over every chain buffer but
+# the first of its chain, whose input wire varies
+proc chain_steps {} {
+    set slow {}
+    set fast {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^clk_tap_.*_delay_} $name]} continue
+        set driver [[[$inst findITerm A] getNet] getFirstDriverInst]
+        if {$driver eq "NULL" || ![string match *_delay_* [$driver getName]]} continue
+        foreach corner {SS FF} list {slow fast} {
+            lappend $list [expr {[pin_latency $name/Y clk $corner] - [pin_latency $name/A clk $corner]}]
+        }
+    }
+    if {[llength $slow] < 10} {
+        error "route: only [llength $slow] delay buffers to measure the chains' step"
+    }
+    list [mean_of $slow] [mean_of $fast]
+}
 # A buffer taken out of a chain: its loads move to its input net, and its output net goes with it.
 proc cut_buffer {buffer} {
     set input [[$buffer findITerm A] getNet]
@@ -193,10 +154,10 @@ proc cut_buffer {buffer} {
 
 # Each tap is also judged at FF. A tap whose path has more wire than the others comes out late at FF when
 # it is balanced at SS, because the wire delay stays the same while the cells are a third faster. A tap's
-# count may move by one buffer from the SS balance where that brings the larger of its two offsets closer
-# in, each taken against the clock plan's bound (15 ps at SS from the aim, 10 ps at FF from the mean of the
-# top's registers). A buffer is taken to give two thirds at FF of what it gives at SS.
-set fast_step [expr {$step / 1.5}]
+# count may move by one buffer from the SS balance where that brings its registers closer to the clock
+# plan's bound: 15 ps at SS and 10 ps at FF from the mean of the top's registers of its clock. A tap is
+# judged by its earliest and latest registers, not by its mean, since the registers of one tap spread by
+# up to 15 ps. What a buffer gives at each corner is measured on the chains in every round.
 proc chain_floors {counts} {
     set floors [dict create]
     dict for {tap count} $counts {
@@ -205,29 +166,26 @@ proc chain_floors {counts} {
     return $floors
 }
 
-proc judge_fast {counts means fast_means target floors} {
+# spreads: for each tap, {mean earliest latest} of its registers at SS, then the same at FF
+proc judge_corners {counts spreads floors} {
     global step fast_step tap_clock tap_members
-    set weights [dict create]
-    dict for {tap clock} $tap_clock {
-        dict set weights $tap [llength [dict get $tap_members $tap]]
-    }
     set balanced_counts $counts
     for {set pass 0} {$pass < 3} {incr pass} {
         set aims [dict create]
-        dict for {tap clock} $tap_clock {
-            set count [expr {[dict exists $counts $tap] ? [dict get $counts $tap] : 0}]
-            dict lappend aims $clock [dict get $weights $tap] \
-                [expr {[dict get $fast_means $tap] + $count * $fast_step}]
-        }
-        set fast_aim [dict create]
-        dict for {clock pairs} $aims {
-            set sum 0.0
-            set total 0
-            foreach {weight value} $pairs {
-                set sum [expr {$sum + $weight * $value}]
-                incr total $weight
+        foreach corner {0 1} corner_step [list $step $fast_step] {
+            set sums [dict create]
+            dict for {tap clock} $tap_clock {
+                set weight [llength [dict get $tap_members $tap]]
+                set value [expr {[lindex [dict get $spreads $tap] $corner 0] + [dict get $counts $tap] * $corner_step}]
+                dict incr sums $clock,weight $weight
+                if {![dict exists $sums $clock,sum]} {
+                    dict set sums $clock,sum 0.0
+                }
+                dict set sums $clock,sum [expr {[dict get $sums $clock,sum] + $weight * $value}]
             }
-            dict set fast_aim $clock [expr {$sum / $total}]
+            foreach clock {clk clk_axi} {
+                dict set aims $clock,$corner [expr {[dict get $sums $clock,sum] / [dict get $sums $clock,weight]}]
+            }
         }
         dict for {tap clock} $tap_clock {
             set base [dict get $balanced_counts $tap]
@@ -235,9 +193,14 @@ proc judge_fast {counts means fast_means target floors} {
             set best_cost ""
             foreach count [list $base [expr {$base - 1}] [expr {$base + 1}]] {
                 if {$count < [dict get $floors $tap]} continue
-                set slow [expr {abs([dict get $means $tap] + $count * $step - $target) / 15.0}]
-                set fast [expr {abs([dict get $fast_means $tap] + $count * $fast_step - [dict get $fast_aim $clock]) / 10.0}]
-                set cost [expr {max($slow, $fast)}]
+                set cost 0.0
+                foreach corner {0 1} corner_step [list $step $fast_step] bound {15.0 10.0} {
+                    lassign [lindex [dict get $spreads $tap] $corner] mean earliest latest
+                    set aim [dict get $aims $clock,$corner]
+                    foreach value [list $earliest $latest] {
+                        set cost [expr {max($cost, abs($value + $count * $corner_step - $aim) / $bound)}]
+                    }
+                }
                 if {$best_cost eq "" || $cost < $best_cost - 0.05} {
                     set best $count
                     set best_cost $cost
@@ -252,8 +215,8 @@ proc judge_fast {counts means fast_means target floors} {
             incr moved
         }
     }
-    puts [format "route: %d tap counts moved by one for FF, FF aim %s" $moved \
-        [join [dict values [dict map {clock value} $fast_aim { format "%s %.1f" $clock $value }]] ", "]]
+    puts [format "route: %d tap counts moved by one for both corners, aims at SS and FF: %s" $moved \
+        [join [lmap clock {clk clk_axi} { format "%s %.1f / %.1f" $clock [dict get $aims $clock,0] [dict get $aims $clock,1] }] ", "]]
     return $counts
 }
 
@@ -263,27 +226,26 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach corner {SS FF} {
         read_spef -corner $corner $reports/balance.spef
     }
+    lassign [chain_steps] step fast_step
+    puts [format "route: round %d, a delay buffer gives %.1f ps at SS and %.1f ps at FF" $round $step $fast_step]
     set means [dict create]
-    set fast_means [dict create]
+    set spreads [dict create]
     set floors {}
     dict for {tap clock} $tap_clock {
-        set mean [mean_of [lmap pin [dict get $tap_members $tap] { pin_latency $pin $clock SS }]]
+        set spread {}
+        foreach corner {SS FF} {
+            set values [lmap pin [dict get $tap_members $tap] { pin_latency $pin $clock $corner }]
+            lappend spread [list [mean_of $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        }
+        dict set spreads $tap $spread
+        set mean [lindex $spread 0 0]
         set chain [chain_of [$block findInst $tap]]
         dict set means $tap $mean
-        dict set fast_means $tap [mean_of [lmap pin [dict get $tap_members $tap] { pin_latency $pin $clock FF }]]
         lappend floors [list [expr {$mean - max([llength $chain] - 1, 0) * $step}] [llength [dict get $tap_members $tap]]]
     }
     set bank [bank_target]
     set bank_chain [chain_of [$block findInst $bank_root]]
-    set total [tcl::mathop::+ {*}[lmap floor $floors { lindex $floor 1 }]]
-    set counted 0
-    foreach floor [lsort -real -index 0 $floors] {
-        incr counted [lindex $floor 1]
-        if {$counted >= 0.9 * $total} {
-            set late [lindex $floor 0]
-            break
-        }
-    }
+    set late [tcl::mathfunc::max {*}[lmap floor $floors { lindex $floor 0 }]]
     set target [expr {max($bank - max([llength $bank_chain] - 1, 0) * $step, $late)}]
     set values [dict values $means]
     puts [format "route: round %d on extracted wires, banks at %.1f, taps from %.1f over %.1f to %.1f ps at SS, aim %.1f" \
@@ -299,7 +261,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set count [expr {max($count, -max([llength $chain] - 1, 0))}]
         dict set counts $tap $count
     }
-    set counts [judge_fast $counts $means $fast_means $target [chain_floors $counts]]
+    set counts [judge_corners $counts $spreads [chain_floors $counts]]
     dict for {tap count} $counts {
         if {$count != 0} {
             lappend plan $tap $count
@@ -317,7 +279,7 @@ for {set round 1} {$round <= 3} {incr round} {
             set name [expr {$tap eq $bank_root ? "clk_bank_delay" : "${tap}_delay"}]
             $inst setDoNotTouch 0
             for {set i 0} {$i < $count} {incr i} {
-                set buffer [get_full_name [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+                set buffer [get_full_name [insert_buffer -buffer_cell $::delay_cell \
                     -load_pins [get_pins [$inst getName]/A] -location [list $x $y] -buffer_name ${name}_ \
                     -net_name ${name}_]]
                 lappend added $buffer
@@ -366,6 +328,9 @@ for {set round 1} {$round <= 3} {incr round} {
     puts [format "route: round %d added %d and took out %d delay buffers" $round [llength $added] \
         [tcl::mathop::+ 0 {*}[lmap {tap count} $plan { expr {$count < 0 ? -$count : 0} }]]]
 }
+
+# Fine trim of the chains, on the last round's extraction: only masters change, so no wire moves.
+set trimmed [clock_trim route BUFx4f_ASAP7_75t_L $::delay_cell]
 
 # Repair on extracted wires
 # Global-route estimates read the bank-to-L2-link paths up to 30 ps better than extraction, which left

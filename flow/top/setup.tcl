@@ -61,6 +61,11 @@ proc bank_insertion {} {
 # therefore count the banks this much earlier than the view gives.
 set bank_view_lead 13.0
 
+# The cell of the delay chains ahead of the clock taps. A chain of LVT buffers gave 0.57 of its SS delay at FF,
+# and the trunk's repeated runs, whose wire delay does not shrink, 0.65: a tap fed through a long trunk came
+# out late at FF against one balanced by a long chain. SLVT cells lose less speed at SS.
+set delay_cell BUFx4f_ASAP7_75t_SL
+
 proc bank_clock_pins {} {
     get_pins -of_objects [get_cells -filter "ref_name == scache_bank" *] -filter "name == clk"
 }

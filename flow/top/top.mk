@@ -75,7 +75,7 @@ $(TOP_OUT)/cts.odb: $(TOP_OUT)/placed.def $(TOP_COMMON) $(BANK_VIEWS)/scache_ban
 	$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/cts.tcl > $(TOP_OUT)/cts.log 2>&1 || { tail -30 $(TOP_OUT)/cts.log; exit 1; }
 	grep -E "^(cts|scan|macros|supplies):" $(TOP_OUT)/cts.log
 
-$(TOP_OUT)/routed.odb: $(TOP_OUT)/cts.odb $(TOP_COMMON) $(TOP_FLOW)/route.tcl
+$(TOP_OUT)/routed.odb: $(TOP_OUT)/cts.odb $(TOP_COMMON) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_balance.tcl
 	$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/route.tcl > $(TOP_OUT)/route.log 2>&1 || { tail -30 $(TOP_OUT)/route.log; exit 1; }
 	grep -E "^route:" $(TOP_OUT)/route.log
 
