@@ -323,7 +323,7 @@ or its checks, and each is covered by a run or a check that was seen to fail on 
 Closure of the top for release 1.1
 ==================================
 
-Closing the top's clock, scan and hold for release 1.1 raised six more points. Each changed the design, its
+Closing the top's clock, scan and hold for release 1.1 raised seven more points. Each changed the design, its
 layout scripts or its checks, and each is covered by a run or a check that was seen to fail on a bad input.
 
 .. list-table::
@@ -388,4 +388,18 @@ layout scripts or its checks, and each is covered by a run or a check that was s
      - The equivalence checker proves the mutated bank equal to the bank's RTL in 14 s.
      - ``make eq-mutant-alu``, and ``make eq-mutant-alu-fault``, in which a mutant of ``wide`` must be refused
        with a difference.
+   * - DR31. Taps balanced at SS that part at FF
+     - In release 1.1's first layout the taps at the ends of the longest runs sat early at SS and late at FF
+       at once: 68 of the top's 5,128 registers lay outside the clock plan's bound at SS and 139 at FF, and
+       492 at FF after the ECO. A stage of the trunk's runs gave 0.65 of its SS delay at FF and a delay
+       buffer 0.57, a half's buffer drove runs to taps up to 107 um away, and taps later than nine tenths of
+       the registers were left late. Whole buffers move both corners of a tap at once.
+     - medium
+     - Each tap hangs on its strip's trunk buffer nearest to it, the runs have a repeater every 35 um, the
+       chains are SLVT, every tap is raised to the latest, the balance on extracted wires judges each tap by
+       its earliest and latest registers at both corners, and a fine trim swaps chain buffers between their
+       SLVT and LVT masters. The ECO trims again under its new wire values, and its frozen table excepts
+       the chain buffers.
+     - ``make own-clocks`` and the ECO's own checks, whose fault ``clocks-top-offsets`` fails the bound (runs
+       record, Top: the register bound met).
 

@@ -144,7 +144,9 @@ What the chip sees change in the ECO
 ------------------------------------
 
 The ECO keeps the outline, the pins and their order, the macro placement, the bank positions and the clock
-tree, so a chip floorplan made with the frozen LEF stays valid, and the ECO checks that the bank's LEF has the
+tree, but for the masters of some of the top's delay chain buffers, which it swaps between SLVT and LVT to keep
+the top's registers within the clock plan's bound under the new wire values (listed in the ECO's
+``clock_trim.txt``). A chip floorplan made with the frozen LEF therefore stays valid, and the ECO checks that the bank's LEF has the
 same outline and pins. Inside, every cell of a fractional drive is replaced by allowed cells of the same
 function, and timing is repaired under the raised wire capacitance. For the chip this means:
 

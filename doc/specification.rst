@@ -856,26 +856,33 @@ along the north strip and along the channel between the rows, then left and righ
 banks 0 and 1, 2 and 3, 4 and 5, 6 and 7, and from each of those to its two banks. All branch points fall in a
 channel or the strip.
 
-The top's own registers get a tree of their own from the same root. Each strip carries a trunk shaped like an
-H, with a repeater every 50 um, and the registers of each strip are split at the column channels into four
-segments. Each segment has a tap for every class of clock gate whose trees are alike in depth and one for the
-registers that no gate feeds, so a register hangs on a short tree near it. A class whose sinks lie in groups
-more than 40 um apart along the strip gets a tap for each group, and a tap more than 50 um from the buffer
-that drives it gets repeaters on its run too. The east margin, where the L2 link's registers climb beside the
-banks, is a zone of its own. Its taps hang on a buffer at the margin's end of the row channel, fed from the
-spine along the middle column channel and the row channel, so that they arrive ahead of the strips' taps and
-take delay chains like every other tap. Long runs of wire are late at FF against their SS delay, because wire
-delay does not shrink with the cells, and the repeaters keep every run mostly cell delay.
+The top's own registers get a tree of their own from the same root. Each strip carries a trunk along its
+middle line: a buffer over the middle channel starts a run towards each half, which ends over the channel
+between the half's two columns, with a repeater at least every 35 um. The registers of each strip are split
+at the column channels into four segments. Each segment has a tap for every class of clock gate whose trees
+are alike in depth and one for the registers that no gate feeds, so a register hangs on a short tree near it.
+A class whose sinks lie in groups more than 40 um apart along the strip gets a tap for each group. Every tap
+hangs on the buffer of its strip's trunk nearest to it (the middle one, a repeater of a run, or a run's end),
+and a tap more than 35 um from that buffer gets repeaters on its run too. The east margin, where the L2
+link's registers climb beside the banks, is a zone of its own. Its trunk starts at the margin's end of the row
+channel and runs down the margin, fed from the spine along the middle column channel and the row channel, and
+its taps hang on it in the same way. Long runs of wire are late at FF against their SS delay, because wire
+delay does not shrink with the cells. The close repeaters keep every run mostly cell delay, and the delay
+chains ahead of the taps are SLVT buffers, whose FF delay is a larger share of their SS delay than an LVT
+buffer's. A chain then matches a trunk's mix of cells and wire at both corners.
 
 The taps are balanced twice: first on global routes, and again after detailed routing on extracted wires,
-once repeated, because global routes read the south trunk up to 40 ps slower than extraction did. The second
-balance judges each tap at SS and at FF together and may move its chain by one buffer where that brings the
-larger of its two offsets closer in. A bank's registers count as the mean arrival at the banks' clock pins
-plus the insertion delay that the bank's SS view gives at the pins' slew, less 13 ps. Flat timing of the
-routed bank in its eight places reads the registers that much before the view's latest clock tree path, and
-without the correction release 1.0's banks sat 12 to 17 ps before the top's mean. A top register and a bank
-register then see nearly the same clock, and flat timing across both levels confirms it at all eight bank
-positions.
+once repeated, because global routes read the south trunk up to 40 ps slower than extraction did. Every tap
+is raised to the latest one. The second balance judges each tap by its earliest and latest registers at SS
+and at FF together, against the mean of the top's registers at each corner, and may move its chain by one
+buffer where that brings the farther of them closer in. A fine trim follows: swapping a chain buffer between
+its SLVT and LVT masters, which have the same footprint and pins, moves its tap by about 2.7 ps at SS and
+0.8 ps at FF without a new wire, and each tap gets the number of LVT buffers that brings its farthest register
+closest in. A bank's registers count as the mean arrival at the banks' clock pins plus the insertion delay
+that the bank's SS view gives at the pins' slew, less 13 ps. Flat timing of the routed bank in its eight places
+reads the registers that much before the view's latest clock tree path, and without the correction release
+1.0's banks sat 12 to 17 ps before the top's mean. A top register and a bank register then see nearly the
+same clock, and flat timing across both levels confirms it at all eight bank positions.
 
 The top's registers must stay within 10 ps of their mean arrival at FF and 15 ps at SS, a skew of 20 and
 30 ps. Two things set the bound. Port budgets count from the mean arrival, so a port register's offset from
@@ -884,10 +891,10 @@ derates and the hold uncertainty already take, and 10 ps is about one whole-driv
 registers, the fastest path is a scan shift, with 33 ps of clock to output at FF less 6 ps of hold and 8 ps
 of uncertainty, which leaves 19 ps. The derate on the clock below a tap takes about 5 ps of it, so skew beyond
 about 14 ps at FF turns into hold buffers. Latency at SS is about 1.5 times that at FF. The L2 link's
-``line_written`` register is clocked about 50 ps late on purpose and is left out. The bound is not met yet:
-a few taps at the ends of the longest runs come out up to 13 ps later at FF against their SS offset than
-the others, and a balance by whole buffers cannot move one corner without the other (runs record, Top:
-closure for release 1.1).
+``line_written`` register is clocked about 50 ps late on purpose and is left out. The routed top meets the
+bound, with its registers from -10.8 to +9.1 ps of their mean at SS and -7.3 to +7.2 ps at FF (runs record,
+Top: the register bound met). The kit-update ECO trims the chains again under its new wire values (Technology
+change).
 
 Hold at the top is repaired once, on extracted wires after the last balance, with 5 ps of margin and 12 ps
 more on the inputs. Buffers put in before the balances stayed where they were, and a margin of 20 ps on every
@@ -1196,12 +1203,16 @@ at each level, in four stages with a database after each:
    router could not close there.
 #. Repair. Setup at SS and hold at FF are repaired on global routes with the new layer RC, clock tree cells
    held, with allowed cells only.
-#. Route. The changed nets are routed again, the top repairs once more on wires extracted with the new rules
+#. Route. The changed nets are routed again. On the top, the fine trim of the clock plan (Clock plan) runs
+   again on wires extracted with the new rules, since 8% more wire capacitance moves the taps with more
+   wire later than the others: chain buffers swap between their SLVT and LVT masters, with no new wire, and
+   the swapped buffers are listed in ``clock_trim.txt``. The top then repairs once more on extracted wires
    as its frozen flow does, and the level gets fillers, its netlist, its SPEF from the new rules, GDS and
    views.
 
-Outline, pins, macro placement, bank positions and the clock tree stay fixed, and each level's ECO sign-off
-configuration has the same limits with the new rules at every corner and a ``[frozen]`` table. The
+Outline, pins, macro placement, bank positions and the clock tree stay fixed, but for the masters of the top's
+chain buffers that the trim swaps, and each level's ECO sign-off configuration has the same limits with the
+new rules at every corner and a ``[frozen]`` table, which excepts those buffers. The
 equivalence checker proves each level's ECO netlist equal to its frozen netlist, register by register.
 
 The ECO of the release (runs record, Release: the frozen layout and the kit-update ECO) left no banned

@@ -217,13 +217,136 @@ The south strip's taps moved 4 to 9 ps later at both corners against the mean an
 3 to 5 ps earlier, so the taps that were already late at FF went further out. The ECO does not balance the taps again under the
 new wire values, which would change clock cells that the frozen table holds, and that was not tried.
 
+Top: the register bound met
+---------------------------
+
+Layout C's misses had three causes, read from each clock cell's arrival at SS and FF on its routed top
+(``report_arrival`` on every hand-placed clock cell, with the routed SPEF at both corners):
+
+* A half's buffer drove runs to every tap of its two segments, 145 um of wire in all. A tap near the middle
+  channel, such as the south strip's second group of gates of depth 75 to 90 ps (61 registers), hung on a
+  107 um run from the half's buffer at the far end, and no chain was left to take out: it stood 25 ps past
+  every other tap at both corners.
+* A stage of the trunk's runs gave 0.65 of its SS delay at FF, a buffer that drove a star of runs 0.73 to
+  0.75, and an LVT delay buffer 0.57. A north tap balanced by ten delay buffers and a south tap reached
+  through four more trunk stages parted by 10 ps at FF.
+* Taps later than nine tenths of the registers were left late.
+
+Each layout below was built from the same placement and measured by ``make own-clocks`` with the routed bank
+in all eight positions; ``make hold-buffers`` gives the buffers.
+
+* Layout I: every tap hangs on its strip's trunk buffer nearest to it (the middle buffer, a repeater of a run
+  or a run's end), the runs have a repeater every 35 um, the east margin gets a trunk down the margin, and
+  the delay chains are SLVT. The taps' FF offset less 0.63 of their SS offset fell from -11..+10 ps to
+  -2.5..+3.7 ps. But the east margin's fill and response gates (295 registers), at the end of the deepest
+  path, stood 34 ps late at SS and 25 ps at FF, past the nine-tenths mark, and their inputs from
+  ``l2_rsp_data`` missed hold by 74 ps, more than the repair could give.
+* Layout J: every tap raised to the latest. FF met the bound; at SS four registers lay 15.0 to 15.8 ps early,
+  three of them on one west margin tap whose gates' trees differ by 19 ps.
+* Layout K: layout I with the gates' copies made for registers 50 um apart in place of 80. One tap came out
+  100 ps late at SS; dropped.
+* Layout L: the balance on extracted wires judges each tap by its earliest and latest registers at both
+  corners. It pulled the tap of the L2 link's ``line_written`` register, clocked late on purpose, one buffer
+  early, and that tap's seven other registers went 18 ps early.
+* Layout M: layout L without that register in its tap's count, and the gates classed in steps of 10 ps of
+  tree depth in place of 15. The bound was met at both corners, but its 64 taps crowded the east margin, the
+  repair on extracted wires could not route the inputs' hold buffers there, and hold ended 58 ps short.
+* Layout N: layout L without that register in its tap's count, classes of 15 ps: the same as J.
+* Layout O: layout N with a fine trim after the balance. Swapping a chain buffer between its SLVT and LVT
+  masters moves its tap by 2.7 ps at SS and 0.8 ps at FF without a new wire; 95 buffers were swapped, and the
+  worst register came from 1.05 of the bound to 0.77.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Layout
+     - Outside at SS
+     - Outside at FF
+     - Offsets at FF, ps
+     - Hold buffers
+     - Hold at FF, layout tool
+   * - C
+     - 68
+     - 139
+     - -10.8 to +29.0
+     - 2,769
+     - +5.2 ps
+   * - I
+     - 297
+     - 302
+     - -10.1 to +28.4
+     - 2,962
+     - -73.5 ps
+   * - J, N
+     - 4
+     - 0
+     - -9.0 to +8.6
+     - 3,257
+     - +3.6 ps
+   * - K
+     - 225
+     - 225
+     - -8.3 to +72.9
+     - 2,950
+     - +5.5 ps
+   * - L
+     - 10
+     - 2
+     - -10.6 to +8.4
+     - 3,248
+     - +5.1 ps
+   * - M
+     - 0
+     - 0
+     - -8.9 to +6.9
+     - 4,541
+     - -58.3 ps
+   * - O
+     - 0
+     - 0
+     - -7.3 to +7.2
+     - 3,238
+     - +5.8 ps
+
+Layout O meets the bound with every register from -10.8 to +9.1 ps of the mean at SS and -7.3 to +7.2 ps at
+FF, and flat timing reads +26.6 ps of setup at SS and +5.0 ps of hold at FF. Raising every tap to the latest
+put the registers 89 ps later at SS and 56 ps later at FF than layout C's (the banks' registers at 580.3 and
+368.7 ps in bank 0), and the taps' delay chains hold 1,410 buffers against 676. The latest taps are the east
+margin's fill and response gates and two registers of the request crossbar in the west margin, whose run's
+repeaters found free sites only 26 to 69 um from their places. The inputs, which count from a reference
+register near the mean, took 436 more hold buffers (3,161 in all); 77 are between registers and none on shift
+paths or at the banks.
+
+After the ECO, with the trim
+----------------------------
+
+The ECO runs the fine trim again on wires extracted with the raised capacitance, before its repair on
+extracted wires, and the sign-off's frozen table excepts the chain buffers (``clk_tap_*_delay_*``). Each run
+below is the ECO of the frozen layout named, with the ECO'd bank, measured by the same clock report.
+
+* Layout J's ECO, without a trim: 1 register outside at SS (-15.0 ps) and 1 at FF (+11.1 ps).
+* Layout O's ECO, with the trim of layout O: 39 buffers swapped, and the worst register came only from 1.07 of
+  the bound to 1.05. The east margin's fill and response gates were the latest tap, with an all-SLVT chain of
+  one buffer and nothing to swap, and one fill register stayed at +10.6 ps at FF.
+* Layout P (layout O's frozen top, the same byte for byte) and its ECO, with a mean shift in the trim: where the
+  worst tap has nothing left to swap, every other tap of its clock moves one swap the other way. Two shifts
+  took the worst register to 0.92 of the bound, with 134 buffers swapped in all, and the registers lie from
+  -13.5 to +10.5 ps of their mean at SS and -6.7 to +9.6 ps at FF. Flat timing reads +19.6 ps of setup at SS
+  and +7.2 ps of hold at FF, and sign-off's frozen check passed with the note that the exception allows 122
+  changes of the clock tree.
+
+Sign-off's timing and power on layout O's frozen top (``--only structure,slack,power``) passed: 42 of 42 timing
+items, setup +14.2 ps at SS and hold +4.1 ps at FF, 138 lockup latches, and 16.55 mW for the top's own cells
+(clock 5.51 mW) against layout C's 15.64 mW (clock 4.42 mW).
+
 What failed or went unchecked
 -----------------------------
 
-- The clock plan's bound on the top's registers is missed in every layout, by 68 registers at SS and 139 at FF
-  in release 1.1's, and by 95 and 492 after its ECO (``signoff/pending``). The ECO does not balance the taps
-  again under the new wire values.
-- Layouts B and E did not close hold: the repair on extracted wires could not route the 2,400 input buffers by
-  the east edge in two of the seven runs. Layout C closes, and the flow is deterministic at eight threads, so a
-  clean build repeats it, but the margin of room there is small.
-- Static drop and design rules were judged only in the whole sign-off of release 1.1's layout.
+- Layout C, release 1.1's first cut, misses the clock plan's bound on the top's registers by 68 registers at SS
+  and 139 at FF, and by 95 and 492 after its ECO. Layout P meets it before and after the ECO.
+- Layouts B, E, I and M did not close hold: the repair on extracted wires could not route the input buffers by
+  the east edge, or could not give the late east margin registers enough delay. The flow is deterministic at
+  eight threads, so a clean build repeats layout P, but the margin of room there is small.
+- Layout K changed the gates' copies and was not followed further.
+- Static drop and design rules of layout P were judged only in the whole sign-off of the release.
