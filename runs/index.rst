@@ -380,3 +380,75 @@ cells' area without fill. The records explain the runs that decided something.
      - 0
      - 6,179
      - Release: the frozen layout and the kit-update ECO
+   * - Top, layout I of the closure for release 1.1
+     - routed, hold not closed
+     - +52.7
+     - 0
+     - -73.5
+     - 0
+     - 0
+     - -
+     - Top: the register bound met
+   * - Top, layout J of the closure for release 1.1
+     - routed
+     - +24.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - -
+     - Top: the register bound met
+   * - Top, layout K of the closure for release 1.1
+     - routed
+     - +34.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - -
+     - Top: the register bound met
+   * - Top, layout L of the closure for release 1.1
+     - routed
+     - +21.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - -
+     - Top: the register bound met
+   * - Top, layout M of the closure for release 1.1
+     - routed, hold not closed
+     - +28.8
+     - 0
+     - -58.3
+     - 0
+     - 0
+     - -
+     - Top: the register bound met
+   * - Top, layout N of the closure for release 1.1
+     - routed
+     - +24.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - -
+     - Top: the register bound met
+   * - Top, layout O of the closure for release 1.1
+     - routed
+     - +20.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - -
+     - Top: the register bound met
+   * - Top, layout P of the closure for release 1.1
+     - routed
+     - +20.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - -
+     - Top: the register bound met

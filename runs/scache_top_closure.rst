@@ -232,8 +232,12 @@ Layout C's misses had three causes, read from each clock cell's arrival at SS an
   through four more trunk stages parted by 10 ps at FF.
 * Taps later than nine tenths of the registers were left late.
 
-Each layout below was built from the same placement and measured by ``make own-clocks`` with the routed bank
-in all eight positions; ``make hold-buffers`` gives the buffers.
+Layouts I to P were built from the same placement as layout C, stage by stage outside make, by the project's
+clock tree, route and finish scripts, and measured by the project's clock report with the routed bank in all
+eight positions and by its hold buffer count. Those runs left out the layout tool's options that the make
+include exports (``tools/``): the tree builder's skew bound and its buffers without inverters, repair's
+default fanout and hold repair of the missed ends only. Their trees and repairs therefore differ in detail
+from a make build of the same scripts; the release's build (layout Q, below) is the make build.
 
 * Layout I: every tap hangs on its strip's trunk buffer nearest to it (the middle buffer, a repeater of a run
   or a run's end), the runs have a repeater every 35 um, the east margin gets a trunk down the margin, and
