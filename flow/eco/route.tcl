@@ -75,7 +75,14 @@ if {[eco_level] eq "top"} {
 # The top keeps in hand what its frozen route stage keeps, now with the new rules. The bank's frozen flow
 # had no such step, but with the new rules its routed layout read 1.9 ps short at SS, so it keeps 10 ps
 # of setup and 5 ps of hold.
+# The sign-off's extraction cuts a long net into fewer pieces than this session's and reads the slew at its far
+# end higher for the same wire resistance and capacitance: 330.9 against 285.8 ps at SS on a 176 um net from a
+# load buffer to a bank's fill input, against the Liberty limit of 320 ps (runs record, Release 1.1's second
+# cut). The top's repair on extracted wires therefore holds data slews to 85% of that limit, which asks for
+# 170 pins of that layout; the clock tree keeps the limit as it was.
+set data_slew_aim 272
 if {[eco_level] eq "top"} {
+    set_max_transition $data_slew_aim -data_path [all_clocks]
     layout_repair_routed 20 20 $::env(ECO_RCX)
 } else {
     layout_repair_routed 10 5 $::env(ECO_RCX)
