@@ -344,13 +344,34 @@ Sign-off's timing and power on layout O's frozen top (``--only structure,slack,p
 items, setup +14.2 ps at SS and hold +4.1 ps at FF, 138 lockup latches, and 16.55 mW for the top's own cells
 (clock 5.51 mW) against layout C's 15.64 mW (clock 4.42 mW).
 
+Layout Q: the release build
+---------------------------
+
+Layout Q is ``make signoff``'s build of the same scripts from a clean checkout (commit ``0c88344``), with the
+layout tool's make options that layouts I to P left out. Its tree balanced taps and banks at 621.8 ps with 709
+delay buffers, and its route stage's trim took the worst register from 0.96 of the bound to 0.81 in two passes
+(73 chain buffers swapped). The project's clock report (57 items, all passed) puts the top's ``clk`` registers
+from -11.7 to +8.6 ps of their mean at SS and from -6.8 to +7.1 ps at FF, the banks 7.1 to 11.7 ps early at SS
+and 4.8 to 8.3 ps early at FF, and each bank's own skew at 12.1 ps at SS and 13.2 ps at FF. Flat timing reads
++46.6 ps of setup at SS and +5.0 ps of hold at FF between registers, and every bank boundary is met. The
+top carries 3,168 hold buffers: 3,097 at input ports, 5 on scan shift paths, none at the banks and 66 between
+registers (``make hold-buffers``), with 139 lockup latches. The sign-off of the frozen top passed (runs
+record, Release: the frozen layout and the kit-update ECO, section Release 1.1, second cut).
+
+Its ECO trimmed in two passes and one mean shift, from 1.13 of the bound to 0.97, with 127 chain buffers
+changed. After the ECO the registers lie from -13.1 to +10.3 ps of their mean at SS and from -7.5 to +9.7 ps at
+FF, the banks 11.9 to 15.5 ps early at SS and 5.6 to 8.8 ps early at FF, and flat timing reads +19.6 ps of setup
+and +7.2 ps of hold. The ECO's sign-off then failed the slew limit on one pin; the fix and its run are in the
+same section of that record.
+
 What failed or went unchecked
 -----------------------------
 
 - Layout C, release 1.1's first cut, misses the clock plan's bound on the top's registers by 68 registers at SS
-  and 139 at FF, and by 95 and 492 after its ECO. Layout P meets it before and after the ECO.
+  and 139 at FF, and by 95 and 492 after its ECO. Layouts P and Q meet it before and after the ECO.
 - Layouts B, E, I and M did not close hold: the repair on extracted wires could not route the input buffers by
   the east edge, or could not give the late east margin registers enough delay. The flow is deterministic at
-  eight threads, so a clean build repeats layout P, but the margin of room there is small.
+  eight threads, but a make build sets the layout tool's options that layouts I to P left out, so the release
+  build (layout Q) differs from layout P in detail and met the bound on its own figures.
 - Layout K changed the gates' copies and was not followed further.
 - Static drop and design rules of layout P were judged only in the whole sign-off of the release.
