@@ -323,7 +323,7 @@ or its checks, and each is covered by a run or a check that was seen to fail on 
 Closure of the top for release 1.1
 ==================================
 
-Closing the top's clock, scan and hold for release 1.1 raised seven more points. Each changed the design, its
+Closing the top's clock, scan and hold for release 1.1 raised eight more points. Each changed the design, its
 layout scripts or its checks, and each is covered by a run or a check that was seen to fail on a bad input.
 
 .. list-table::
@@ -402,4 +402,15 @@ layout scripts or its checks, and each is covered by a run or a check that was s
        the chain buffers.
      - ``make own-clocks`` and the ECO's own checks, whose fault ``clocks-top-offsets`` fails the bound (runs
        record, Top: the register bound met).
+   * - DR32. Long-net slew read lower in the layout session than at sign-off
+     - In release 1.1's second cut the top after the ECO failed sign-off's slew limit on one pin, 330.9 ps
+       against 320 at SS, where the ECO's session had read 285.8 ps. Both extractions give the net the same
+       resistance and capacitance, but sign-off's cuts it into 25 resistors and the session's into 81, and
+       the same timer reads the first 45 ps slower at the far end.
+     - medium
+     - The ECO top's repair on extracted wires holds data slews to 272 ps, 85% of the limit, which flags
+       that pin among 170. The frozen levels' flows do not hold that margin; their sign-offs passed.
+     - The sign-off's ``electrical`` check, seen to fail on the second cut's ECO top (runs record, Release:
+       the frozen layout and the kit-update ECO, section Release 1.1, second cut), and its run on the ECO
+       with the bound.
 

@@ -892,8 +892,8 @@ registers, the fastest path is a scan shift, with 33 ps of clock to output at FF
 of uncertainty, which leaves 19 ps. The derate on the clock below a tap takes about 5 ps of it, so skew beyond
 about 14 ps at FF turns into hold buffers. Latency at SS is about 1.5 times that at FF. The L2 link's
 ``line_written`` register is clocked about 50 ps late on purpose and is left out. The routed top meets the
-bound, with its registers from -10.8 to +9.1 ps of their mean at SS and -7.3 to +7.2 ps at FF (runs record,
-Top: the register bound met). The kit-update ECO trims the chains again under its new wire values (Technology
+bound, with its registers from -11.7 to +8.6 ps of their mean at SS and -6.8 to +7.1 ps at FF in release
+1.1's build (runs record, Top: the register bound met, section Layout Q). The kit-update ECO trims the chains again under its new wire values (Technology
 change).
 
 Hold at the top is repaired once, on extracted wires after the last balance, with 5 ps of margin and 12 ps
@@ -1207,8 +1207,9 @@ at each level, in four stages with a database after each:
    again on wires extracted with the new rules, since 8% more wire capacitance moves the taps with more
    wire later than the others: chain buffers swap between their SLVT and LVT masters, with no new wire, and
    the swapped buffers are listed in ``clock_trim.txt``. The top then repairs once more on extracted wires
-   as its frozen flow does, and the level gets fillers, its netlist, its SPEF from the new rules, GDS and
-   views.
+   as its frozen flow does, with data slews held to 272 ps, 85% of the Liberty limit, since sign-off's
+   extraction reads the far end of a long net up to 16% slower than the layout session's, and the level gets
+   fillers, its netlist, its SPEF from the new rules, GDS and views.
 
 Outline, pins, macro placement, bank positions and the clock tree stay fixed, but for the masters of the top's
 chain buffers that the trim swaps, and each level's ECO sign-off configuration has the same limits with the
