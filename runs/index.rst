@@ -452,3 +452,48 @@ cells' area without fill. The records explain the runs that decided something.
      - 0
      - -
      - Top: the register bound met
+   * - Bank, frozen layout (make signoff at 0c88344, release 1.1 second cut)
+     - whole sign-off, PASS
+     - +65.9
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 3,696
+     - Release: the frozen layout and the kit-update ECO
+   * - Top, frozen layout Q (make signoff at 0c88344, release 1.1 second cut)
+     - whole sign-off, PASS
+     - +19.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 5,361
+     - Release: the frozen layout and the kit-update ECO
+   * - Bank after the ECO (make signoff at 0c88344, release 1.1 second cut)
+     - whole sign-off, PASS; release bars, PASS
+     - +35.1
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 4,276
+     - Release: the frozen layout and the kit-update ECO
+   * - Top after the ECO (make signoff at 0c88344, release 1.1 second cut)
+     - whole sign-off, FAIL on one pin's slew
+     - +9.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 6,307
+     - Release: the frozen layout and the kit-update ECO
+   * - Top after the ECO with the slew aim (make signoff-top-eco at 62efb43, same build)
+     - whole sign-off, PASS
+     - +11.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 6,453
+     - Release: the frozen layout and the kit-update ECO

@@ -330,3 +330,141 @@ Under the release bars only the design's own bench counts for the mutant score, 
 in release 1.0 (``signoff/pending``, the release row, gives the two survivors that the command's own limits
 leave). The second bench catches the dirty macro's read enable held high, and the top's sign-off passes with
 it at 26 of 30.
+
+Release 1.1, second cut
+-----------------------
+
+Release 1.1's first cut (``0702ae1``) signed off all four configurations but missed the clock plan's bound on
+the top's own registers. The second cut is commit ``0c88344``: the top's clock tree, balance and fine trim of
+the runs record (Top: the register bound met), with the bank unchanged. ``make signoff
+SIGNOFF_RECORD=--record`` ran from a clean clone with an empty build folder in 3 hours 18 minutes on 15 cores,
+longer than the first cut's 1 hour 59 minutes since a scratch mutant run and a CI run shared the machine for
+part of it, and ``make release`` followed on the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Run
+     - Bank
+     - Top
+   * - frozen, make signoff at ``0c88344``
+     - SIGNOFF PASS, 28 checks, +65.9 / +2.5 ps
+     - SIGNOFF PASS, 29 checks, +19.2 / +4.9 ps
+   * - after the ECO, make signoff at ``0c88344``
+     - SIGNOFF PASS, 29 checks, +35.1 / +1.9 ps
+     - SIGNOFF FAIL on ``electrical`` alone, 29 checks passed, +9.8 / +9.0 ps
+   * - after the ECO, make release at ``0c88344`` (release bars)
+     - SIGNOFF PASS, 30 checks, record included
+     - stopped before its checks ended (see below)
+   * - after the ECO with the slew aim, make signoff-top-eco at ``62efb43`` on the same build
+     - the bank's ECO route stage ran again and gave the same DEF and GDS (sha256 equal)
+     - SIGNOFF PASS, 30 checks, +11.7 / +9.3 ps
+   * - own checks, frozen and after the ECO, at ``0c88344``
+     - pass
+     - pass, the clock bound included
+   * - hand-off views
+     - built, before and after the ECO
+     - built, before and after the ECO
+
+The bank's layout, views and figures repeat release 1.0's, and the frozen top repeats layout Q of the runs
+record byte for byte. The top after the ECO failed the slew limit on one pin at SS in both modes:
+``rebuffer39620/A``, 330.9 ps against 320. That buffer sits on a 176 um net from a load buffer by the east
+edge to bank 3's ``fill_data[44]``, and the ECO's session read 285.8 ps there. Both extractions give the net
+the same wire (3.60 and 3.58 kohm, 44.07 and 44.02 fF), but the sign-off's cuts it into 25 resistors and the
+session's into 81, and the same timer with the same libraries reads 330.9 ps on the first and 285.8 on the
+second. The vias were not the cause: with the kit's cut resistances set before the session's extraction, it
+still read 285.8 ps. With a bound of 272 ps on data slews, the session flags 170 pins of that layout, that one
+among them, and no clock pin. Commit ``62efb43`` sets that bound for the ECO top's repair on extracted wires.
+
+Since the top after the ECO had failed in ``make signoff``, its release run was stopped once the bank's had
+passed, and the fix was run on the same build: ``make eco-top`` and ``make signoff-top-eco
+SIGNOFF_RECORD=--record`` at ``62efb43`` (1 hour 35 minutes), with ``make own-eco-checks`` and ``make
+views-top-eco`` beside it. That is an incremental run, not a clean-checkout ``make signoff``, and no release
+run of the top followed it within this session.
+
+The repair's first round found 133 slew violations against the bound and mended them, and its rounds ended
+with no pin at or over a limit, +24.0 ps of setup at SS and +20.0 ps of hold at FF by the session's reading.
+Sign-off then passed every check, the slew limit and the frozen table among them, with the setup at SS
++11.7 ps and the hold at FF +9.3 ps. The top after the ECO has 49,080 placed cells against 47,058 without the
+bound. The ECO's own checks passed again: no banned instance, the macros and banks in place, the netlist proved
+equal to the frozen one, the top's ``clk`` registers from -13.0 to +10.2 ps of their mean at SS and -7.6 to
++9.6 ps at FF, the banks 12.1 to 15.7 ps early at SS and 5.8 to 8.9 ps early at FF, flat timing +19.6 ps of
+setup and +7.2 ps of hold between registers, SLVT 21.2% of the top's placed cells, and all 72 chains shift.
+The top's changed instances are 8,766 added, 2,278 removed, 15,714 resized and 428 moved.
+
+The top's figures beside release 1.0's and the first cut's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.0
+     - 1.1, first cut
+     - 1.1, second cut
+   * - setup at SS / hold at FF, frozen
+     - +40.5 / +17.2 ps
+     - +16.7 / +4.2 ps
+     - +19.2 / +4.9 ps
+   * - setup at SS / hold at FF, after the ECO
+     - +26.9 / +9.0 ps
+     - +21.2 / +6.1 ps
+     - +11.7 / +9.3 ps (+9.8 / +9.0 ps without the slew aim)
+   * - static drop, frozen / after the ECO
+     - 1.40% / 1.42%
+     - 1.39% / 1.41%
+     - 1.40% / 1.42%
+   * - power, frozen / after the ECO, banks included
+     - 186.77 / 190.79 mW
+     - 185.89 / 190.13 mW
+     - 187.18 / 191.41 mW
+   * - the top's clock power, frozen
+     - -
+     - 4.42 mW
+     - 5.49 mW
+   * - placed cells, frozen / after the ECO
+     - 50,286 / 54,528
+     - 41,439 / 45,850
+     - 42,592 / 49,080
+   * - hold buffers, frozen (input ports, scan shift, bank boundaries, registers)
+     - 10,026
+     - 2,769
+     - 3,168 (3,097, 5, 0, 66)
+   * - ``clk`` registers outside the bound at SS / FF, frozen
+     - 5 / 653
+     - 68 / 139
+     - 0 / 0 (-11.7 to +8.6 ps, -6.8 to +7.1 ps)
+   * - the same after the ECO
+     - 16 / 1,188
+     - 95 / 492
+     - 0 / 0 (-13.0 to +10.2 ps, -7.6 to +9.6 ps)
+   * - banks against the top's mean, frozen, SS / FF
+     - -14.7 to -16.8 ps / -12.1 to -13.7 ps
+     - -0.8 to +3.3 ps / -3.2 to +0.4 ps
+     - -7.1 to -11.7 ps / -4.8 to -8.3 ps
+   * - flat timing between registers, frozen / after the ECO
+     - +42.7 / +5.0 ps, -
+     - +52.7 / +5.0 ps, +19.6 / +6.5 ps
+     - +46.6 / +5.0 ps, +19.6 / +7.2 ps
+   * - SLVT share of all placed cells, frozen
+     - 8.4%
+     - 8.5%
+     - 8.7%
+   * - mutants caught, make signoff / release bars
+     - 25 / 25 of 30
+     - 26 / 25 of 30
+     - 26 of 30 / not run for the top
+
+Raising every tap to the latest put the top's registers later, and the taps' delay chains and the repeaters
+cost 1.07 mW more clock power and 1,153 more placed cells than in the first cut. The banks now
+sit 5 to 12 ps early against the top's mean, within the 30 ps that their port budgets allow. The inputs took
+the most hold buffers, since their budgets count from a reference register near the mean and the tree is
+later.
+
+The release row of ``signoff/pending`` was tried again with the command's version 1.6d, whose help now says
+that a mutant still undecided after about a minute survives. A scratch run of the mutant check on the frozen
+top's configuration with ``patience = 10`` left the atomic ALU mutant a survivor: its proof ran with a CPU limit
+of 20 s, the same as at the default, and the command's second analysis of it, under a CPU limit of 56 s, did
+not decide either. The survivors were
+those of the release run of the first cut, so the row stays.

@@ -8,19 +8,19 @@ scache,bench_sweep_cycles,1038
 scache,bench_workload_end_ns,3443
 scache,bench_workload_requests_per_cycle,1.669
 scache,bench_workload_start_ns,447
-scache,cell_area_um2,5242.95
+scache,cell_area_um2,5360.85
 scache,core_area_um2,149266
 scache,die_area_um2,150947
 scache,excepted_endpoints,168
 scache,exceptions,7
-scache,hold_slack_ns,0.004209
+scache,hold_slack_ns,0.004851
 scache,max_delays_ns,6.5
 scache,period_ns,1
-scache,power_mw,185.894
-scache,setup_slack_ns,0.016737
+scache,power_mw,187.178
+scache,setup_slack_ns,0.019186
 scache,synth_cells,20422
 scache,timed_endpoints,29890
-scache,wire_length_um,1.74619e+06
+scache,wire_length_um,1.74919e+06
 scache_bank,bench_bank_loads_per_cycle,1
 scache_bank,bench_bank_stores_per_cycle,0.5
 scache_bank,bench_hit_latency_cycles,7
@@ -72,16 +72,16 @@ scache_eco,bench_sweep_cycles,1038
 scache_eco,bench_workload_end_ns,3443
 scache_eco,bench_workload_requests_per_cycle,1.669
 scache_eco,bench_workload_start_ns,447
-scache_eco,cell_area_um2,6178.51
+scache_eco,cell_area_um2,6453.09
 scache_eco,core_area_um2,149266
 scache_eco,die_area_um2,150947
 scache_eco,excepted_endpoints,168
 scache_eco,exceptions,7
-scache_eco,hold_slack_ns,0.006113
+scache_eco,hold_slack_ns,0.009294
 scache_eco,max_delays_ns,6.5
 scache_eco,period_ns,1
-scache_eco,power_mw,190.13
-scache_eco,setup_slack_ns,0.021205
-scache_eco,synth_cells,41439
+scache_eco,power_mw,191.413
+scache_eco,setup_slack_ns,0.011701
+scache_eco,synth_cells,42592
 scache_eco,timed_endpoints,29890
-scache_eco,wire_length_um,1.77571e+06
+scache_eco,wire_length_um,1.78133e+06
