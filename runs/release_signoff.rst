@@ -468,3 +468,9 @@ top's configuration with ``patience = 10`` left the atomic ALU mutant a survivor
 of 20 s, the same as at the default, and the command's second analysis of it, under a CPU limit of 56 s, did
 not decide either. The survivors were
 those of the release run of the first cut, so the row stays.
+
+It was tried once more at the start of the clean run of the second cut's fix: the mutant check alone on the
+frozen top's configuration with ``patience = 30`` (scratch run, 1,136 s at ``-j 4``) ran the atomic ALU
+mutant's proof under the same CPU limit of 20 s and its second analysis under the same 56 s, neither decided,
+and the seven survivors of the two configurations were those of the run at ``patience = 10``. The key does not
+reach the limits of that proof, so the row keeps its reason and the configurations keep the default.
