@@ -497,3 +497,39 @@ cells' area without fill. The records explain the runs that decided something.
      - 0
      - 6,453
      - Release: the frozen layout and the kit-update ECO
+   * - Bank, frozen layout (make signoff at e899e4c, release 1.1)
+     - whole sign-off, PASS
+     - +65.9
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 3,696
+     - Release: the frozen layout and the kit-update ECO
+   * - Top, frozen layout Q (make signoff at e899e4c, release 1.1)
+     - whole sign-off, PASS
+     - +19.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 5,361
+     - Release: the frozen layout and the kit-update ECO
+   * - Bank after the ECO (make signoff at e899e4c, release 1.1)
+     - whole sign-off, PASS; release bars, PASS
+     - +35.1
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 4,276
+     - Release: the frozen layout and the kit-update ECO
+   * - Top after the ECO (make signoff at e899e4c, release 1.1)
+     - whole sign-off, PASS; release bars, FAIL on mutants alone
+     - +11.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 6,453
+     - Release: the frozen layout and the kit-update ECO

@@ -474,3 +474,59 @@ frozen top's configuration with ``patience = 30`` (scratch run, 1,136 s at ``-j 
 mutant's proof under the same CPU limit of 20 s and its second analysis under the same 56 s, neither decided,
 and the seven survivors of the two configurations were those of the run at ``patience = 10``. The key does not
 reach the limits of that proof, so the row keeps its reason and the configurations keep the default.
+
+Release 1.1: the clean run of the fix
+-------------------------------------
+
+Release 1.1 is commit ``e899e4c``: the second cut with the ECO top's slew aim of ``62efb43``, and nothing else
+that the build reads. ``make signoff SIGNOFF_RECORD=--record`` ran from a clean clone of it with an empty build
+folder in 3 hours 35 minutes on 15 cores, with the scratch mutant run above at ``-j 4`` beside it for its first
+19 minutes, and ``make release`` followed on the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Run
+     - Bank
+     - Top
+   * - frozen, make signoff at ``e899e4c``
+     - SIGNOFF PASS, 28 checks, +65.9 / +2.5 ps
+     - SIGNOFF PASS, 29 checks, +19.2 / +4.9 ps, drop 1.40%, 187.18 mW
+   * - after the ECO, make signoff at ``e899e4c``
+     - SIGNOFF PASS, 29 checks, +35.1 / +1.9 ps
+     - SIGNOFF PASS, 30 checks, +11.7 / +9.3 ps, drop 1.42%, 191.41 mW
+   * - after the ECO, make release at ``e899e4c`` (release bars)
+     - SIGNOFF PASS, 30 checks, record included
+     - SIGNOFF FAIL on mutants alone (25 of 30 by the design's own bench), 30 checks passed
+   * - own checks, frozen and after the ECO
+     - pass
+     - pass, the clock bound included
+   * - hand-off views (make handoff)
+     - built, before and after the ECO
+     - built, before and after the ECO
+
+Every figure repeats the runs above it: the bank's release 1.0's, the frozen top's layout Q's, and the top
+after the ECO those of the incremental run at ``62efb43``, with the same 49,080 placed cells, and
+``runs/signoff.csv`` came out unchanged. The own checks of the frozen top give its ``clk`` registers -11.7 to
++8.6 ps of their mean at SS and -6.8 to +7.1 ps at FF, flat timing +46.6 ps of setup and +5.0 ps of hold
+between registers, and every one of the 72 chains shifting through its 139 lockup latches; ``make
+hold-buffers``, run afterwards on the same build, counts 3,168 hold buffers (3,097 at input ports, 5 on scan
+shift paths, 66 on register paths, none at the banks). After the ECO they give no
+banned instance at either level, the macros and the banks where the frozen levels hold them, each ECO netlist
+proved equal to its frozen netlist, 8,766 added, 2,278 removed, 15,714 resized and 428 moved instances at the
+top (6,157, 3,108, 9,438 and 389 in the bank), the top's ``clk`` registers -13.0 to +10.2 ps of their mean at SS
+and -7.6 to +9.6 ps at FF, the banks 12.1 to 15.7 ps early at SS and 5.8 to 8.9 ps early at FF, flat timing
++19.6 ps of setup and +7.2 ps of hold between registers, and SLVT 6.7% of all 249,416 placed cells.
+``runs/scache_bank_signoff.txt``, ``runs/scache_signoff.txt``, ``runs/scache_bank_eco_signoff.txt`` and
+``runs/scache_eco_signoff.txt`` hold the four runs' lines, ``runs/release_1_1_signoff.txt`` the release run's, and ``runs/scache_eco_signoff_0c88344.txt`` the
+failing run of the second cut and the incremental run that followed it.
+
+``make release`` took 1 hour 43 minutes. The bank after the ECO passed every check under the release bars.
+The top after the ECO passed every check but mutants: by the design's own bench alone it caught 25 of 30 in
+the draw of all mutants, with "0 others proved equivalent", and 17 of 20 in the control draw. Its five
+survivors in the first draw are those of the release run of the first cut: the atomic ALU mutant, whose
+proof the command stopped at its CPU limit of 20 s; the dirty macro's read enable held high, which only the
+second bench catches and which does not count at a release; and three that cannot show at a port at store
+queue depth 4. The release row of ``signoff/pending`` gives them, so release 1.1's top after the ECO is
+signed off by ``make signoff`` and not under the release bars.
