@@ -79,6 +79,11 @@ min = 1.0
 figure = "bench_bank_stores_per_cycle"
 min = 0.5
 
+# atomics count with stores: one a bank every two cycles, from one port or both
+[[goal]]
+figure = "bench_bank_atomics_per_cycle"
+min = 0.5
+
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 1099
