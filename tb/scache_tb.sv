@@ -14,7 +14,9 @@ module scache_tb;
   localparam logic [4:0] OP_CAS32 = 5'h07;
   localparam logic [4:0] OP_ADD32 = 5'h10;
   localparam logic [4:0] OP_AND32 = 5'h11;
+  localparam logic [4:0] OP_XOR32 = 5'h13;
   localparam logic [4:0] OP_ADD64 = 5'h18;
+  localparam logic [4:0] OP_UMAX64 = 5'h1F;
 
   // registers
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -221,6 +223,7 @@ module scache_tb;
   int axi_edges_seen = 0;
   bit watch_domains = 1'b0;
   int axi_taken_edge = -1;
+  int axi_offers_at_core_reset = 0;
 
   // Only the resets run judges how long a domain stays closed after its reset
   // rises. The other runs need the readies low from the third edge while a reset
@@ -665,6 +668,7 @@ module scache_tb;
   int label_return_bytes[8];
   int label_max_latency[8];
   int label_accepts[8][$];
+  int label_latencies[8][$];
 
   function automatic void clear_labels();
     /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) begin
@@ -676,6 +680,7 @@ module scache_tb;
       label_return_bytes[i] = 0;
       label_max_latency[i] = 0;
       label_accepts[i].delete();
+      label_latencies[i].delete();
     end
   endfunction
 
@@ -976,6 +981,7 @@ module scache_tb;
       if (label_first_return[e.label] < 0) label_first_return[e.label] = edge_n;
       label_last_return[e.label] = edge_n;
       label_return_bytes[e.label] += int'(e.size);
+      label_latencies[e.label].push_back(latency);
       if (latency > label_max_latency[e.label]) label_max_latency[e.label] = latency;
     end
   endfunction
@@ -1617,6 +1623,21 @@ module scache_tb;
       if (cleared(rst_axi_n, axi_fall_edges, axi_rise_edges)) begin
         if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) fail("AXI response valid while rst_axi_n holds the register block");
       end
+
+      // The core domain is in reset from the third clk edge, which may come before the third clk_axi edge, so
+      // the register block is judged in clk edges here as well.
+      if (core_held()) begin
+        string taken;
+        taken = "";
+        if (axi_awvalid && axi_awready !== 1'b0) taken = {taken, " AW"};
+        if (axi_wvalid && axi_wready !== 1'b0) taken = {taken, " W"};
+        if (axi_arvalid && axi_arready !== 1'b0) taken = {taken, " AR"};
+        if (!rst_n && core_fall_edges + 1 <= READY_LOW_EDGE + 1 && (axi_awvalid || axi_wvalid || axi_arvalid))
+          axi_offers_at_core_reset++;
+        if (taken != "")
+          fail($sformatf("AXI%s handshake at clk edge %0d after rst_n %s, while the core domain is in reset", taken,
+                         rst_n ? core_rise_edges + 1 : core_fall_edges + 1, rst_n ? "rose" : "fell"));
+      end
     end
 
     // each domain takes transfers again by the sixth edge after its reset rises
@@ -2128,6 +2149,33 @@ module scache_tb;
     else $display("FIGURE hit_latency_cycles %0d", max_clean_latency);
   endfunction
 
+  // A stream of hits offered in every cycle must be taken in every cycle and return each hit exactly 7 cycles
+  // after its acceptance.
+  function automatic void check_hit_stream(int label, int count, string what);
+    int gaps;
+    int first_gap;
+    int slow;
+    gaps = 0;
+    first_gap = -1;
+    slow = 0;
+    for (int i = 1; i < label_accepts[label].size(); i++) begin
+      if (label_accepts[label][i] != label_accepts[label][i-1] + 1) begin
+        gaps++;
+        if (first_gap < 0) first_gap = label_accepts[label][i-1];
+      end
+    end
+    for (int i = 0; i < label_latencies[label].size(); i++) if (label_latencies[label][i] != 7) slow++;
+    if (label_accepts[label].size() != count || label_latencies[label].size() != count)
+      fail($sformatf("%s: %0d of %0d hits taken and %0d returned", what, label_accepts[label].size(), count,
+                     label_latencies[label].size()));
+    if (gaps > 0)
+      fail($sformatf("%s: hits taken at edges %0d to %0d with %0d gaps, the first after edge %0d", what,
+                     label_first_accept[label], label_last_accept[label], gaps, first_gap));
+    if (slow > 0)
+      fail($sformatf("%s: %0d of %0d hits returned after other than 7 cycles, the longest %0d", what, slow, count,
+                     label_max_latency[label]));
+  endfunction
+
   task automatic final_checks();
     drain();
     check_registers("end of run");
@@ -2186,6 +2234,7 @@ module scache_tb;
   endtask
 
   task automatic test_hits();
+    logic [39:0] missing;
     // every line used below is fetched first
     /*verilator unroll_disable*/ for (int i = 0; i < 32; i++) push(i % 2, OP_LOAD32, la(2, i / 8, i % 8));
     drain();
@@ -2218,6 +2267,30 @@ module scache_tb;
                 label_first_return[2] < 0 ? 0.0 :
                 real'(label_return_bytes[2]) / real'(label_last_return[2] - label_first_return[2] + 1), 64.0);
     report_hit_latency(400);
+
+    // a miss that L2 holds, then hits to two other lines of its bank in every cycle
+    push(0, OP_LOAD8, la(1, 2, 3));
+    push(0, OP_LOAD8, la(2, 2, 3));
+    drain();
+    missing = la(9, 6, 3);
+    l2_hold_line[missing[39:6]] = 1'b1;
+    clear_labels();
+    push(0, OP_LOAD8, missing);
+    /*verilator unroll_disable*/ for (int i = 0; i < 40; i++) push(0, OP_LOAD8, la(1 + i % 2, 2, 3) + 40'(8 * ((i / 2) % 8)), '0, '0, -1, 1);
+    wait_ports();
+    step(12);
+    if (!(reads_in_flight.exists(missing[39:6]) && reads_in_flight[missing[39:6]] > 0))
+      fail("hits under a miss: the miss was not waiting for L2 during the stream");
+    l2_hold_line.delete();
+    drain();
+    check_hit_stream(1, 40, "hits under a miss held in L2");
+
+    // a store queued in half 1, then loads of half 0 of its line in every cycle
+    clear_labels();
+    push(0, OP_STORE, la(1, 2, 3) + 40, {rnd(), rnd()}, 8'hFF);
+    /*verilator unroll_disable*/ for (int i = 0; i < 20; i++) push(0, OP_LOAD8, la(1, 2, 3) + 40'(8 * (i % 4)), '0, '0, -1, 1);
+    drain();
+    check_hit_stream(1, 20, "loads of half 0 beside a store to half 1");
   endtask
 
   task automatic test_stores();
@@ -2302,6 +2375,8 @@ module scache_tb;
   task automatic test_atomics();
     logic [39:0] row;
     logic [63:0] edges[6];
+    logic [4:0] mix[6];
+    real atomic_rates[3];
     push_case_file("tests/cases/atomics.hex");
     drain();
 
@@ -2339,6 +2414,33 @@ module scache_tb;
         end
     end
     drain();
+
+    // sustained atomics on every word of four valid lines of bank 4: from port 0, from both ports in turn,
+    // and in turn with stores on port 0
+    mix = '{OP_ADD32, OP_ADD64, OP_SWAP32, OP_UMAX64, OP_XOR32, OP_CAS32};
+    /*verilator unroll_disable*/ for (int s = 0; s < 4; s++) push(s % 2, OP_LOAD8, la(70, s, 4));
+    drain();
+    /*verilator unroll_disable*/ for (int stream = 0; stream < 3; stream++) begin
+      clear_labels();
+      for (int i = 0; i < 96; i++) begin
+        logic [39:0] addr;
+        logic [4:0] op;
+        op = mix[(stream == 2 ? i / 2 : i) % 6];
+        addr = la(70, i % 4, 4) + 40'(4 * ((i / 4) % 16));
+        if (op_size(op) == 8) addr[2:0] = 3'b000;
+        if (stream == 2 && i % 2 == 1) push(0, OP_STORE, addr, {rnd(), rnd()}, 8'hFF, -1, 1);
+        else push(stream == 1 ? i % 2 : 0, op, addr, {rnd(), rnd()}, '0, -1, 1);
+      end
+      drain();
+      atomic_rates[stream] = sustained_rate(1, 32);
+    end
+    $display("atomics on one bank: %0.3f a cycle from port 0, %0.3f from both ports, %0.3f with stores",
+             atomic_rates[0], atomic_rates[1], atomic_rates[2]);
+    $display("FIGURE bank_atomics_per_cycle %0.3f", atomic_rates[0] < atomic_rates[1] ? atomic_rates[0] : atomic_rates[1]);
+    if (atomic_rates[0] < 0.5) fail($sformatf("atomics from port 0 taken at %0.3f a cycle, below 0.5", atomic_rates[0]));
+    if (atomic_rates[1] < 0.5) fail($sformatf("atomics from both ports taken at %0.3f a cycle, below 0.5", atomic_rates[1]));
+    if (atomic_rates[2] < 0.5)
+      fail($sformatf("atomics in turn with stores taken at %0.3f a cycle, below 0.5", atomic_rates[2]));
   endtask
 
   task automatic test_ordering();
@@ -2903,6 +3005,7 @@ module scache_tb;
     /*verilator unroll_disable*/ for (int i = 0; i < 32; i++) push(i % 2, OP_LOAD32, la(120 + i % 4, i % 16, i % 8));
     drain();
 
+    test_axi_core_resets();
     test_reset_phases();
   endtask
 
@@ -3158,10 +3261,13 @@ module scache_tb;
     end
   endtask
 
-  // A bank takes no request while four requests fill its store queue, so a fifth waits at the head of its port
-  // and holds that port's later requests until a fill lets one leave. Four misses of one set hold every way
-  // and every miss entry, then four store misses hold the queue ahead of a load hit. A bank that took the fifth
-  // in would return the hits behind it while L2 still holds the fills back.
+  // A bank takes no request while STORE_QUEUE_DEPTH requests fill its store queue, so the next one waits at
+  // the head of its port and holds that port's later requests until a fill lets one leave. Four misses of one
+  // set hold every way and every miss entry, and a second request to a held line fills the last entry. In the
+  // second round store misses hold the queue ahead of a load hit. A bank that took the next one in would return
+  // the hits behind it while L2 still holds the fills back.
+  localparam int STORE_QUEUE_DEPTH = 5;
+
   task automatic test_full_queue();
     int bank;
     bank = 5;
@@ -3170,20 +3276,20 @@ module scache_tb;
 
     /*verilator unroll_disable*/ for (int round = 0; round < 2; round++) begin
       logic [39:0] held[4];
-      logic [39:0] fifth;
+      logic [39:0] next;
       int lines_read;
       clear_labels();
       /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
         held[k] = la(461 + 4 * round + k, 11 + round, bank);
         l2_hold_line[held[k][39:6]] = 1'b1;
       end
-      fifth = round == 0 ? la(469, 11, bank) : la(460, 3, bank) + 8;
-      l2_hold_line[fifth[39:6]] = 1'b1;
-      /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
-        if (round == 0) push(0, OP_LOAD8, held[k]);
-        else push(0, OP_STORE, held[k] + 40'(8 * k), {rnd(), rnd()}, 8'hFF);
+      next = round == 0 ? la(469, 11, bank) : la(460, 3, bank) + 8;
+      l2_hold_line[next[39:6]] = 1'b1;
+      /*verilator unroll_disable*/ for (int k = 0; k < STORE_QUEUE_DEPTH; k++) begin
+        if (round == 0) push(0, OP_LOAD8, held[k % 4] + 40'(8 * (k / 4)));
+        else push(0, OP_STORE, held[k % 4] + 40'(8 * k), {rnd(), rnd()}, 8'hFF);
       end
-      push(0, OP_LOAD8, fifth, '0, '0, -1, 1);
+      push(0, OP_LOAD8, next, '0, '0, -1, 1);
       /*verilator unroll_disable*/ for (int b = 0; b < 8; b++)
         if (b != bank) push(0, OP_LOAD8, la(460, 3, b) + 16, '0, '0, -1, 2);
 
@@ -3201,13 +3307,13 @@ module scache_tb;
         if (b != bank) push(1, OP_LOAD8, la(460, 3, b) + 24, '0, '0, -1, 3);
       step(60);
       if (label_count[1] != 1 || label_first_return[1] >= 0)
-        fail($sformatf("full queue, round %0d: the fifth request was taken %0d times and returned at edge %0d",
+        fail($sformatf("full queue, round %0d: the request behind the full queue was taken %0d times and returned at edge %0d",
                        round, label_count[1], label_first_return[1]));
       if (label_count[2] > 1 || label_first_return[2] >= 0)
-        fail($sformatf("full queue, round %0d: port 0 took %0d requests behind the fifth and returned one at edge %0d",
+        fail($sformatf("full queue, round %0d: port 0 took %0d requests behind it and returned one at edge %0d",
                        round, label_count[2], label_first_return[2]));
-      if (reads_in_flight.exists(fifth[39:6]) && reads_in_flight[fifth[39:6]] > 0)
-        fail($sformatf("full queue, round %0d: the fifth line was read while four misses held the queue", round));
+      if (reads_in_flight.exists(next[39:6]) && reads_in_flight[next[39:6]] > 0)
+        fail($sformatf("full queue, round %0d: its line was read while the held misses filled the queue", round));
       if (label_return_bytes[3] != 48)
         fail($sformatf("full queue, round %0d: port 1 returned %0d of 48 bytes beside the held port", round,
                        label_return_bytes[3]));
@@ -3481,6 +3587,49 @@ module scache_tb;
              longest, LATE_BEAT_BOUND, label_max_latency[4]);
   endtask
 
+  // The AXI master sends writes of STATUS and reads of ID back to back while rst_n falls before clk edges that
+  // are clk_axi edges and before ones that are not, on both sides of the bench's sample. The register block
+  // must take none of them from the third clk edge, which check_reset_outputs judges in every cycle.
+  int axi_fall_points[4] = '{30, 85, 130, 185};
+
+  task automatic test_axi_core_resets();
+    axi_op_t op;
+    int met[4];
+    met = '{0, 0, 0, 0};
+    axi_w_delay_max = 0;
+    // A write and a read take five clk_axi edges, so five starting offsets put a transfer on the first closed
+    // edge of every fall point at least once.
+    /*verilator unroll_disable*/ for (int round = 0; round < 20; round++) begin
+      int offers;
+      /*verilator unroll_disable*/ for (int i = 0; i < 6; i++) begin
+        op = '{write: 1'(i % 2 == 0), addr: i % 2 == 0 ? REG_STATUS : REG_ID, data: 32'h0, strb: 4'hF,
+               id: 16'(axi_next_id)};
+        axi_next_id++;
+        axi_queue.push_back(op);
+      end
+      offers = axi_offers_at_core_reset;
+      step(4 + 2 * (round / 4));
+      @(posedge clk_axi);
+      #(period_ns * real'(axi_fall_points[round % 4]) / 100.0);
+      want_rst_n = 1'b0;
+      rst_n = 1'b0;
+      step(20);
+      want_rst_n = 1'b1;
+      while (axi_busy || axi_queue.size() > 0) step();
+      axi_done.delete();
+      if (axi_offers_at_core_reset != offers) met[round % 4]++;
+    end
+    axi_w_delay_max = 2;
+    $display("AXI through core resets: transfers offered at the first closed clk_axi edge in %0d, %0d, %0d and %0d of 5 resets",
+             met[0], met[1], met[2], met[3]);
+    /*verilator unroll_disable*/ for (int point = 0; point < 4; point++)
+      if (met[point] == 0)
+        fail($sformatf("no core reset falling %0d hundredths of a period after a clk_axi edge met an AXI transfer",
+                       axi_fall_points[point]));
+    step(8);
+    check_registers("after AXI traffic through core resets");
+  endtask
+
   // Each reset input falls, and later rises, at points between the edges of the
   // clocks while both ports and the register block are busy. No output may move
   // between edges and no sweep may start. The edge rules of the fall and of the
@@ -3561,6 +3710,67 @@ module scache_tb;
     watch_domains = 1'b0;
   endtask
 
+  // With k loads of one bank waiting for fills that L2 holds back, a hit stream to the same bank on one port must
+  // be taken in every cycle while the store queue has room for three more requests: the one in S2, the one
+  // launched in the cycle and the next. At most four lines miss at once, so the k loads share four lines.
+  // The case needs STORE_QUEUE_DEPTH 12, which only the build with tests/queue_depth_12.sv sets.
+  localparam int QUEUE_ROOM_DEPTH = 12;
+  localparam int QUEUE_ROOM_HITS = 75;
+
+  task automatic test_queue_room();
+    int bank;
+    bank = 2;
+    /*verilator unroll_disable*/ for (int t = 1; t <= 2; t++) begin
+      push(0, OP_LOAD32, la(t, 14, bank));
+      push(0, OP_LOAD32, la(t, 14, bank) + 32);
+    end
+    push(1, OP_LOAD32, la(1, 14, 5));
+    drain();
+
+    /*verilator unroll_disable*/ for (int waiting = QUEUE_ROOM_DEPTH - 3; waiting < QUEUE_ROOM_DEPTH; waiting++) begin
+      logic [39:0] held[4];
+      int lines_read;
+      int round;
+      round = waiting - (QUEUE_ROOM_DEPTH - 3);
+      clear_labels();
+      /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
+        held[k] = la(20 + 4 * round + k, 4 * round + k, bank);
+        l2_hold_line[held[k][39:6]] = 1'b1;
+      end
+      /*verilator unroll_disable*/ for (int i = 0; i < waiting; i++) push(1, OP_LOAD8, held[i % 4] + 40'(8 * (i / 4)), '0, '0, -1, 2);
+
+      // While depth - k is 2 or more the bank takes every held load, so a hit that port 1 sends to bank 5
+      // behind them returns. At the delivered depth the port holds them back, which shows whether the depth was set.
+      push(1, OP_LOAD8, la(1, 14, 5), '0, '0, -1, 3);
+      lines_read = 0;
+      for (int i = 0; i < 200 && (lines_read < 4 || label_count[2] < waiting || label_first_return[3] < 0); i++) begin
+        step();
+        lines_read = 0;
+        /*verilator unroll_disable*/ for (int k = 0; k < 4; k++)
+          if (reads_in_flight.exists(held[k][39:6]) && reads_in_flight[held[k][39:6]] > 0) lines_read++;
+      end
+      if (label_count[2] != waiting || lines_read != 4)
+        fail($sformatf("queue room: %0d of %0d held loads taken and %0d of 4 lines read, so the depth is not %0d",
+                       label_count[2], waiting, lines_read, QUEUE_ROOM_DEPTH));
+      else if (QUEUE_ROOM_DEPTH - waiting >= 2 && label_first_return[3] < 0)
+        fail($sformatf("queue room: port 1 still holds one of its %0d held loads, so bank 2 took fewer", waiting));
+
+      // With more loads waiting the bank may close, and the stream then waits for L2, so the fills are
+      // released after a fixed time rather than once the stream has been taken.
+      for (int i = 0; i < QUEUE_ROOM_HITS; i++) push(0, OP_LOAD8, la(1 + i % 2, 14, bank) + 40'(8 * ((i / 2) % 8)), '0, '0, -1, 1);
+      step(QUEUE_ROOM_HITS + 12);
+      if (label_first_return[2] >= 0) fail($sformatf("queue room: a held load returned at edge %0d", label_first_return[2]));
+      l2_hold_line.delete();
+      drain();
+      if (label_latencies[2].size() != waiting)
+        fail($sformatf("queue room: %0d of %0d held loads returned", label_latencies[2].size(), waiting));
+      $display("queue room with %0d loads waiting: hits taken at edges %0d to %0d, %0d hits, longest %0d cycles",
+               waiting, label_first_accept[1], label_last_accept[1], label_count[1], label_max_latency[1]);
+      if (QUEUE_ROOM_DEPTH - waiting >= 3)
+        check_hit_stream(1, QUEUE_ROOM_HITS, $sformatf("hits beside %0d loads waiting for L2", waiting));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Clocks, the cycle engine and the run
 
@@ -3629,7 +3839,7 @@ module scache_tb;
       end
       serve();
     join_none
-    if (test_name == "resets" || test_name == "reset_phases") begin
+    if (test_name == "resets" || test_name == "reset_phases" || test_name == "axi_core_resets") begin
       judge_release = 1'b1;
       fork
         watch_outputs();
@@ -3657,6 +3867,8 @@ module scache_tb;
       "clean_victims": test_clean_victims();
       "full_queue": test_full_queue();
       "reset_phases": test_reset_phases();
+      "axi_core_resets": test_axi_core_resets();
+      "queue_room": test_queue_room();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();

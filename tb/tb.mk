@@ -1,4 +1,4 @@
-# Testbench runs: the twelve runs built as sign-off builds them, and a short four-state run
+# Testbench runs: the twelve runs built as sign-off builds them, a short four-state run and a depth-12 build
 
 TB_BUILD := build/tb
 TB_SOURCES = $(wildcard rtl/memory/*.sv) $(wildcard rtl/*.sv) tb/cells/kit_cells.sv tb/scache_tb.sv
@@ -9,7 +9,7 @@ TB_RUNS := test=smoke test=hits test=stores test=atomics test=ordering test=miss
 TB_FOUR_STATE_RUNS := test=smoke test=resets
 TB_FAULTS := $(TB_BUILD)/faults
 
-.PHONY: bench bench-four-state bench-cases bench-dirty-reads bench-faults
+.PHONY: bench bench-four-state bench-cases bench-dirty-reads bench-faults bench-queue-depth
 
 # Sign-off splits the generated C++ the same way, which is where a build problem of the bench shows.
 # $(call tb_build,DIR,SOURCES)
@@ -49,6 +49,26 @@ $(TB_BUILD)/dirty_reads/verilator/scache_tb: $(TB_SOURCES) tests/dirty_read_chec
 
 bench-dirty-reads: $(TB_BUILD)/dirty_reads/verilator/scache_tb $(TB_CASES)
 	@$(call tb_runs,$<,$(TB_BUILD)/dirty_reads)
+
+# The queue_room run needs STORE_QUEUE_DEPTH 12 in every bank, and sign-off's bench sets no parameter, so it
+# has a build of its own with the defparams of tests/queue_depth_12.sv. Verilator refuses a defparam that
+# reaches more than one level down, so this build goes through $(VERILATE), which takes the same options.
+TB_QUEUE_DEPTH := $(TB_BUILD)/queue_depth
+
+$(TB_QUEUE_DEPTH)/build/scache_tb: $(TB_SOURCES) tests/queue_depth_12.sv
+	mkdir -p $(TB_QUEUE_DEPTH)
+	$(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique -j $(TB_THREADS) --top-module queue_depth_12 \
+	    --Mdir $(TB_QUEUE_DEPTH)/build -o scache_tb $(TB_SOURCES) tests/queue_depth_12.sv \
+	    > $(TB_QUEUE_DEPTH)/build.log 2>&1 || { grep -m 20 -E "%Error|error:" $(TB_QUEUE_DEPTH)/build.log; exit 1; }
+
+bench-queue-depth: $(TB_QUEUE_DEPTH)/build/scache_tb
+	@log=$(TB_QUEUE_DEPTH)/queue_room.log; \
+	$< +test=queue_room +period_ns=1 > $$log 2>&1 || true; \
+	grep "^queue room" $$log || true; \
+	if grep -q "^BENCH PASS$$" $$log && ! grep -q -E "BENCH FAIL|%Error|ERROR" $$log; then \
+	    echo "test=queue_room at STORE_QUEUE_DEPTH 12: PASS"; \
+	else echo "test=queue_room at STORE_QUEUE_DEPTH 12: FAIL"; grep -m 5 "ERROR" $$log || true; exit 1; fi
 
 # Each fault is an edit of a copy of the RTL that must fail the smoke run with its own line.
 # $(call tb_fault,NAME,FILE,EXTRA_SOURCES,PATTERN)
