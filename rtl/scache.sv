@@ -86,24 +86,34 @@ module scache (
   scache_reset_sync u_core_reset_sync (
     .clk         (clk),
     .rst_async_n (rst_n),
-    .rst_sync_n  (core_rst_n)
+    .rst_sync_n  (core_rst_n),
+    .rst_early_n ()
   );
 
   scache_reset_sync u_axi_reset_sync (
     .clk         (clk_axi),
     .rst_async_n (rst_axi_n),
-    .rst_sync_n  (axi_rst_n)
+    .rst_sync_n  (axi_rst_n),
+    .rst_early_n ()
   );
 
   // The AXI handshakes also stop for the core reset. A copy of rst_n synchronized to clk_axi does that, so the
-  // AXI ready outputs depend on clk_axi flops alone and rise on a clk_axi edge.
+  // AXI ready outputs depend on clk_axi flops alone and rise on a clk_axi edge. The copy's early stage closes the
+  // port at the first clk_axi edge after rst_n falls, which is clk edge e1 or e2, so no handshake lands at e3
+  // or later, when the core is in reset. The last stage keeps the port closed until four clk_axi edges after
+  // rst_n rises, when the core has left its reset.
   logic core_rst_axi_n;
+  logic core_rst_axi_late_n;
+  logic core_rst_axi_early_n;
 
   scache_reset_sync u_core_reset_sync_axi (
     .clk         (clk_axi),
     .rst_async_n (rst_n),
-    .rst_sync_n  (core_rst_axi_n)
+    .rst_sync_n  (core_rst_axi_late_n),
+    .rst_early_n (core_rst_axi_early_n)
   );
+
+  assign core_rst_axi_n = core_rst_axi_late_n & core_rst_axi_early_n;
 
   assign scan_out[71:64] = 8'd0;
 

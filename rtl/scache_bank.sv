@@ -2,9 +2,10 @@
 // byte macro. A slot from the top is registered at S3; in S4 its tags are compared while the data macro read is
 // launched, and a load that hits returns from the S6 register three edges after S3. Stores, atomics and loads
 // that must wait go to the store queue and use the macros in the cycles that the pipeline leaves free; misses
-// fetch their line through the miss queue, and late beats wait at S6 until the top grants them a return slot.
+// fetch their line through the miss queue, and late beats wait at S6 for a return slot of their port: the slot
+// of a later request that takes a queue entry, or a grant of the top.
 module scache_bank #(
-  parameter int STORE_QUEUE_DEPTH = 4,
+  parameter int STORE_QUEUE_DEPTH = 5,
   parameter int BANK_SCAN_CHAINS = 8
 ) (
   input  logic                        clk,
@@ -66,6 +67,8 @@ module scache_bank #(
   localparam logic [1:0] ENTRY_READY = 2'd2;
   localparam logic [4:0] OP_SWAP64 = 5'h06;
   localparam int HOLE_WAIT = 3;
+  localparam int SKID_ENTRIES = 4;
+  localparam int SKID_BITS = $clog2(SKID_ENTRIES);
 
   // The layout flow stitches the chains.
   assign scan_out = '0;
@@ -204,7 +207,7 @@ module scache_bank #(
   logic [6:0]            beat_dest;
   logic [4:0]            beat_align;
   logic [255:0]          beat_data;
-  logic [1:0]            skid_count;
+  logic [SKID_BITS:0]    skid_count;
 
   // write-back
   logic [1:0]            sweep_count;
@@ -500,7 +503,7 @@ module scache_bank #(
   end
 
   always_comb begin
-    late_credit = (2'(skid_count) + 2'(engine_late[0]) + 2'(engine_late[1])) <= 2'd1;
+    late_credit = (4'(skid_count) + 4'(engine_late[0]) + 4'(engine_late[1]) - 4'(beat_valid)) < 4'(SKID_ENTRIES);
     line_go = line_request && !(|claim) && !(line_sweep && slot_fill);
     write_go = !line_go && write_valid && !claim[write_half] && !slot_fill;
   end
@@ -648,6 +651,22 @@ module scache_bank #(
     .busy              (writeback_busy)
   );
 
+  // Return slots on their way to S5: the S4 slot's next, and the S3 slot's once it has been decided. A
+  // request that takes a queue entry leaves its return slot free, so it carries a late beat of its port.
+  logic [1:0] slot_in_s4;
+  logic [1:0] slot_in_s3;
+  logic [1:0] covered_one;
+  logic [1:0] covered_two;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      slot_in_s4[port] = s4_grant && (s4_port == 1'(port));
+      slot_in_s3[port] = (slot_grant || enqueue) && (s3_port == 1'(port));
+    end
+    covered_one = slot_in_s4 ^ slot_in_s3;
+    covered_two = slot_in_s4 & slot_in_s3;
+  end
+
   // late beat of the engine, inserted in the skid from its S5 row (a load) or its old row (an atomic)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -676,7 +695,9 @@ module scache_bank #(
     end
   end
 
-  scache_bank_late_skid u_late_skid (
+  scache_bank_late_skid #(
+    .ENTRIES (SKID_ENTRIES)
+  ) u_late_skid (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -688,6 +709,8 @@ module scache_bank #(
     .insert_data  (engine_load[1] ? s5_row[engine_half[1]] : old_row),
     .grant        (s5_grant),
     .grant_port   (s5_port),
+    .covered_one  (covered_one),
+    .covered_two  (covered_two),
     .beat_valid   (beat_valid),
     .beat_wave    (beat_wave),
     .beat_dest    (beat_dest),
@@ -706,7 +729,8 @@ module scache_bank #(
       s5_grant <= 1'b0;
     end else begin
       s4_on_time <= on_time;
-      s4_grant <= slot_grant;
+      // a request that enqueues returns nothing on time, so its slot takes a late beat
+      s4_grant <= slot_grant || enqueue;
       s5_on_time <= s4_on_time;
       s5_grant <= s4_grant;
     end
@@ -805,21 +829,27 @@ module scache_bank #(
     rsp_data <= aligned;
   end
 
-  // Ready: room in the store queue and the sweep queue for every slot that can still arrive, counting the one
-  // in S3, the one in the top's S2 register, the launch that the present ready allows and the next one, less
-  // the entries that leave in this cycle. The S2 slot only selects between two sums taken from flops, to keep
-  // the input path short. Ready is also dropped for one cycle when the engine has been kept from the macros
-  // for HOLE_WAIT cycles, so that a steady load stream cannot starve stores, replays, evictions and retries
-  // (a retry only takes a slot after a low ready).
+  // Ready: room in the store queue and the sweep queue for every slot that can still take an entry: the S3
+  // slot if it enqueues, the one in the top's S2 register, the launch that the present ready allows and the
+  // next one, less the entries that leave in this cycle. An S3 load that hits takes no entry, so it reserves
+  // none. The S3 decision and the S2 slot only select between compares of a sum taken from flops, to keep
+  // the tag compare and the input path short. Ready is also dropped for one cycle when the engine has been
+  // kept from the macros for HOLE_WAIT cycles, so that a steady load stream cannot starve stores, replays,
+  // evictions and retries (a retry only takes a slot after a low ready).
   always_comb begin
     engine_wants = line_request || write_valid || queue_wants || (retry_valid && !miss_full);
     engine_moved = line_go || write_go || entry_go || retry_load;
     hole = hole_count == 2'(HOLE_WAIT);
-    queue_need = (INDEX_BITS + 2)'(queue_count) + (INDEX_BITS + 2)'(slot_request) + (INDEX_BITS + 2)'(req_ready)
+    queue_need = (INDEX_BITS + 2)'(queue_count) + (INDEX_BITS + 2)'(req_ready)
                  + 1'b1 - (INDEX_BITS + 2)'(write_go) - (INDEX_BITS + 2)'(entry_go && issue_load);
     sweep_need = 3'(sweep_count) + 3'(slot_sweep) + 3'(req_ready) + 1'b1;
-    queue_room = int'(queue_need) <= STORE_QUEUE_DEPTH;
-    queue_room_less = int'(queue_need) < STORE_QUEUE_DEPTH;
+    if (enqueue) begin
+      queue_room = int'(queue_need) < STORE_QUEUE_DEPTH;
+      queue_room_less = int'(queue_need) < STORE_QUEUE_DEPTH - 1;
+    end else begin
+      queue_room = int'(queue_need) <= STORE_QUEUE_DEPTH;
+      queue_room_less = int'(queue_need) < STORE_QUEUE_DEPTH;
+    end
     sweep_room = sweep_need <= 3'd2;
     sweep_room_less = sweep_need < 3'd2;
   end
@@ -846,7 +876,7 @@ module scache_bank #(
       end
       idle <= !(req_valid || s3_valid || s3_retry || s4_on_time || s4_grant || s5_on_time || s5_grant
                 || (|engine_late) || rsp_valid || done_valid || (queue_count != '0) || miss_busy
-                || (skid_count != 2'd0) || writeback_busy || rmw_busy);
+                || (skid_count != '0) || writeback_busy || rmw_busy);
     end
   end
 

@@ -1,96 +1,134 @@
-// Two-entry skid of late beats at S6. A grant takes the oldest beat of its port.
-module scache_bank_late_skid (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+// Skid of late beats at S6, shared by both ports. A grant takes the oldest beat of its port, which an age
+// matrix finds, and a new beat takes the lowest entry that is free after this cycle's grant.
+module scache_bank_late_skid #(
+  parameter int ENTRIES = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
 
-  input  logic         insert,
-  input  logic         insert_port,
-  input  logic [4:0]   insert_wave,
-  input  logic [6:0]   insert_dest,
-  input  logic [4:0]   insert_align,
-  input  logic [255:0] insert_data,
+  input  logic                       insert,
+  input  logic                       insert_port,
+  input  logic [4:0]                 insert_wave,
+  input  logic [6:0]                 insert_dest,
+  input  logic [4:0]                 insert_align,
+  input  logic [255:0]               insert_data,
 
-  input  logic         grant,
-  input  logic         grant_port,
-  output logic         beat_valid,
-  output logic [4:0]   beat_wave,
-  output logic [6:0]   beat_dest,
-  output logic [4:0]   beat_align,
-  output logic [255:0] beat_data,
+  input  logic                       grant,
+  input  logic                       grant_port,
+  input  logic [1:0]                 covered_one,
+  input  logic [1:0]                 covered_two,
+  output logic                       beat_valid,
+  output logic [4:0]                 beat_wave,
+  output logic [6:0]                 beat_dest,
+  output logic [4:0]                 beat_align,
+  output logic [255:0]               beat_data,
 
-  output logic [1:0]   count,
-  output logic [1:0]   late_valid
+  output logic [$clog2(ENTRIES):0]   count,
+  output logic [1:0]                 late_valid
 );
 
-  logic [1:0]   entry_valid;
-  logic [1:0]   entry_port;
-  logic         older;
-  logic [4:0]   entry_wave [2];
-  logic [6:0]   entry_dest [2];
-  logic [4:0]   entry_align [2];
-  logic [255:0] entry_data [2];
+  localparam int COUNT_BITS = $clog2(ENTRIES) + 1;
 
-  logic [1:0]   match;
-  logic         chosen;
-  logic [1:0]   remove;
-  logic         target;
-  logic [1:0]   valid_next;
-  logic [1:0]   port_next;
-  logic         older_next;
+  logic [ENTRIES-1:0]               entry_valid;
+  logic [ENTRIES-1:0]               entry_port;
+  logic [ENTRIES-1:0][ENTRIES-1:0]  entry_before;
+  logic [4:0]                       entry_wave [ENTRIES];
+  logic [6:0]                       entry_dest [ENTRIES];
+  logic [4:0]                       entry_align [ENTRIES];
+  logic [255:0]                     entry_data [ENTRIES];
+
+  logic [ENTRIES-1:0]               match;
+  logic [ENTRIES-1:0]               oldest;
+  logic [ENTRIES-1:0]               remove;
+  logic [ENTRIES-1:0]               valid_next;
+  logic [ENTRIES-1:0]               port_next;
+  logic [ENTRIES-1:0]               target;
+  logic [1:0][COUNT_BITS-1:0]       port_beats;
+  logic [1:0]                       show_next;
 
   // grant choice
   always_comb begin
-    match[0] = entry_valid[0] && (entry_port[0] == grant_port);
-    match[1] = entry_valid[1] && (entry_port[1] == grant_port);
-    chosen = match[older] ? older : !older;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      match[entry] = entry_valid[entry] && (entry_port[entry] == grant_port);
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      oldest[entry] = match[entry] && !(|(match & entry_before[entry]));
+    end
     beat_valid = grant && (|match);
-    beat_wave = entry_wave[chosen];
-    beat_dest = entry_dest[chosen];
-    beat_align = entry_align[chosen];
-    beat_data = entry_data[chosen];
-    remove = '0;
-    if (beat_valid) begin
-      remove[chosen] = 1'b1;
+    remove = beat_valid ? oldest : '0;
+    beat_wave = '0;
+    beat_dest = '0;
+    beat_align = '0;
+    beat_data = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      beat_wave = beat_wave | (entry_wave[entry] & {5{oldest[entry]}});
+      beat_dest = beat_dest | (entry_dest[entry] & {7{oldest[entry]}});
+      beat_align = beat_align | (entry_align[entry] & {5{oldest[entry]}});
+      beat_data = beat_data | (entry_data[entry] & {256{oldest[entry]}});
     end
   end
 
-  // The credit check at issue keeps one entry free for every beat in flight, so an insert never waits for
-  // the removal in the same cycle.
+  // The credit check at issue keeps one entry free for every beat in flight, counting a beat that leaves in
+  // the cycle of the check, so an insert may take the entry that a grant frees in the same cycle.
   always_comb begin
-    target = entry_valid[0];
     valid_next = entry_valid & ~remove;
+    target = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!valid_next[entry]) begin
+        target = ENTRIES'(1) << entry;
+      end
+    end
+    if (!insert) begin
+      target = '0;
+    end
     port_next = entry_port;
-    if (insert) begin
-      valid_next[target] = 1'b1;
-      port_next[target] = insert_port;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (target[entry]) begin
+        port_next[entry] = insert_port;
+      end
     end
-    older_next = older;
-    if (insert) begin
-      older_next = valid_next[!target] ? !target : target;
-    end else if (remove[older]) begin
-      older_next = !older;
+    valid_next = valid_next | target;
+    count = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      count = count + COUNT_BITS'(entry_valid[entry]);
     end
-    count = 2'(entry_valid[0]) + 2'(entry_valid[1]);
   end
 
+  // A port's beats are shown to the top only beyond those that slots already in the bank will take
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      port_beats[port] = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        port_beats[port] = port_beats[port] + COUNT_BITS'(valid_next[entry] && (port_next[entry] == 1'(port)));
+      end
+      show_next[port] = port_beats[port] > (COUNT_BITS'(covered_one[port]) + COUNT_BITS'({covered_two[port], 1'b0}));
+    end
+  end
+
+  // A new entry is younger than every entry still valid after this cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_port <= '0;
-      older <= 1'b0;
+      entry_before <= '0;
       late_valid <= '0;
     end else begin
       entry_valid <= valid_next;
       entry_port <= port_next;
-      older <= older_next;
-      late_valid[0] <= (valid_next[0] && !port_next[0]) || (valid_next[1] && !port_next[1]);
-      late_valid[1] <= (valid_next[0] && port_next[0]) || (valid_next[1] && port_next[1]);
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (target[entry]) begin
+          entry_before[entry] <= entry_valid & ~remove;
+        end else begin
+          entry_before[entry] <= entry_before[entry] & ~target;
+        end
+      end
+      late_valid <= show_next;
     end
   end
 
   // beat payload
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic         entry_clk;
     logic [4:0]   wave;
     logic [6:0]   dest;
@@ -99,7 +137,7 @@ module scache_bank_late_skid (
 
     scache_clock_gate u_gate (
       .clk       (clk),
-      .enable    (insert && (target == 1'(entry))),
+      .enable    (target[entry]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

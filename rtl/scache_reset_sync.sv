@@ -1,13 +1,14 @@
 // Reset synchronizer: two flops that assert asynchronously and release after two edges of clk, then two plain
 // flops, so that the domain sees the reset assert at an edge too. The synchronous resets and the ready gating of
 // the domain take the last stage. Assertion reaches them two edges after the reset input falls, and release four
-// edges after it rises.
+// edges after it rises. rst_early_n is the first plain stage, one edge ahead of the last in both directions.
 // The first two are reset flops of the kit and stay off the scan chains, since the kit's scan flops have no reset
 // pin; the last two are ordinary flops.
 module scache_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_early_n
 );
 
   logic stage1_qn;
@@ -38,5 +39,6 @@ module scache_reset_sync (
   end
 
   assign rst_sync_n = hold[1];
+  assign rst_early_n = hold[0];
 
 endmodule
