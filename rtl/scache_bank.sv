@@ -67,8 +67,6 @@ module scache_bank #(
   localparam logic [1:0] ENTRY_READY = 2'd2;
   localparam logic [4:0] OP_SWAP64 = 5'h06;
   localparam int HOLE_WAIT = 3;
-  localparam int SKID_ENTRIES = 4;
-  localparam int SKID_BITS = $clog2(SKID_ENTRIES);
 
   // The layout flow stitches the chains.
   assign scan_out = '0;
@@ -207,7 +205,9 @@ module scache_bank #(
   logic [6:0]            beat_dest;
   logic [4:0]            beat_align;
   logic [255:0]          beat_data;
-  logic [SKID_BITS:0]    skid_count;
+  logic [2:0]            skid_count;
+  logic [1:0]            skid_wide_count;
+  logic                  skid_wide_leaving;
 
   // write-back
   logic [1:0]            sweep_count;
@@ -247,6 +247,7 @@ module scache_bank #(
   logic [1:0]            claim_fill;
   logic [1:0]            claim;
   logic                  late_credit;
+  logic                  wide_credit;
   logic                  line_go;
   logic                  write_go;
   logic [5:0]            engine_row;
@@ -471,6 +472,7 @@ module scache_bank #(
     .half_busy           (claim),
     .engine_free         (!line_go && !write_go),
     .late_credit         (late_credit),
+    .wide_credit         (wide_credit),
     .buffer_free         (buffer_free),
     .wants               (queue_wants),
     .issue               (entry_go),
@@ -503,7 +505,8 @@ module scache_bank #(
   end
 
   always_comb begin
-    late_credit = (4'(skid_count) + 4'(engine_late[0]) + 4'(engine_late[1]) - 4'(beat_valid)) < 4'(SKID_ENTRIES);
+    late_credit = (3'(skid_count) + 3'(engine_late[0]) + 3'(engine_late[1]) - 3'(beat_valid)) < 3'd4;
+    wide_credit = (3'(skid_wide_count) + 3'(engine_late[0]) + 3'(engine_late[1]) - 3'(skid_wide_leaving)) < 3'd2;
     line_go = line_request && !(|claim) && !(line_sweep && slot_fill);
     write_go = !line_go && write_valid && !claim[write_half] && !slot_fill;
   end
@@ -695,9 +698,7 @@ module scache_bank #(
     end
   end
 
-  scache_bank_late_skid #(
-    .ENTRIES (SKID_ENTRIES)
-  ) u_late_skid (
+  scache_bank_late_skid u_late_skid (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -717,6 +718,8 @@ module scache_bank #(
     .beat_align   (beat_align),
     .beat_data    (beat_data),
     .count        (skid_count),
+    .wide_count   (skid_wide_count),
+    .wide_leaving (skid_wide_leaving),
     .late_valid   (late_valid)
   );
 

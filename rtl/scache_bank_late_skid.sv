@@ -1,51 +1,58 @@
-// Skid of late beats at S6, shared by both ports. A grant takes the oldest beat of its port, which an age
-// matrix finds, and a new beat takes the lowest entry that is free after this cycle's grant.
-module scache_bank_late_skid #(
-  parameter int ENTRIES = 4
-) (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       scan_en,
+// Skid of late beats at S6, shared by both ports. Entries 0 and 1 hold a whole half-line row, and entries 2
+// and 3 only the doubleword that a beat of 4 or 8 bytes returns, which is every atomic's. A grant takes the
+// oldest beat of its port, which an age matrix finds. A new beat takes an entry that is free after this
+// cycle's grant, a narrow one first when the beat fits.
+module scache_bank_late_skid (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
 
-  input  logic                       insert,
-  input  logic                       insert_port,
-  input  logic [4:0]                 insert_wave,
-  input  logic [6:0]                 insert_dest,
-  input  logic [4:0]                 insert_align,
-  input  logic [255:0]               insert_data,
+  input  logic         insert,
+  input  logic         insert_port,
+  input  logic [4:0]   insert_wave,
+  input  logic [6:0]   insert_dest,
+  input  logic [4:0]   insert_align,
+  input  logic [255:0] insert_data,
 
-  input  logic                       grant,
-  input  logic                       grant_port,
-  input  logic [1:0]                 covered_one,
-  input  logic [1:0]                 covered_two,
-  output logic                       beat_valid,
-  output logic [4:0]                 beat_wave,
-  output logic [6:0]                 beat_dest,
-  output logic [4:0]                 beat_align,
-  output logic [255:0]               beat_data,
+  input  logic         grant,
+  input  logic         grant_port,
+  input  logic [1:0]   covered_one,
+  input  logic [1:0]   covered_two,
+  output logic         beat_valid,
+  output logic [4:0]   beat_wave,
+  output logic [6:0]   beat_dest,
+  output logic [4:0]   beat_align,
+  output logic [255:0] beat_data,
 
-  output logic [$clog2(ENTRIES):0]   count,
-  output logic [1:0]                 late_valid
+  output logic [2:0]   count,
+  output logic [1:0]   wide_count,
+  output logic         wide_leaving,
+  output logic [1:0]   late_valid
 );
 
-  localparam int COUNT_BITS = $clog2(ENTRIES) + 1;
+  localparam int ENTRIES = 4;
+  localparam int WIDE = 2;
 
-  logic [ENTRIES-1:0]               entry_valid;
-  logic [ENTRIES-1:0]               entry_port;
-  logic [ENTRIES-1:0][ENTRIES-1:0]  entry_before;
-  logic [4:0]                       entry_wave [ENTRIES];
-  logic [6:0]                       entry_dest [ENTRIES];
-  logic [4:0]                       entry_align [ENTRIES];
-  logic [255:0]                     entry_data [ENTRIES];
+  logic [ENTRIES-1:0]              entry_valid;
+  logic [ENTRIES-1:0]              entry_port;
+  logic [ENTRIES-1:0][ENTRIES-1:0] entry_before;
+  logic [4:0]                      entry_wave [ENTRIES];
+  logic [6:0]                      entry_dest [ENTRIES];
+  logic [4:0]                      entry_align [ENTRIES];
+  logic [255:0]                    entry_data [ENTRIES];
 
-  logic [ENTRIES-1:0]               match;
-  logic [ENTRIES-1:0]               oldest;
-  logic [ENTRIES-1:0]               remove;
-  logic [ENTRIES-1:0]               valid_next;
-  logic [ENTRIES-1:0]               port_next;
-  logic [ENTRIES-1:0]               target;
-  logic [1:0][COUNT_BITS-1:0]       port_beats;
-  logic [1:0]                       show_next;
+  logic [ENTRIES-1:0]              match;
+  logic [ENTRIES-1:0]              oldest;
+  logic [ENTRIES-1:0]              remove;
+  logic [ENTRIES-1:0]              free;
+  logic [ENTRIES-1:0]              valid_next;
+  logic [ENTRIES-1:0]              port_next;
+  logic [ENTRIES-1:0]              target;
+  logic                            insert_narrow;
+  logic [4:0]                      narrow_align;
+  logic [63:0]                     narrow_data;
+  logic [1:0][2:0]                 port_beats;
+  logic [1:0]                      show_next;
 
   // grant choice
   always_comb begin
@@ -67,32 +74,50 @@ module scache_bank_late_skid #(
       beat_align = beat_align | (entry_align[entry] & {5{oldest[entry]}});
       beat_data = beat_data | (entry_data[entry] & {256{oldest[entry]}});
     end
+    wide_leaving = |remove[WIDE-1:0];
   end
 
-  // The credit check at issue keeps one entry free for every beat in flight, counting a beat that leaves in
-  // the cycle of the check, so an insert may take the entry that a grant frees in the same cycle.
+  // The credit checks at issue keep an entry free for every beat in flight, and a wide one for every beat in
+  // flight ahead of a wide beat, counting a beat that leaves in the cycle of the check. An insert may
+  // therefore take the entry that a grant frees in the same cycle.
   always_comb begin
-    valid_next = entry_valid & ~remove;
+    free = entry_valid & ~remove;
+    free = ~free;
+    insert_narrow = !insert_align[4];
     target = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (!valid_next[entry]) begin
+    for (int entry = WIDE - 1; entry >= 0; entry--) begin
+      if (free[entry]) begin
         target = ENTRIES'(1) << entry;
+      end
+    end
+    if (insert_narrow) begin
+      for (int entry = ENTRIES - 1; entry >= WIDE; entry--) begin
+        if (free[entry]) begin
+          target = ENTRIES'(1) << entry;
+        end
       end
     end
     if (!insert) begin
       target = '0;
     end
+    valid_next = (entry_valid & ~remove) | target;
     port_next = entry_port;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (target[entry]) begin
         port_next[entry] = insert_port;
       end
     end
-    valid_next = valid_next | target;
     count = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      count = count + COUNT_BITS'(entry_valid[entry]);
+      count = count + 3'(entry_valid[entry]);
     end
+    wide_count = 2'(entry_valid[0]) + 2'(entry_valid[1]);
+  end
+
+  // A narrow entry keeps the doubleword that the beat's word falls in, so its word moves to doubleword 0
+  always_comb begin
+    narrow_data = insert_data[64*insert_align[2:1] +: 64];
+    narrow_align = {insert_align[4:3], 2'd0, insert_align[0]};
   end
 
   // A port's beats are shown to the top only beyond those that slots already in the bank will take
@@ -100,9 +125,9 @@ module scache_bank_late_skid #(
     for (int port = 0; port < 2; port++) begin
       port_beats[port] = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        port_beats[port] = port_beats[port] + COUNT_BITS'(valid_next[entry] && (port_next[entry] == 1'(port)));
+        port_beats[port] = port_beats[port] + 3'(valid_next[entry] && (port_next[entry] == 1'(port)));
       end
-      show_next[port] = port_beats[port] > (COUNT_BITS'(covered_one[port]) + COUNT_BITS'({covered_two[port], 1'b0}));
+      show_next[port] = port_beats[port] > (3'(covered_one[port]) + 3'({covered_two[port], 1'b0}));
     end
   end
 
@@ -129,11 +154,10 @@ module scache_bank_late_skid #(
 
   // beat payload
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic         entry_clk;
-    logic [4:0]   wave;
-    logic [6:0]   dest;
-    logic [4:0]   align;
-    logic [255:0] data;
+    logic       entry_clk;
+    logic [4:0] wave;
+    logic [6:0] dest;
+    logic [4:0] align;
 
     scache_clock_gate u_gate (
       .clk       (clk),
@@ -142,17 +166,33 @@ module scache_bank_late_skid #(
       .gated_clk (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      wave <= insert_wave;
-      dest <= insert_dest;
-      align <= insert_align;
-      data <= insert_data;
+    if (entry < WIDE) begin : g_wide
+      logic [255:0] data;
+
+      always_ff @(posedge entry_clk) begin
+        wave <= insert_wave;
+        dest <= insert_dest;
+        align <= insert_align;
+        data <= insert_data;
+      end
+
+      assign entry_data[entry] = data;
+    end else begin : g_narrow
+      logic [63:0] data;
+
+      always_ff @(posedge entry_clk) begin
+        wave <= insert_wave;
+        dest <= insert_dest;
+        align <= narrow_align;
+        data <= narrow_data;
+      end
+
+      assign entry_data[entry] = {192'd0, data};
     end
 
     assign entry_wave[entry] = wave;
     assign entry_dest[entry] = dest;
     assign entry_align[entry] = align;
-    assign entry_data[entry] = data;
   end
 
 endmodule

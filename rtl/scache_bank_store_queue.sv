@@ -52,6 +52,7 @@ module scache_bank_store_queue #(
   input  logic [1:0]            half_busy,
   input  logic                  engine_free,
   input  logic                  late_credit,
+  input  logic                  wide_credit,
   input  logic                  buffer_free,
   output logic                  wants,
   output logic                  issue,
@@ -96,6 +97,7 @@ module scache_bank_store_queue #(
   logic [INDEX_BITS-1:0] pick_index [2];
   logic [1:0]            pick_load;
   logic [1:0]            pick_atomic;
+  logic [1:0]            pick_wide;
   logic [5:0]            pick_row [2];
   logic                  pick_turn;
 
@@ -117,6 +119,7 @@ module scache_bank_store_queue #(
   logic                  dword_match;
   logic                  byte_match;
   logic [DEPTH-1:0]      entry_load;
+  logic [DEPTH-1:0]      entry_wide;
   logic [DEPTH-1:0]      entry_atomic;
   logic [DEPTH-1:0]      waiting_allocation;
   logic [DEPTH-1:0]      issued;
@@ -160,6 +163,7 @@ module scache_bank_store_queue #(
     for (int entry = 0; entry < DEPTH; entry++) begin
       entry_load[entry] = entry_op[entry][4:2] == 3'b000;
       entry_atomic[entry] = !entry_load[entry] && (entry_op[entry] != OP_STORE);
+      entry_wide[entry] = entry_load[entry] && entry_op[entry][1];
       waiting_allocation[entry] = entry_valid[entry] && (entry_state[entry] == STATE_ALLOCATE);
       issued[entry] = entry_valid[entry] && (entry_state[entry] == STATE_ISSUED);
       same_line[entry] = entry_valid[entry] && (entry_addr[entry][36:6] == slot_addr[36:6]);
@@ -183,11 +187,12 @@ module scache_bank_store_queue #(
   end
 
   // Issue of a registered pick: its half must be free of the pipeline, and a store or atomic needs a merge
-  // buffer, an atomic or a load a place in the late skid.
+  // buffer, an atomic or a load a place in the late skid, and a load of 16 or 32 bytes one of its wide places.
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       ready[half] = pick_valid[half] && (pick_load[half] || buffer_free)
-                    && (late_credit || !(pick_load[half] || pick_atomic[half]));
+                    && (late_credit || !(pick_load[half] || pick_atomic[half]))
+                    && (wide_credit || !pick_wide[half]);
       go[half] = ready[half] && engine_free && !half_busy[half];
     end
     wants = |ready;
@@ -226,7 +231,7 @@ module scache_bank_store_queue #(
       if (!entry_valid[entry] || (entry_state[entry] != STATE_READY) || issuing[entry]) begin
         possible[entry] = 1'b0;
       end else if (entry_load[entry]) begin
-        possible[entry] = late_credit && !(|(entry_after[entry] & ~leaving));
+        possible[entry] = late_credit && (wide_credit || !entry_wide[entry]) && !(|(entry_after[entry] & ~leaving));
       end else begin
         possible[entry] = buffer_free && (late_credit || !entry_atomic[entry])
                           && !(|(entry_after[entry] & ~issued & ~issuing));
@@ -277,6 +282,7 @@ module scache_bank_store_queue #(
       pick_index[half] <= next_index[half];
       pick_load[half] <= entry_load[next_index[half]];
       pick_atomic[half] <= entry_atomic[next_index[half]];
+      pick_wide[half] <= entry_wide[next_index[half]];
       pick_row[half] <= {entry_addr[next_index[half]][9:6], entry_way[next_index[half]]};
     end
     retry_index <= next_retry_index;
