@@ -20,7 +20,7 @@ BANK_RTL ?= $(wildcard rtl/scache_bank*.sv)
 BANK_SOURCES = $(BANK_RTL) rtl/scache_clock_gate.sv rtl/scache_data_ram.sv rtl/scache_dirty_ram.sv
 BANK_SDC := constraints/scache_bank.sdc
 BANK_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/options.tcl
-BANK_ENV = BANK_OUT=$(BANK) BANK_NETLIST=$(BANK)/synth.v
+BANK_ENV = BANK_OUT=$(BANK) BANK_NETLIST=$(BANK)/synth.v PNR_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: bank synth-bank floorplan-bank place-bank cts-bank groute-bank route-bank gds-bank views-bank \
         abstract-bank image-bank signoff-bank ci-bank eq-bank early-bank
@@ -52,9 +52,16 @@ $(BANK)/synth.v: $(BANK_SOURCES) $(BANK_SDC) tools/synth.tcl
 	cp $(BANK)/synth/synth.v $@
 	grep -E "cells$$|Chip area|sequential" $(BANK)/synth_cells.txt
 
-$(BANK)/floorplan.odb: $(BANK)/synth.v flow/bank/floorplan.tcl $(BANK_COMMON) $(BANK_SDC)
+$(BANK)/floorplan.odb: $(BANK)/synth.v flow/bank/floorplan.tcl flow/bank/pins.tcl $(BANK_COMMON) $(BANK_SDC)
 	$(BANK_ENV) $(PNR_RUN) flow/bank/floorplan.tcl > $(BANK)/floorplan.log 2>&1 || { tail -30 $(BANK)/floorplan.log; exit 1; }
 	grep -E "^(floorplan|macros|supplies|scan|check_setup):" $(BANK)/floorplan.log
+
+# The bank's signal pins, from a floorplan DEF of the bank: make bank-pins BANK_PINS_DEF=FILE BANK_PINS_SOURCE=TEXT
+# writes flow/bank/pins.tcl again. The committed file was written from release 1.1's floorplan.
+bank-pins:
+	@test -n "$(BANK_PINS_DEF)" -a -n "$(BANK_PINS_SOURCE)" || { echo "bank-pins: BANK_PINS_DEF and BANK_PINS_SOURCE name no DEF"; exit 1; }
+	python3 scripts/bank_pins.py $(BANK_PINS_DEF) --source "$(BANK_PINS_SOURCE)" \
+	    --skip 'clk' 'scan_in\[\d+\]' 'scan_out\[\d+\]' > flow/bank/pins.tcl
 
 $(BANK)/placed.def: $(BANK)/floorplan.odb flow/bank/place.tcl $(BANK_COMMON) $(BANK_SDC)
 	$(BANK_ENV) $(PNR_RUN) flow/bank/place.tcl > $(BANK)/place.log 2>&1 || { tail -30 $(BANK)/place.log; exit 1; }
@@ -69,7 +76,7 @@ $(BANK)/groute.odb: $(BANK)/cts.odb flow/bank/groute.tcl flow/bank/macro_clock.t
 	$(BANK_ENV) $(PNR_RUN) flow/bank/groute.tcl > $(BANK)/groute.log 2>&1 || { tail -30 $(BANK)/groute.log; exit 1; }
 	grep -E "^(groute|macro clocks: .* fed)" $(BANK)/groute.log
 
-$(BANK)/routed.odb: $(BANK)/groute.odb flow/bank/route.tcl
+$(BANK)/routed.odb: $(BANK)/groute.odb flow/bank/route.tcl $(LAYOUT_HOOKS)
 	$(BANK_ENV) $(PNR_RUN) flow/bank/route.tcl > $(BANK)/route.log 2>&1 || { tail -30 $(BANK)/route.log; exit 1; }
 	grep -E "^route:" $(BANK)/route.log
 

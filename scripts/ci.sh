@@ -54,6 +54,9 @@ step reset-x make check-reset-x
 step check-faults make check-faults
 step bench-faults make bench-faults
 
+# The store queue's ready at depth 12, in a build of the bench of its own
+step bench-queue-depth make bench-queue-depth
+
 # The atomic unit's mutant that sign-off's proof leaves undecided, proved at the bank's boundary, and a
 # mutant that changes an output, which the same proof must refuse
 step mutant-proof make eq-mutant-alu eq-mutant-alu-fault THREADS="$jobs"
