@@ -342,11 +342,11 @@ set trimmed [clock_trim route BUFx4f_ASAP7_75t_L $::delay_cell]
 # 23 input paths from l2_rsp_data into the L2 link's response register up to 2.2 ps short at FF, 12 ps
 # below this tool's reading: those registers sit behind a clock gate 77 ps after the register that the
 # port budgets count from, so their hold rests on the repair's buffers alone.
+# The lead is for those inputs alone: on the others every extra buffer lands in the strips' crowded pin rows,
+# and 12 ps on every input left twelve of port 1's request inputs short of hold, whose buffers did not route.
 set input_lead 12
-set core_inputs [get_ports -filter "direction == input" {req* l2_* scan_in*}]
-set axi_inputs [get_ports -filter "direction == input" axi_*]
-set_input_delay {*}[at_mean_arrival clk] -min -$input_lead $core_inputs
-set_input_delay {*}[at_mean_arrival clk_axi] -min -$input_lead $axi_inputs
+set response_inputs [get_ports -filter "direction == input" l2_rsp_*]
+set_input_delay {*}[at_mean_arrival clk] -min -$input_lead $response_inputs
 layout_repair_routed 20 5 $platform/rcx_patterns.rules
 set left [layout_finish_route]
 check_antennas -report_file $reports/route_antenna.rpt
