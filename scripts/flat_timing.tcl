@@ -30,6 +30,12 @@ proc worst_of {paths} {
     lindex [lsort -real -index 0 $found] 0
 }
 
+# The least of some slacks, leaving out missing ones
+proc least {args} {
+    set found [lsearch -all -inline -not -exact $args ""]
+    expr {[llength $found] ? [tcl::mathfunc::min {*}$found] : ""}
+}
+
 proc path_text {path} {
     if {![llength $path]} {
         return "no path"
@@ -81,6 +87,25 @@ if {[catch {
         puts [format "INFO %s at %s: WNS %s, TNS %.1f ps over all paths; ports %s (budgets from the flat mean arrival)" \
             $check $corner [slack_text $worst] $total [path_text $ports]]
         report_checks -path_delay $delay -corner $corner -group_path_count 20 -digits 1 > $out/${check}_$corner.rpt
+    }
+
+    # Between the two clocks
+    # The chip must hold clk_axi against clk at the pins within these slacks: a late clk_axi eats the hold
+    # of the paths into its registers and the setup of the paths out of them, an early one the others.
+    set crossing {}
+    foreach {from to} {clk clk_axi clk_axi clk} {
+        foreach {delay corner} {max SS min SS max FF min FF} {
+            set path [worst_path -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -corner $corner]
+            dict set crossing $from,$to,$delay,$corner [lindex $path 0]
+            puts [format "INFO %s to %s, %s at %s: %s" $from $to [expr {$delay eq "max" ? "setup" : "hold"}] \
+                $corner [path_text $path]]
+        }
+    }
+    foreach corner {SS FF} {
+        set late [least [dict get $crossing clk,clk_axi,min,$corner] [dict get $crossing clk_axi,clk,max,$corner]]
+        set early [least [dict get $crossing clk,clk_axi,max,$corner] [dict get $crossing clk_axi,clk,min,$corner]]
+        puts [format "INFO clk_axi against clk at %s: may arrive %s late and %s early" $corner \
+            [slack_text $late] [slack_text $early]]
     }
 
     # Bank boundaries
