@@ -288,16 +288,17 @@ or its checks, and each is covered by a run or a check that was seen to fail on 
        would have passed, and the figure of record was a depth-8 one.
      - low
      - The Specification (Bank floorplan) counts the 54% on the placed bank, cells and taps with the
-       macros over the core, and the check holds it to 53 to 55%. The depth-4 bank reads 53.6%.
+       macros over the core, and the check holds it to 53 to 55%. The delivered bank reads 54.7%.
      - ``make check-floorplan-bank``, and the fault ``cells-dropped`` in ``make check-faults``.
-   * - DR22. Store queue paths that depth 4 never uses
+   * - DR22. Store queue paths that a small depth never uses
      - The allocation retry pick and the wait for a merge buffer were said to be unused at depth 4, with no
        argument and no check. If a sequence reached them, nothing in the bench would notice.
      - low
-     - The Specification (Store queue sizing) derives the bound of three queued entries ahead of a request
-       in S3, from which neither path can act, and counts the 145 cells a bank that synthesis keeps for them.
-     - ``full_queue`` in ``+test=misses`` holds the bound at the ports. It fails with
-       ``STORE_QUEUE_DEPTH`` at 8, where the fifth request enters the queue, and passes at 4.
+     - The Specification (Store queue sizing) derives the bound of ``STORE_QUEUE_DEPTH`` - 1 queued entries
+       ahead of a request in S3. At the delivered depth of 5 that bound lets both paths act, and the same
+       section gives what ends each wait.
+     - ``full_queue`` in ``+test=misses`` holds the bound at the ports at depth 5. No run has been shown to
+       reach the allocation retry or the merge-buffer wait.
    * - DR23. Bank register skew that grows in routing
      - The bank's tree, balanced to 9.7 ps on the tree builder's estimates at any bound from 5 to 20 ps,
        routed at 21.3 ps at SS against the clock plan's 20 ps. Only the upper half of the tree's levels got

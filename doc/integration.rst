@@ -39,9 +39,11 @@ A core reset invalidates all lines, and dirty data is lost with it. If L2 must k
 writes ``CTRL`` = 0x1 and waits for ``STATUS.BUSY`` to read 0 before asserting ``rst_n``.
 
 The L2 side has one duty that the block cannot take over. While ``rst_n`` is asserted it must drop all
-responses still outstanding for this copy, and it must not send any of them after the reset. The block reuses
-its five-bit read IDs after a reset, so a late response to an old read would fill a new line with the wrong
-data. The other duties of the L2 side are listed in the Interface document, section L2 link.
+responses still outstanding for this copy, and it must not send any of them after the reset. This includes a
+read that L2 accepts at the first three ``clk`` edges after ``rst_n`` falls, even when a short pulse has
+already ended by then (Interface document, section Resets). The block reuses its five-bit read IDs after a
+reset, so a late response to an old read would fill a new line with the wrong data. The other duties of the L2
+side are listed in the Interface document, section L2 link.
 
 Sequencer
 =========
@@ -66,31 +68,28 @@ beat that is not taken is lost.
 Scan
 ====
 
-Scan is full and has 72 chains, shifted at 100 MHz with ``scan_en`` high and both resets held released.
-Each chain stays in one clock domain. The six reset synchronizer flops are not on any chain. The block's
-constraints give ``scan_in`` and ``scan_out`` 40% of the ``clk`` period as input and output delay, which is
-4 ns in shift, and the tester's timing must fit in the rest.
+Scan is full and has 72 chains, shifted at 100 MHz with ``scan_en`` high and both resets held released. Each
+chain stays in one clock domain, and the Specification, section Clocks, resets and modes, gives the number of
+flops on each chain of the delivered netlists. The six reset synchronizer flops are not on any chain. The
+block's constraints give ``scan_in`` and ``scan_out`` 40% of the ``clk`` period as input and output delay,
+which is 4 ns in shift, and the tester's timing must fit in the rest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 40 15
+   :widths: 35 15 50
 
    * - ``scan_in`` and ``scan_out`` bits
      - Domain
      - Chain
-     - Flops
    * - 8\ *b* + *k*, for *b* = 0 to 7 and *k* = 0 to 7
      - ``clk``
      - chain *k* of bank *b* (``u_bank``\ *b*)
-     - 880 to 886
    * - 64 to 70
      - ``clk``
      - the top's core-domain chains 0 to 6
-     - 732 to 733
    * - 71
      - ``clk_axi``
      - the top's register block chain
-     - 76
 
 For example, bits 24 to 31 are the eight chains of bank 3. The RTL ties all ``scan_out`` bits to 0, and the
 chains exist only in the netlists after layout, which are the ones to hand to pattern generation. The order
@@ -137,8 +136,13 @@ the build of commit ``0b2471f``, and the README says which sign-offs it passes.
      - extracted parasitics, for flat timing
    * - SDC
      - ``LEVEL.sdc``
-     - constraints of both modes in ps and fF. The environment variable ``SIGNOFF_MODE`` selects
-       ``func`` (the default) or ``shift``.
+     - constraints of both modes in ps and fF. The environment variable ``SIGNOFF_MODE`` must name the mode,
+       ``func`` or ``shift``. Without it the file gives the layout flow's setup, which puts no case analysis
+       on ``scan_en`` and is not the signed-off ``func`` mode. The file sources ``/opt/signoff/sdc.tcl`` of
+       the installed sign-off command, whose ``at_mean_arrival`` gives the port delays their reference
+       register, so it needs that file and an OpenROAD or OpenSTA session. The netlist, Liberty and SPEF
+       must be loaded before it, with ``clock_tree_built`` set to 1, or the port delays count from the ideal
+       clock edge.
 
 What the chip sees change in the ECO
 ------------------------------------

@@ -11,8 +11,9 @@ design can be verified from it. How the design produces this behaviour is in the
 Ports
 =====
 
-Signals are sampled and launched at the rising edge of their clock. A transfer on a valid/ready pair
-happens at a rising edge where both are high.
+Signals are sampled and launched at the rising edge of their clock. Throughout, N cycles after edge *n*
+means that the signal is sampled at edge *n* + N, as for returns. A transfer on a valid/ready pair happens
+at a rising edge where both are high.
 
 North edge, from the sequencer
 ------------------------------
@@ -319,8 +320,9 @@ A request with an unknown opcode, or a load or atomic whose address is not a mul
 and then dropped. It has no effect on the cache, on ``req_store_pending`` or on any register count, and it
 does not return. Instead ``STATUS.ERROR`` is set one ``clk`` edge after the acceptance, and if it was clear,
 ``ERROR_ADDR_LO`` and ``ERROR_ADDR_HI`` capture the request. Bad requests are taken in acceptance order, so if
-two are accepted at one edge while ``ERROR`` is clear, port 0's is captured. A bad request accepted at the
-edge where a clearing write takes effect sets ``ERROR`` again and is captured.
+two are accepted at one edge while ``ERROR`` is clear, port 0's is captured. A bad request accepted at or
+after the edge that performs a clearing write sets ``ERROR`` again and is captured, and one accepted before
+that edge is cleared.
 
 Latency and throughput
 ======================
@@ -338,8 +340,9 @@ which its queued stores, replays or evictions found no free macro cycle, so that
 starve them, and a load that this delays counts as meeting a conflict too. A queued store delays no load to
 other bytes of its line. Atomics, loads behind a queued store to the same bytes, and
 loads that miss return later than 7 cycles as late beats. A miss has no upper bound, since it waits for L2.
-While a late beat waits for port P, the cache withholds one acceptance on port P to make room for it, so
-each late beat costs its port one request slot.
+A late beat for port P goes back in the return slot of a later request of port P to its bank that returns
+nothing on time (a store, an atomic, a miss, or a load behind a queued store to its bytes). A late beat that no such request carries makes the cache withhold one
+acceptance on port P, so that beat costs its port one request slot.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +355,7 @@ each late beat costs its port one request slot.
    * - loads accepted by one bank
      - one per cycle
    * - stores or atomics accepted by one bank
-     - one per two cycles, sustained
+     - one per two cycles, sustained, from one port or from both
    * - return beats, both ports together
      - two per cycle (64 bytes with LOAD32)
    * - sweep of 512 fully dirty lines (1,024 beats), with ``l2_req_ready`` always high
@@ -495,9 +498,10 @@ Registers
 
 The register block is an AXI4-Lite slave on ``clk_axi`` with a 12-bit address and 32-bit data. It accepts
 write address and write data in either order or together, performs the write at the edge where it has both
-and the write response channel is free, and then responds. It takes one read at a time and gives its data
-one ``clk_axi`` cycle after the address. The register is selected by ``addr[11:2]``, and ``addr[1:0]`` is
-ignored. ``wstrb`` is ignored as well, so each write is a whole-register write.
+and the write response channel is free, and then responds. It takes one read at a time. ``axi_rvalid``
+rises at the first ``clk_axi`` edge after the AR handshake, so it is sampled high at the second, and the data
+are the registers' values just before that first edge. The register is selected by ``addr[11:2]``, and
+``addr[1:0]`` is ignored. ``wstrb`` is ignored as well, so each write is a whole-register write.
 
 A mapped offset answers OKAY (2'b00). A write to a read-only register is ignored. An unmapped offset
 answers SLVERR (2'b10), with read data 0, and a write to it is ignored. The handshakes stall, with
@@ -567,8 +571,9 @@ Field rules:
 * ``CTRL``. WRITEBACK writes back all dirty lines and leaves them valid and clean. INVALIDATE writes back all
   dirty lines and then invalidates all lines, clean or dirty, and wins if both bits are set. A write with
   sweep bits set while ``BUSY`` is 1 has no sweep effect. CLEAR_COUNTS zeroes all ``BANK_HITS`` and
-  ``BANK_MISSES`` and acts even during a sweep. A lookup in the same cycle as the clear may or may not be
-  counted.
+  ``BANK_MISSES`` and acts even during a sweep. The clear covers the requests accepted up to the fourth
+  ``clk`` edge before the edge that performs the write, and later ones are counted. A request delayed in its
+  port counts here as accepted one edge later for each cycle of delay.
 * ``STATUS``. ``BUSY`` and ``PORTS_HELD`` read 1 from the write response of an accepted sweep command until
   the sweep has ended. Both are 0 afterwards. Writing 1 to bit 8 clears ``ERROR``, and other written bits have
   no effect.
@@ -587,13 +592,14 @@ Sweep
 =====
 
 The request ports close when a sweep command is accepted. A request can still be accepted at the ``clk`` edge
-that completes the ``CTRL`` write and at the next one, and ``req0_ready`` and ``req1_ready`` are low at each
-edge from the second one after it until the sweep ends. The cache waits until all stores and atomics are
-performed and all banks have been idle for four cycles in a row, while loads already accepted return as
-usual. Then it writes back each line that has a dirty byte, as on the L2 link above, in any order of lines,
-with half 0 of a line before its half 1. No reads go to L2 during a sweep. The sweep ends once L2 has accepted
-the last beat and the banks have been idle for four cycles again. ``BUSY`` and ``PORTS_HELD`` fall, and the
-ports reopen, at that edge. A sweep with no dirty line sends nothing and ends after the walk.
+that performs the ``CTRL`` write, where its address and data are in and the B channel is free, and at the next
+one, and ``req0_ready`` and ``req1_ready`` are low at each edge from the second one after it until the sweep
+ends. The cache waits until all stores and atomics are performed and all banks have been idle for four cycles
+in a row, while loads already accepted return as usual. Then it writes back each line that has a dirty byte,
+as on the L2 link above, in any order of lines, with half 0 of a line before its half 1. No reads go to L2
+during a sweep. The sweep ends once L2 has accepted the last beat and the banks have been idle for four cycles
+again. ``BUSY`` and ``PORTS_HELD`` fall, and the ports reopen, at that edge. A sweep with no dirty line sends
+nothing and ends after the walk.
 
 Example. Before the sweep, port 0 has stored 8 bytes at 0x2AC8 (``be`` = 0xFF), and port 1 has stored
 ``be`` = 0x0F at 0x4000 and ``be`` = 0xF0 at 0x4038. No other line is dirty. Software writes ``CTRL`` =
@@ -642,7 +648,7 @@ The AXI port also takes none while the core domain is in reset.
      - ``rst_axi_n`` alone
    * - Low after *e2*
      - ``req0_ready``, ``req1_ready``, ``l2_rsp_ready``; ``axi_awready``, ``axi_wready``, ``axi_arready``
-       after the second ``clk_axi`` edge
+       already after the first ``clk_axi`` edge after ``rst_n`` falls, which is *e1* or *e2*
      - ``axi_awready``, ``axi_wready``, ``axi_arready``
    * - Low after *e3*
      - ``ret0_valid``, ``ret1_valid``, ``l2_req_valid``, ``req_store_pending``
@@ -650,14 +656,13 @@ The AXI port also takes none while the core domain is in reset.
    * - Until
      - the core synchronizer releases, at most 5 rising edges of ``clk`` after ``rst_n`` rises. The AXI
        readies follow a copy of ``rst_n`` synchronized to ``clk_axi`` and rise within 5 rising edges of
-       ``clk_axi`` after ``rst_n`` rises.
+       ``clk_axi`` after ``rst_n`` rises, after the core domain has left its reset.
      - the synchronizer releases, at most 5 rising edges of ``clk_axi`` after ``rst_axi_n`` rises
    * - Lost
      - all lines (they become invalid, dirty data included), queued and in-flight requests, returns not yet
        given, a running sweep, all counts and counters, and the error capture, including what was
        taken at *e1* to *e3*. A beat sampled up to *e3* counts as given.
-     - AXI transactions in progress. A ``CTRL`` write whose handshake completed before the reset still
-       takes effect.
+     - AXI transactions in progress. A write performed at *e2* or earlier still takes effect.
    * - The other domain
      - The register block keeps its state and stalls its handshakes. A response owed for a transfer
        taken before the reset is still given. Registers read their reset values afterwards.

@@ -25,7 +25,7 @@ the register block.
    * - Partition
      - ``scache_bank``
      - ``u_bank0`` to ``u_bank7``
-     - about 21,400 each (17,805 after synthesis)
+     - about 23,000 each (19,027 after synthesis)
      - two ``fakeram7_64x256``, one ``fakeregfile_64x64``
    * - Top
      - ``scache``
@@ -34,7 +34,7 @@ the register block.
      - none of its own
 
 Together that is about 210,000 placed cells and 24 macros. The bank's figure is the synthesis at
-``STORE_QUEUE_DEPTH`` = 4 plus the placement allowance measured on the first routed bank, as derived in Store
+``STORE_QUEUE_DEPTH`` = 5 plus the placement allowance measured on the first routed bank, as derived in Store
 queue sizing. The eight banks are one hardened block with no parameter override, and no bank knows its index.
 The ports, the registers and the outcome of each case where requests meet are specified in the Interface
 document. Here we describe how the design produces them.
@@ -134,8 +134,8 @@ and no combinational path crosses the bank boundary in either direction.
      - Work
    * - S1
      - top, north strip
-     - port register with a two-entry skid, so that ``ready`` is a flop. Decode, alignment check, bank
-       select, and the drop of unknown or misaligned requests.
+     - two-entry skid buffer of the port, which holds at most two requests, so that ``ready`` is a flop.
+       Decode, alignment check, bank select, and the drop of unknown or misaligned requests.
    * - S2
      - top, north strip
      - one slot per bank and cycle, chosen among fill beats, late-beat grants, sweep lines and the two
@@ -211,7 +211,7 @@ Store queue
 A request that cannot return on time waits in the store queue: stores, atomics, a request that misses, and
 a load whose bytes overlap an older store or atomic that is not yet written. A load to other bytes of the same
 line returns on time, and a load never waits behind an older load. The queue has ``STORE_QUEUE_DEPTH`` entries
-(default 4, legal 4 to 12, see Store queue sizing).
+(5 in the delivered bank, legal 4 to 12, see Store queue sizing).
 
 Entries for one line keep their arrival order. An entry issues only after every older entry of its line has
 issued, and a queued load only after all of those have left the queue. Entries for different lines go in any
@@ -219,8 +219,13 @@ order, round-robin within each half with the halves taken in turn, which keeps s
 while another line waits for L2. A store or atomic leaves the queue in the cycle its row is written, which is
 the cycle it is performed.
 
-``req_ready`` is high only when the store queue can take every port request already in S2 and S3 plus one
-more, and the sweep queue likewise, so the bank absorbs every slot that the top has launched. The bank also
+``req_ready`` is high only when the store queue can take every request that may still join it: the one in
+S3 if its lookup sends it to the queue, a port request in S2, the launch that the present ``req_ready``
+allows and one more, less the entries that leave in the cycle. A load in S3 that hits takes no entry and
+reserves none. The sweep queue is counted likewise, so the bank absorbs every slot that the top has
+launched. With *k* entries queued, a steady stream of hits therefore keeps ``req_ready`` high while
+``STORE_QUEUE_DEPTH`` - *k* is at least 3 (for example a hit in every cycle beside one waiting miss at depth
+4). The bank also
 lowers ``req_ready`` for one cycle after three cycles in which its queued work (read-modify-writes, replays,
 victim read-outs and allocation retries) had something to do but the pipeline held the macros it needed. A
 steady load stream therefore cannot starve the queue. The request that this delays by a cycle counts as a
@@ -300,13 +305,24 @@ and the requests waiting for it replay in arrival order.
 Late beats and grants
 ---------------------
 
-A late beat waits in a two-entry skid at S6, whose entries both ports share. ``late_valid[P]`` is high while
-one for port P waits, and it follows the skid one edge later. The bank sends a late beat only when the top
-grants a slot. A grant is a kind-3 slot naming port P, and it carries no request. When the grant reaches S6,
-three edges after S3, the bank loads the oldest late beat for port P into ``rsp_*``, exactly where an on-time
-load would have been. A grant that finds no late beat leaves its slot empty. So the bank has at most one beat
-for any cycle. A replayed load or an atomic issues from the store queue only when the skid has room for its
-beat, counting the beats already on their way, so a late beat never waits in front of the skid.
+A late beat waits in a four-entry skid at S6, whose entries both ports share. Two entries hold a whole
+half-line row. The other two hold only the doubleword that a beat of 4 or 8 bytes returns, as every atomic's
+does, which keeps the bank within its outline (see Bank floorplan). A beat of 16 or 32 bytes takes a whole-row
+entry, and a shorter one a narrow entry while one is free. A beat leaves in a return slot of
+its port that carries nothing on time. One kind is the slot of a later request of port P that the lookup
+sends to the store queue, because that request returns nothing on time. The other is a grant, a kind-3 slot
+naming port P that carries no request. When such a slot reaches S6, three edges after S3, the bank loads the
+oldest late beat for port P into ``rsp_*``, exactly where an on-time load would have been. A slot that finds
+no late beat leaves ``rsp_*`` empty. So the bank has at most one beat for any cycle, and a stream of stores
+or atomics carries its own old values: each atomic's slot takes the beat of an atomic before it.
+
+``late_valid[P]`` is high while the skid holds more beats for port P than the slots of port P in S3 and S4
+that will take one (a grant, or a request that enters the queue), and it follows the skid one edge later. So
+the top sees only the beats that need a grant. A replayed load or an atomic issues from the store queue only
+when the skid has room for its beat, counting the beats already on their way less the one that leaves in the
+same cycle, which the new beat may replace. A load of 16 or 32 bytes also needs a whole-row entry free for
+it after every beat on its way. So a late beat never waits in front of the skid. Four entries let a stream of
+atomics from both ports in turn keep its rate, with beats of both ports waiting at once.
 
 Sweep lines
 -----------
@@ -346,7 +362,9 @@ All bank outputs are driven by flops. The bank uses the top's synchronized core 
      - out
      - 1
      - when high in a cycle, the top may launch one slot of kind 0 or 2 to this bank in that cycle.
-       Kinds 1 and 3 need no ready, and the bank absorbs all slots that arrive.
+       Kinds 1 and 3 need no ready, and the bank absorbs all slots that arrive. During a sweep the bank is
+       sent kind-2 slots only after its ``idle`` has been high for four cycles in a row, and no slot of
+       another kind until the sweep ends (see Write-back and invalidate engine).
    * - ``req_valid``
      - in
      - 1
@@ -387,12 +405,14 @@ All bank outputs are driven by flops. The bank uses the top's synchronized core 
    * - ``stat_hit``, ``stat_miss``
      - out
      - 1, 1
-     - one pulse per port request, one edge after its tag lookup: line valid, or not valid or waiting in
-       the miss queue. Replays and allocation retries do not count again.
+     - one pulse per port request, for its line valid (``stat_hit``), or not valid or waiting in the miss
+       queue (``stat_miss``), sampled high at the second edge after the one at which the bank samples the
+       slot's ``req_valid``. Replays and allocation retries do not count again.
    * - ``wb_valid``, ``wb_ready``
      - out, in
      - 1, 1
-     - the write-back stream. ``wb_ready`` is a flop in the top.
+     - the write-back stream. ``wb_valid`` and every ``wb_*`` field hold from the cycle ``wb_valid`` rises
+       until the transfer. ``wb_ready`` is a flop in the top.
    * - ``wb_write``
      - out
      - 1
@@ -412,8 +432,8 @@ All bank outputs are driven by flops. The bank uses the top's synchronized core 
    * - ``idle``
      - out
      - 1
-     - registered. Nothing valid in the S2 slot, the pipeline, the store, miss or sweep queue, the late
-       skid, the ``wb_*`` buffer or the output registers. It resets to 1.
+     - registered. ``req_valid`` low, and nothing valid in the pipeline, the store, miss or sweep queue,
+       the late skid, the ``wb_*`` buffer or the output registers. It resets to 1.
 
 Top
 ===
@@ -421,17 +441,18 @@ Top
 Request ports
 -------------
 
-Each port has an S1 register with a two-entry skid, so ``ready`` is a flop and the sequencer sees no
-combinational path from the cache. S1 decodes the opcode, checks the alignment and selects the bank from
-``addr[8:6]``. A request with an unknown opcode or a misaligned address is flagged at acceptance and
-dropped when it reaches the head of the skid. ``STATUS.ERROR`` and the error capture are set one edge after
-the acceptance, in acceptance order and port 0 first within an edge, so the capture holds the first bad
+Each port's S1 is a two-entry skid buffer, which holds at most two requests, so ``ready`` is a flop and the
+sequencer sees no combinational path from the cache. S1 decodes the opcode, checks the alignment and selects
+the bank from ``addr[8:6]``. A request with an unknown opcode or a misaligned address is flagged at acceptance
+and dropped when it reaches the head of the skid. ``STATUS.ERROR`` and the error capture are set one edge
+after the acceptance, in acceptance order and port 0 first within an edge, so the capture holds the first bad
 request after ``ERROR`` was last clear.
 
 ``ready`` is a flop ANDed with the synchronized core reset, so it rises in the cycle the synchronizer
 releases. It is low while the skid is full, for one cycle for each acceptance that the late-beat throttle
-withholds, and from the second ``clk`` edge after the edge that completes a sweep command's ``CTRL`` write
-until ``BUSY`` falls. A request can therefore still be accepted at the handshake edge and at the next one.
+withholds, and from the second ``clk`` edge after the ``clk`` edge that performs a sweep command's ``CTRL``
+write, where its address and data are in and the B channel is free, until ``BUSY`` falls. A request can
+therefore still be accepted at the edge that performs the write and at the next one.
 
 Request crossbar
 ----------------
@@ -466,13 +487,19 @@ a port whose head waits on a full bank could keep that bank's late beats from ev
 beats for the same port are served round-robin. A bank and port get at most one grant in six edges, which is
 how long a grant takes to show in ``late_valid``.
 
+The beats of a store or atomic stream mostly leave in the stream's own slots (see Late beats and grants), so
+the throttle serves the replays of loads and the last beats of a stream.
+
 A grant is a slot of the bank's own in S2, ahead of both ports' requests, so the bank's ``rsp_*`` output is
 free for the late beat three edges later even while the other port sends the bank a hit in every cycle: that
 hit meets a bank conflict and waits a cycle. A late beat therefore leaves within a bound even under two
-streams. Counted from its line's last fill beat: 3 edges to the valid line, up to 7 while its replay waits
-behind a load stream on its half for the bank's one-cycle ready drop, 4 to the late skid and ``late_valid``, up
-to 5 for the withheld acceptance and the port's skid to drain, 6 from the grant to the return port, and 6 more
-for one missed grant, 31 cycles in all.
+streams. Counted from the edge at which L2's last beat for its line is taken: 3 edges to the valid line, up
+to 7 while its replay waits behind a load stream on its half for the bank's one-cycle ready drop, 4 to the
+late skid and ``late_valid``, up to 5 for the withheld acceptance and the port's skid to drain, 6 from the
+grant to the return port, and 6 more for one missed grant, 31 cycles in all. That bound is for a beat with no
+other late beat of its port waiting in its bank. Each such beat ahead of it waits for its own grant, so each
+adds up to 6 cycles, the grant spacing of one bank and port, unless a request slot of the port carries it
+sooner.
 
 Ordering counters
 -----------------
@@ -521,18 +548,19 @@ Write-back and invalidate engine
 
 Software starts the engine with a write to ``CTRL``, which asks to write back all dirty lines, or to write
 them back and then invalidate all lines. From the accepted command on, the request ports take no new request.
-The engine starts once the wave counters are zero, the skids and S2 are empty and every bank is idle, for
-four cycles in a row. A bank's ``idle`` covers its own S2 register and reaches the engine through a register,
-so a request that was accepted before the command shows in one of these terms on every edge until its bank has
-finished with it, including the fill of a miss, and the four cycles cover the registered flags' delay. With a
-single dirty line on an idle cache the first write beat reaches ``l2_req_*`` 15 cycles after the edge that
-completes the ``CTRL`` write. It then issues lines {set, way} 0 to 63 to all eight banks in parallel, through S2 and
-as fast as each bank's ``req_ready`` allows. That read side sits in the north strip. The write side is the
-L2 link's circular buffer in the south strip, written at one pointer from the banks' joined beats and read
-at another by L2. This split into read and write command streams with circular pointers and write-over-read
-priority follows Yu, Chen, Sun and Wu,
-*Design and Implementation of the Parallel Transmission Mechanism in the Direct Memory Access Controller*,
-sections 3.3 and 3.4.
+The engine starts once the wave counters are zero, the skids and S2 are empty and every bank is idle, for four
+cycles in a row. A bank's ``idle`` covers its own S2 register and reaches the engine through a register, so a
+request that was accepted before the command shows in one of these terms on every edge until its bank has
+finished with it, including the fill of a miss, and the four cycles cover the registered flags' delay. It then
+issues lines {set, way} 0 to 63 to all eight banks in parallel, through S2 and as fast as each bank's
+``req_ready`` allows, which on clean lines is two lines every four cycles. With a single dirty line on an idle
+cache, the first write beat reaches ``l2_req_*`` 15 cycles after the ``clk`` edge that performs the ``CTRL``
+write, where its address and data are in and the B channel is free, if the line is {set 0, way 0}, and 4
+floor(*L*/2) + (*L* mod 2) cycles later for line *L* = 4 set + way. That read side sits in the north strip.
+The write side is the L2 link's circular buffer in the south strip, written at one pointer from the banks'
+joined beats and read at another by L2. This split into read and write command streams with circular pointers
+and write-over-read priority follows Yu, Chen, Sun and Wu, *Design and Implementation of the Parallel
+Transmission Mechanism in the Direct Memory Access Controller*, sections 3.3 and 3.4.
 
 The link carries one beat a cycle and is the bottleneck. A sweep of 512 fully dirty lines is 1,024 beats, and
 to finish within 1,099 cycles from the accepting write the link must carry a beat in 93% of them. That leaves
@@ -575,11 +603,12 @@ the Interface document. The state behind the registers (error capture, sweep sta
 miss counts) lives in the core domain, and the block reads it across a synchronous crossing. A ``clk_axi``
 signal lasts two ``clk`` cycles, so a command crosses as a toggle and is taken once.
 
-A write acts at the ``clk_axi`` edge where both its address and its data are in and the B channel is free.
-One read is outstanding at a time, and its data follows one ``clk_axi`` cycle after the address. Address bits
-[1:0] and ``wstrb`` are ignored. ``PORTS_HELD`` equals ``BUSY``, and the sweep bits of ``CTRL`` are ignored
-while ``BUSY`` is set. The hit and miss counts lag their pulses by one cycle. ``CLEAR_COUNTS`` wins over a
-count in the same cycle and acts during a sweep as well, and the counts wrap at 2\ :sup:`32`.
+A write acts at the ``clk_axi`` edge where both its address and its data are in and the B channel is free. One
+read is outstanding at a time. ``axi_rvalid`` rises at the first ``clk_axi`` edge after the AR handshake and
+is sampled high at the second, with the registers' values from just before that first edge. Address bits [1:0]
+and ``wstrb`` are ignored. ``PORTS_HELD`` equals ``BUSY``, and the sweep bits of ``CTRL`` are ignored while
+``BUSY`` is set. The hit and miss counts lag their pulses by one cycle. ``CLEAR_COUNTS`` wins over a count in
+the same cycle and acts during a sweep as well, and the counts wrap at 2\ :sup:`32`.
 
 Either domain can be reset alone, and a toggle whose two ends were cleared apart would look like a new
 command. So while one end of a toggle is in reset it copies the other end. With the AXI domain alone in reset,
@@ -671,7 +700,7 @@ The modes are ``func`` and ``shift``. Scan is full. All flops are on chains exce
 synchronizer flops, which stay off because the kit's scan flops have no reset pin. Chains stay within one clock domain and
 hold at most about 1,000 flops each. The bank at depth 8 has 7,082 flops, which would make chains of about
 1,180 on six chains, so the bank has eight (``BANK_SCAN_CHAINS`` = 8). The chain lengths below are those of
-the depth-8 bank, and at depth 4 the bank's chains are shorter.
+the delivered netlists, at depth 5.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +711,7 @@ the depth-8 bank, and at depth 4 the bank's chains are shorter.
      - Domain
      - Ports
    * - each bank
-     - 8 of 880 to 886 flops
+     - 8 of 848 to 855 flops
      - ``clk``
      - bank ``scan_in[7:0]``, ``scan_out[7:0]``, top bits 8\ *b* + *k* for chain *k* of bank *b*
    * - top, core domain
@@ -736,9 +765,9 @@ from it (runs record, Bank: first synthesis, outline and placement):
 The 54% counts the placed bank, after placement and its timing repair and before the clock tree: the
 standard cells with the tap cells, and the three macros, over the core area. The clock tree and hold
 buffers add cells after that, and fillers are not counted. The outline above was derived at
-store queue depth 8, where the bank came to 54.3% at floorplan. At depth 4 (see Store queue sizing) the
-placed bank holds 3,585 um\ :sup:`2` of cells and taps, which with the macros is 53.6% of the core, within
-one point of the target, so the outline stands. The floorplan check holds the placed figure to 53 to 55%.
+store queue depth 8, where the bank came to 54.3% at floorplan. At depth 5 (see Store queue sizing), with the
+late skid's two narrow entries, the placed bank holds 3,731 um\ :sup:`2` of cells and taps, which with the
+macros is 54.7% of the core, within one point of the target, so the outline stands. The floorplan check holds the placed figure to 53 to 55%.
 
 The data macros stand one above the other on the west edge, with the dirty macro below them near the south
 edge. The two data macros stand 0.096 um apart (two M4 pitches), because abutted they broke the M4 spacing at
@@ -761,6 +790,10 @@ follow the data flow:
      - ``fill_*``
    * - West
      - none, since the macros fill it
+
+Each signal pin stands where release 1.1's floorplan placed it, so that a change inside the bank leaves the
+top's routes into it as they were. ``flow/bank/pins.tcl`` holds them and ``make bank-pins`` writes it again
+from a floorplan DEF. The clock and scan pins are placed by the floorplan itself.
 
 Top floorplan
 -------------
@@ -993,11 +1026,18 @@ figures are given in the runs record from the first placed run of the top.
 Store queue sizing
 ==================
 
-``STORE_QUEUE_DEPTH`` is the one parameter that moves the cell count, and it is set once, after the first
-synthesis, so that the placed total comes nearest 210,000 cells. The placed total is eight banks plus the top,
-each counted as synthesized cells plus what placement adds (the clock tree, hold buffers and repair). The
-depth in the legal range whose predicted total is nearest 210,000 is chosen, and the sustained store rate
-under misses follows it.
+``STORE_QUEUE_DEPTH`` is the one parameter that moves the cell count. The placed total is eight banks plus
+the top, each counted as synthesized cells plus what placement adds (the clock tree, hold buffers and
+repair). Among the depths at which every rate of the Interface document's throughput table holds, the one
+whose predicted total is nearest 210,000 cells is chosen, and the sustained store rate under misses follows
+it.
+
+The rate that sets the floor is that of atomics. An atomic holds its entry from S3 until its row is written,
+four or more cycles later, and at one atomic every two cycles the reservation of the ready rule (see Store
+queue) then needs a fifth entry. At depth 4 the bench's streams of atomics to one bank reach 0.5 a cycle from
+one port but settle at 0.40 from both ports in turn. At depth 5 every stream reaches 0.5, so the depth is 5,
+the smallest that meets every rate. The first synthesis gave the cells below, at depths 4, 8 and 12, before
+the late-beat skid grew to four entries.
 
 The bank was synthesized at SS with the flow's script at three depths:
 
@@ -1041,51 +1081,36 @@ its long wires. The runs record of the top's flow gives the final figure, and th
      - 8 x (21,754 + 3,640) + 38,000
      - about 241,000
 
-``STORE_QUEUE_DEPTH`` is therefore 4. At that depth the bench measures ``store_rate_under_misses`` at 0.104
-against 0.133 at depth 8, and every other figure is unchanged (``hit_latency_cycles`` 7,
+Depth 4 came nearest 210,000. The delivered bank, at depth 5 and with the four-entry late skid, has 19,027
+cells after synthesis, 1,222 more than the table's depth 4, or about 9,800 over the eight banks. At depth 5 the bench
+measures ``store_rate_under_misses`` at 0.131, and the other figures are ``hit_latency_cycles`` 7,
 ``return_bytes_per_cycle`` 64.0, ``bank_loads_per_cycle`` 1.000, ``bank_stores_per_cycle`` 0.500,
-``sweep_cycles`` 1,038). The placement allowance was measured at depth 8, so the first placed bank at depth 4
-checks it.
+``bank_atomics_per_cycle`` 0.500 and ``sweep_cycles`` 1,038. The runs record gives the synthesized and placed
+cells of the delivered bank.
 
-At depth 4 no request ever waits in the store queue for a miss entry or a free way, and no store or atomic
-waits for a merge buffer. Both paths are needed at larger depths and are kept, so they cost cells at depth 4
-as well (see the end of this section).
-
-Both arguments rest on one bound. A port request that arrives in S3 finds at most three entries in the queue.
-A request in S3 in cycle *t* was launched in cycle *t* - 2, which needs ``req_ready`` high there, and that
-ready was set from the bank's state in cycle *t* - 3. In that cycle the bank added up its queued entries, the
-request in S3, the one in S2 (a slot in S2 counts through the stricter compare), the launch that its ready
-allowed and the next launch, less the entries leaving, and kept the ready high only if the sum was at most 4.
-Every request that can join the queue by cycle *t* is in that sum, and the request in S3 is one of them, so
-at most three entries are ahead of it.
+The ready rule bounds what a request finds in the queue. A port request that arrives in S3 finds at most
+``STORE_QUEUE_DEPTH`` - 1 entries there, four at depth 5. A request in S3 in cycle *t* was launched in cycle
+*t* - 2, which needs ``req_ready`` high there, and that ready was set from the bank's state in cycle *t* - 3.
+In that cycle the bank added up its queued entries, the request in S3 if it entered the queue, the one in S2
+(a slot in S2 counts through the stricter compare), the launch that its ready allowed and the next launch,
+less the entries leaving, and kept the ready high only if the sum was at most ``STORE_QUEUE_DEPTH``. Every
+request that can join the queue by cycle *t* is in that sum, and the request in S3 is one of them.
 
 A request waits for allocation when its lookup finds all four miss entries taken, or every way of its set
 busy, or an older request of its line already waiting. A miss entry always belongs to a queued request that
 waits for its fill, and a busy way to a queued request of another line of the set, so each of the first two
-cases needs four queued requests besides the new one. With at most three, every miss allocates at once or
-joins the miss entry of its line, no entry ever enters the allocate state, the third case never arises and the
-retry pick is never valid.
-
-A store or atomic is picked for issue only while a merge buffer is free, so at its issue it finds none only
-when the read issued in the cycle before took the last one. The three buffers then belong to three issued
-entries and the pick to a fourth, so the queue is full. The oldest buffer was read at least three cycles
-earlier and has merged, and only a load in S4, a fill beat or a line read-out can keep it from its write. A
-load in S4 cannot be there, by the bound above. A fill beat belongs to a fifth request that waits for it, a
-victim read-out to a fifth request that missed, and a sweep read-out to a sweep, which starts only when every
-queue is empty. So the oldest buffer is written in that cycle, the write takes the engine's macro slot, and
-the pick is made again once a buffer is free.
+cases needs four queued requests besides the new one. At depth 5 that can happen, so a request can enter the
+allocate state, and the retry pick takes its lookup again in a slot after a low ready. A store or atomic is
+picked for issue only while one of the three merge buffers is free. The oldest buffer has merged by the time
+all three are taken, and only a load in S4, a fill beat or a line read-out can keep it from its write. The
+ready drop after three cycles of queued work kept from the macros (see Store queue) ends a load stream's
+hold on it, so the wait is bounded.
 
 The bench case ``full_queue`` checks the bound at the ports (Testbench, Directed cases). Four misses that L2
-holds back fill one bank's queue and take every miss entry and every way of one set, and then four held store
-misses fill it ahead of a load hit. In both rounds the fifth request must wait at the head of its port, with
-nothing behind it returned and no read of its line, until L2 answers. With ``STORE_QUEUE_DEPTH`` at 8 the same
-case fails, because there the fifth request enters the queue and waits for allocation.
-
-Synthesis keeps both paths at depth 4. In the synthesized bank the retry pick has 38 registers (the retry's
-valid bit, index, line and start pointer, and the retry index of S3) and 107 gates that feed nothing else, so
-145 of the bank's 17,805 cells, or about 1,160 over the eight banks. The select of the retry line into the S3
-address and the retry's share of the entry state logic are merged with other paths, and the merge-buffer wait
-is one term of the issue condition, so none of these was counted.
+holds back take every miss entry and every way of one set, and a second load to one of their lines fills the
+fifth entry. In a second round five held store misses fill the queue ahead of a load hit. In both rounds the
+next request must wait at the head of its port, with nothing behind it returned and no read of its line,
+until L2 answers. The run ``queue_room`` of ``make bench-queue-depth`` checks the ready rule at depth 12.
 
 Sign-off
 ========
@@ -1125,6 +1150,9 @@ latency and throughput rules of the Interface document.
      - loads one bank accepts per cycle in a hit stream
    * - ``bank_stores_per_cycle``
      - stores one bank accepts per cycle in a hit stream to one half of one bank
+   * - ``bank_atomics_per_cycle``
+     - atomics one bank accepts per cycle in a sustained stream to valid lines of the bank, the lower of the
+       rates from one port and from both ports in turn
    * - ``sweep_cycles``
      - from the accepting write of a sweep of 512 fully dirty lines to the last beat L2 accepts, with
        ``l2_req_ready`` always high
@@ -1180,6 +1208,22 @@ Changes after the freeze, each with its reason:
      - The sign-off's setup report at SS: ``u_bank0/wb_line[12]`` to ``u_l2_link.line_written`` 30 ps
        short, the select and the compare in series on one path of 15 gates. The open grant is one-hot, so
        the result is the same.
+   * - A request that enters the store queue carries a late beat of its port in its return slot. The late
+       skid has four entries, two of them a doubleword wide, and ``late_valid`` leaves out the beats that
+       slots in S3 and S4 will take. Bank only.
+     - A port test: atomics to one bank were taken at 0.167 a cycle from one port and 0.200 from both, where
+       the Interface document asks for one every two cycles (Late beats and grants). Each late beat needed
+       a grant of the top, at most one per bank and port in six edges.
+   * - The store queue's ready reserves an entry for the S3 slot only when it enters the queue. Bank only.
+     - A port test: with one miss waiting for L2, or one store queued, a hit stream lost one acceptance in
+       four and those hits took 8 cycles (Store queue).
+   * - ``STORE_QUEUE_DEPTH`` is 5. Bank only.
+     - With the two changes above, atomics from both ports in turn still settled at 0.40 a cycle at depth 4
+       (Store queue sizing).
+   * - The AXI readies close at the first ``clk_axi`` edge after ``rst_n`` falls, through the first plain
+       stage of the ``clk_axi`` copy of the core reset. Top only.
+     - A port test: AXI writes were taken at *e3* and *e4* of a core reset and had no effect, where the
+       Interface document allows no transfer while the core domain is in reset.
 
 Technology change
 =================
