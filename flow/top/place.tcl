@@ -30,12 +30,6 @@ puts [format "place: bank insertion delay %.1f ps" $insertion]
 # First placement, ports free
 global_placement -skip_io -density 0.55
 
-# Scan chains
-# Seven core-domain chains on scan_in[70:64] and the clk_axi chain on scan_in[71], each in the order of a
-# serpentine over 5.4 um bands of the die.
-puts "place: scan chain lengths [scan_stitch 64 7 71 5.4]"
-scan_check_chains {64 65 66 67 68 69 70 71}
-
 # Pins
 # Requests and store status on the north edge, returns on the south edge, the L2 link on the east edge, and
 # AXI, clocks, resets and scan on the west edge.
@@ -82,6 +76,14 @@ place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2
 
 # Placement
 global_placement -timing_driven -routability_driven -density 0.45
+
+# Scan chains
+# Seven core-domain chains on scan_in[70:64] and the clk_axi chain on scan_in[71], each in the order of a
+# serpentine over 5.4 um bands of the die. They are stitched on this placement, not the first: there the
+# links tied each flop to its neighbours of a placement with the ports free, and the timing-driven placement
+# then held the L2 link's grant registers on the west edge, 400 um from the L2 pins.
+puts "place: scan chain lengths [scan_stitch 64 7 71 5.4]"
+scan_check_chains {64 65 66 67 68 69 70 71}
 
 # Repair on placement estimates
 # Every port that switches gets a buffer of its own next to its pin.
