@@ -20,14 +20,18 @@ kit_dont_use
 # 0.13 um2 (3,120 um2) and came to 90 x 135 um. The first synthesis of the bank gave 17,363 cells with
 # 6,354 flops in 2,811 um2, which moved the core to 90.4 x 135.6 um. The RTL then grew to 19,663 cells with
 # 7,083 flops in 3,110 um2 (0.158 um2 a cell). The scan swap adds 0.073 um2 a flop (516 um2), so the cells
-# take 3,626 um2 and the macros 3,346 um2: 6,972 / 0.54 = 12,911 um2, or 92.8 x 139.2 um.
+# take 3,626 um2 and the macros 3,346 um2: 6,972 / 0.54 = 12,911 um2, or 92.8 x 139.2 um, in a die of
+# 94.986 x 141.480 um with 1.08 um round the core.
+# The die stays at that size, since the top is laid out round it. The late-beat skid of the RTL change took
+# the placed cells and taps to 3,778 um2, 55.1% of that core, so the core now reaches to 0.54 um (two rows)
+# of the die edge, which gives 93.906 x 140.400 um and brings the placed bank back to 54%.
 set site 0.054
 set row 0.27
-set core_width [expr {round(92.8 / $site) * $site}]
-set core_height [expr {round(139.2 / $row) * $row}]
-set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width 94.986
+set die_height 141.480
+set margin 0.54
+set core_width [expr {round(($die_width - 2 * $margin) / $site) * $site}]
+set core_height [expr {round(($die_height - 2 * $margin) / $row) * $row}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -88,10 +92,12 @@ set clock_x [expr {$pitch * round($die_width / 2 / $pitch) + 0.012}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.4} -force_to_die_boundary
 
 # The scan ports stand in pairs spread over the logic east of the macros, one pair a chain, so that each
-# chain can run down its own stripe of the bank and back to its pair.
+# chain can run down its own stripe of the bank and back to its pair. They keep the places that the 1.08 um
+# core margin gave them, like the other pins.
 set chains [llength [get_ports scan_in*]]
-set logic_left [expr {$pin_edge + $halo}]
-set stripe [expr {($die_width - $margin - $logic_left) / $chains}]
+set pin_margin 1.08
+set logic_left [expr {$pin_edge - $margin + $pin_margin + $halo}]
+set stripe [expr {($die_width - $pin_margin - $logic_left) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set x [expr {$logic_left + ($chain + 0.5) * $stripe}]
     place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list [expr {$x - 1.0}] $die_height] -force_to_die_boundary
