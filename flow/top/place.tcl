@@ -49,8 +49,10 @@ proc ports_matching {patterns} {
 
 # The channel between the bank rows divides the west edge. The AXI block sits at the west end of the north
 # strip, so its pins take the west edge above the channel. The L2 link belongs to the east end of the south
-# strip, and its pins take the lowest 80 um of the east edge on M4 and M6. With the whole lower half of the
-# edge open, the response pins went up to the channel and pulled the response and fill registers into it.
+# strip, and its pins take the lowest 150 um of the east edge on M4 and M6, below the channel. With the whole
+# lower half of the edge open, the response pins went up to the channel and pulled the response and fill
+# registers into it. In the lowest 80 um, the routes between the pins and the response registers closed the
+# vertical layers beside the pins, and the hold buffers of the response inputs found no route.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set bank_tops [lsort -integer -unique [lmap inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "scache_bank"} continue
@@ -62,7 +64,7 @@ set bank_bottoms [lsort -integer -unique [lmap inst [[ord::get_db_block] getInst
 }]]
 set channel_middle [expr {([lindex $bank_tops 0] + [lindex $bank_bottoms end]) / 2.0 / $dbu}]
 set die_top [expr {[[[ord::get_db_block] getDieArea] yMax] / double($dbu)}]
-set l2_top 80.0
+set l2_top 150.0
 set_io_pin_constraint -pin_names [ports_matching {req*}] -region top:*
 set_io_pin_constraint -pin_names [ports_matching {ret*}] -region bottom:*
 set_io_pin_constraint -pin_names [ports_matching {l2_*}] -region right:0-$l2_top
