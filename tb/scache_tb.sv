@@ -2502,6 +2502,26 @@ module scache_tb;
     push(1, OP_LOAD32, a - 16);
     drain();
 
+    // in every bank, stores to half 0 of four lines from both ports keep the
+    // queue full, and now and then a store to the second doubleword of a
+    // quarter is followed by a 16-byte load of that quarter, so that the store
+    // is still queued, in whichever entry was free, when the load is looked up
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      /*verilator unroll_disable*/ for (int s = 4; s < 8; s++) push(b % 2, OP_LOAD32, la(7, s, b));
+    end
+    drain();
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      /*verilator unroll_disable*/ for (int i = 0; i < 24; i++) begin
+        push(1, OP_STORE, la(7, 4 + i % 4, b) + 40'(8 * ((i / 4) % 4)), {rnd(), rnd()}, 8'hFF, 24);
+        if (i % 2 == 0) push(0, OP_STORE, la(7, 4 + (i + 2) % 4, b) + 40'(8 * ((i / 4 + 2) % 4)), {rnd(), rnd()}, 8'hFF, 24);
+        if (i % 4 == 3) begin
+          push(0, OP_STORE, la(7, 2, b) + 40'(16 * ((i / 4) % 2) + 8), {rnd(), rnd()}, 8'hFF, 25);
+          push(0, OP_LOAD16, la(7, 2, b) + 40'(16 * ((i / 4) % 2)), '0, '0, 25);
+        end
+      end
+      drain();
+    end
+
     // a store waiting for its line in every bank, each quarter of the line in
     // turn: loads of its bytes see it, and loads of each size beside it in the
     // same half see the bytes from L2
