@@ -83,6 +83,9 @@ if {[eco_level] eq "top"} {
 set data_slew_aim 272
 if {[eco_level] eq "top"} {
     set_max_transition $data_slew_aim -data_path [all_clocks]
+    # Hold of the scan inputs into the banks, which only shift mode times, as in the frozen route stage
+    unset_path_exceptions -from [get_ports scan_in*]
+    set_false_path -setup -from [get_ports scan_in*]
     layout_repair_routed 20 20 $::env(ECO_RCX)
 } else {
     layout_repair_routed 10 5 $::env(ECO_RCX)

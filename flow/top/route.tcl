@@ -31,16 +31,34 @@ foreach corner {SS FF} {
 }
 
 # Setup repair on routed estimates
-# Only the nets that the repair touched are routed again when the session ends. Hold is repaired once, on
-# extracted wires after the last clock balance: put in here, the buffers stayed where they were after the
-# later balances, and some inputs kept 30 ps more hold delay than their final clocks needed. Repairs here
-# and on extracted wires take whole-drive cells only, since the coming kit update removes every cell of a
-# fractional drive and the HB delay cells with them.
+# Only the nets that the repair touched are routed again when the session ends. Hold is repaired on
+# extracted wires after the last clock balance, but for the L2 response inputs below: put in here, the
+# buffers stayed where they were after the later balances, and some inputs kept 30 ps more hold delay than
+# their final clocks needed. Repairs here and on extracted wires take whole-drive cells only, since the
+# coming kit update removes every cell of a fractional drive and the HB delay cells with them.
 set setup_margin 20
 set_dont_use [get_lib_cells *xp*]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold of the L2 response inputs
+# The port budgets count from the mean register, and with the 5% derates on either side each input from
+# l2_rsp_* into the L2 link's response registers needs about 70 ps of hold delay at FF. Put in on extracted
+# wires, those 300 inputs' buffers crowded the routed east edge, and in two of three layouts many of them
+# did not route. They go in here, while placement can still spread them, with every other hold path cut for
+# this repair alone. The repair on extracted wires then adds the lead and the margin.
+set response_inputs [get_ports -filter "direction == input" l2_rsp_*]
+set other_inputs [get_ports -filter "direction == input" *]
+foreach port [concat $response_inputs [get_ports {clk clk_axi rst_n rst_axi_n}]] {
+    set other_inputs [lsearch -all -inline -not -exact $other_inputs $port]
+}
+set_false_path -hold -from [all_registers -clock_pins]
+set_false_path -hold -from $other_inputs
+repair_timing -hold -hold_margin 0 {*}[tool_option PNR_HOLD_MISSED]
+unset_path_exceptions -hold -from [all_registers -clock_pins]
+unset_path_exceptions -hold -from $other_inputs
+
 kit_placement_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
@@ -342,11 +360,17 @@ set trimmed [clock_trim route BUFx4f_ASAP7_75t_L $::delay_cell]
 # 23 input paths from l2_rsp_data into the L2 link's response register up to 2.2 ps short at FF, 12 ps
 # below this tool's reading: those registers sit behind a clock gate 77 ps after the register that the
 # port budgets count from, so their hold rests on the repair's buffers alone.
-# The lead is for those inputs alone: on the others every extra buffer lands in the strips' crowded pin rows,
-# and 12 ps on every input left twelve of port 1's request inputs short of hold, whose buffers did not route.
+# The lead is for those inputs and the scan inputs alone: on the others every extra buffer lands in the
+# strips' crowded pin rows, and 12 ps on every input left twelve of port 1's request inputs short of hold,
+# whose buffers did not route.
+# Shift mode times the scan inputs into the banks, whose scan_in pins ask for about 110 ps of hold at FF,
+# and the functional constraints cut them. Here only their setup stays cut, and they take the same lead:
+# with both checks cut, sign-off's shift mode read scan_in[1] into bank 0 6.3 ps short in layout H.
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
 set input_lead 12
-set response_inputs [get_ports -filter "direction == input" l2_rsp_*]
-set_input_delay {*}[at_mean_arrival clk] -min -$input_lead $response_inputs
+set lead_inputs [get_ports -filter "direction == input" {l2_rsp_* scan_in*}]
+set_input_delay {*}[at_mean_arrival clk] -min -$input_lead $lead_inputs
 layout_repair_routed 20 5 $platform/rcx_patterns.rules
 set left [layout_finish_route]
 check_antennas -report_file $reports/route_antenna.rpt
