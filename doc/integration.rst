@@ -20,6 +20,28 @@ then be asynchronous.
 
 Both clocks arrive at the block's pins as if with the same latency. Any skew between them at the pins comes
 straight off the slack of the crossing paths, so the chip's tree should balance the two pins of each copy.
+About 20 registers cross between the clocks as plain synchronous paths, and the hand-off Liberty does not
+carry them, so the chip cannot check them otherwise. The worst setup and hold slack of those paths in the
+flat timing of the delivered layout (``make own-flat-timing`` on the build of commit ``bfd4644``) give the
+skew that the block allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - ``clk_axi`` later than ``clk``
+     - ``clk_axi`` earlier than ``clk``
+   * - SS
+     - at most 13.3 ps
+     - at most 64.3 ps
+   * - FF
+     - at most 11.3 ps
+     - at most 10.5 ps
+
+So ``clk_axi`` may arrive at most 11.3 ps later and 10.5 ps earlier than ``clk`` at the pins. These figures
+are for the layout before the kit-update ECO. The top after the ECO has no layout yet, so they were not
+measured there.
 In shift mode both clocks run at 100 MHz and no chain crosses between them.
 
 Resets

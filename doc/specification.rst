@@ -719,7 +719,7 @@ the delivered netlists, at depth 5.
      - ``clk``
      - top bits 64 to 70
    * - top, register block
-     - 1 of 72 flops
+     - 1 of 76 flops
      - ``clk_axi``
      - top bit 71
 
@@ -761,18 +761,22 @@ from it (runs record, Bank: first synthesis, outline and placement):
      - 92.826 x 139.320 um
    * - die, with a 1.08 um margin for the pins
      - 94.986 x 141.480 um
+   * - core in the same die, with a 0.54 um margin
+     - 93.906 x 140.400 um
 
 The 54% counts the placed bank, after placement and its timing repair and before the clock tree: the
 standard cells with the tap cells, and the three macros, over the core area. The clock tree and hold
 buffers add cells after that, and fillers are not counted. The outline above was derived at
 store queue depth 8, where the bank came to 54.3% at floorplan. At depth 5 (see Store queue sizing), with the
-late skid's two narrow entries, the placed bank holds 3,731 um\ :sup:`2` of cells and taps, which with the
-macros is 54.7% of the core, within one point of the target, so the outline stands. The floorplan check holds the placed figure to 53 to 55%.
+late skid's four entries, the placed bank holds 3,778 um\ :sup:`2` of cells and taps, 55.1% of that core. The
+top is laid out round the die, so the die stays and the core grows instead, to 0.54 um (two rows) of the die
+edge. There the placed bank reads 53.9%, and every pin stays where it was. The floorplan check holds the
+placed figure to 53 to 55%.
 
 The data macros stand one above the other on the west edge, with the dirty macro below them near the south
 edge. The two data macros stand 0.096 um apart (two M4 pitches), because abutted they broke the M4 spacing at
 the lowest pin of the upper macro. Together the three are 121.7 um tall, which leaves room for their halos in
-139.3 um. All their pins are on one side, on M4, so they are mirrored to face the logic to the east. The edges
+140.4 um. All their pins are on one side, on M4, so they are mirrored to face the logic to the east. The edges
 follow the data flow:
 
 .. list-table::
@@ -1185,8 +1189,8 @@ the outlines recorded in the runs record join the limits.
      - Utilization
    * - Bank
      - 94.986 x 141.480
-     - 92.826 x 139.320
-     - 54.3% at floorplan
+     - 93.906 x 140.400
+     - 53.9% placed
    * - Top
      - 426.114 x 354.240
      - 423.954 x 352.080
