@@ -533,3 +533,120 @@ cells' area without fill. The records explain the runs that decided something.
      - 0
      - 6,453
      - Release: the frozen layout and the kit-update ECO
+   * - Bank after the late-beat change, pins placed freely
+     - sign-off, FAIL on hold
+     - +60.7
+     - 0
+     - -4.5
+     - 0
+     - 0
+     - -
+     - Layouts after the late-beat change
+   * - Bank after the late-beat change, release 1.1's pins
+     - sign-off, all but the record
+     - +72.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - -
+     - Layouts after the late-beat change
+   * - Bank, core to 0.54 um of the die edge (make signoff at bfd4644)
+     - whole sign-off, PASS
+     - +69.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 3,864
+     - Layouts after the late-beat change
+   * - Top after the late-beat change, layout A
+     - route
+     - +10.7
+     - 0
+     - -65.2
+     - 0
+     - 0
+     - -
+     - Layouts after the late-beat change
+   * - Top, layout B
+     - route
+     - -4.4
+     - -
+     - -27.9
+     - 0
+     - 0
+     - -
+     - Layouts after the late-beat change
+   * - Top, layout C
+     - sign-off timing, FAIL on setup
+     - -39.0
+     - -
+     - +4.6
+     - 0
+     - 0
+     - -
+     - Layouts after the late-beat change
+   * - Top, layout G
+     - route
+     - +25.9
+     - 0
+     - -64.3
+     - 0
+     - 0
+     - -
+     - Layouts after the late-beat change
+   * - Top, layout H, L2 pins over 150 um
+     - sign-off timing, FAIL on shift-mode hold
+     - +34.9
+     - 0
+     - -6.3
+     - 0
+     - 0
+     - -
+     - Layouts after the late-beat change
+   * - Top, layout I
+     - route
+     - +20.0
+     - 0
+     - -60.2
+     - 0
+     - 0
+     - -
+     - Layouts after the late-beat change
+   * - Top, layout J
+     - route
+     - +23.9
+     - 0
+     - -57.5
+     - 0
+     - 0
+     - -
+     - Layouts after the late-beat change
+   * - Top, layout K (make signoff at bfd4644)
+     - whole sign-off, PASS
+     - +29.0
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 5,246
+     - Layouts after the late-beat change
+   * - Bank after the ECO (make signoff at bfd4644)
+     - whole sign-off, PASS; release bars, PASS
+     - +41.3
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 4,507
+     - Layouts after the late-beat change
+   * - Top after the ECO (make signoff at bfd4644)
+     - route, stopped: 4,217 nets touching other nets' metal
+     - -60.3
+     - -213.3
+     - +5.2
+     - -
+     - 22,404
+     - 6,202
+     - Layouts after the late-beat change

@@ -35,6 +35,30 @@ the routed bank is repaired on extracted wires. The bank then passed every check
      - FAIL on hold (``scan_in[0]``, -7.2 ps at SS)
      - every check passes but the record of figures
 
+The floorplan check, which counts the tap cells where the flow's own line does not, read that bank at 55.1%
+(3,778 um\ :sup:`2` of cells and taps in a 12,933 um\ :sup:`2` core), outside the 53 to 55% band, at four
+threads and at eight alike. The top is laid out round the bank's die, so the die stayed at 94.986 x 141.480 um
+and the core now reaches to 0.54 um of its edge instead of 1.08 um (93.906 x 140.400 um). The scan ports
+kept the places that the old margin gave them: placed from the new one, ``scan_out[5]`` fell on the track of
+``req_data[16]`` and the global route stopped on the two pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bank
+     - core 92.826 x 139.320 um
+     - core 93.906 x 140.400 um
+   * - floorplan check, utilization
+     - 55.1%, FAIL
+     - 53.9%
+   * - flow, setup at SS / hold at SS / hold at FF
+     - +72.1 / +22.3 / +6.7 ps
+     - +58.4 / +21.4 / +7.9 ps
+   * - sign-off
+     - every check passes but the record of figures
+     - every check passes but the record of figures (setup +69.9 ps at SS, hold +7.6 ps at FF)
+
 Top
 ---
 
@@ -79,21 +103,106 @@ Top
      - grant registers near the L2 pins; 26 inputs from ``l2_rsp_data`` and 8 paths from the response
        register into ``fill_data`` short of hold, since the repair's hold buffers in the crowded east edge
        did not route (41 endpoints at FF)
+   * - H: G with the L2 pins over the lowest 150 um of the east edge, and the bank's new core
+     - routable
+     - +26.1 / +17.3 / +5.3 ps
+     - sign-off's timing: setup +34.9 ps at SS, hold -6.3 ps at FF in shift mode, ``scan_in[1]`` into
+       ``u_bank0``, a path that the functional constraints cut in every stage of the flow
+   * - I: H with only the setup of the scan ports cut in the flow's constraints
+     - routable
+     - +20.0 / -78.3 / -60.2 ps
+     - 26 inputs from ``l2_rsp_data`` short of hold again, their buffers unrouted
+   * - J: H with the scan inputs' hold taken up in the route stage alone
+     - routable
+     - +23.9 / -76.2 / -57.5 ps
+     - the same stages as H up to the clock tree, and the same unrouted response buffers
+   * - K: J with the response inputs' hold repaired on global routes (commit ``bfd4644``)
+     - routable
+     - +30.4 / +17.4 / +5.1 ps
+     - sign-off's timing: setup +29.0 ps at SS, hold +2.7 ps at FF
 
-Layout C is the delivered top. In B and C the placer put the L2 link's write-back grant and ready registers
+Layout K is the delivered top. In B and C the placer put the L2 link's write-back grant and ready registers
 on the die's west edge, 400 um from the L2 pins, where release 1.1 had them in the middle of the south strip,
 so ``l2_req_ready`` crosses the die within its 400 ps budget. Sign-off reads that long net 35 ps slower than
 the flow does. Fixing the registers near the pins (E) moved the crowding to the L2 response inputs instead.
-What the delivered layouts give at sign-off is in the runs record, Sign-off after the late-beat change.
+Stitching the chains on the timing-driven placement (G) brought the grant registers back near the pins.
+
+Layouts G, I and J show why the response inputs' hold was fragile. The port budgets count from the register
+nearest the mean clock arrival, and with the 5% derates on the launch side and the capture side each of the
+300 inputs from ``l2_rsp_*`` into the L2 link's response registers needs about 70 ps of hold delay at FF.
+The flow put all of it in on extracted wires, about 2,300 buffers in the first round, into a routed east
+edge. Where the pins filled the lowest 80 um (G) those buffers had no room at all, and with 150 um (H) they
+routed in one layout and not in the two that followed it (I and J), whose placement and clock tree differed
+little (J repeats H up to its clock tree exactly). The route stage now repairs the hold of those inputs alone on
+global routes, before the detailed route, where placement spreads the buffers and the router takes them
+with every other net. In K that repair put in 1,679 buffers, the repair on extracted wires another 1,570,
+and none was left unrouted.
+
+Shift mode at sign-off found the other gap in H. The functional constraints cut every path from ``scan_in``,
+and the route stage cut those into the banks' ``scan_in`` pins, which ask for about 110 ps of hold at FF in
+the bank's views. With no repair on them, ``scan_in[1]`` reached bank 0 6.3 ps short. The route stage and
+the ECO's route now cut only their setup, and they take the response inputs' 12 ps lead.
+
+Sign-off after the late-beat change
+-----------------------------------
+
+``make signoff`` ran from a clean checkout of commit ``bfd4644`` on 8 threads. The bank and layout K of the
+top came out as in the runs above, figure for figure, and the command recorded their figures
+(``runs/signoff.csv``). The excerpts are ``runs/scache_bank_signoff.txt``, ``runs/scache_signoff.txt`` and
+``runs/scache_bank_eco_signoff.txt``.
+
+.. code-block:: text
+
+   SIGNOFF PASS scache_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scache: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS scache_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   own checks: all passed
+   hold buffers: total                3327
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - setup at SS, hold at FF
+     - static drop
+     - placed cells
+   * - bank
+     - +69.9 ps, +7.6 ps
+     - 0.34%
+     - 22,735
+   * - top
+     - +29.0 ps, +2.7 ps
+     - 1.53%
+     - 41,460
+   * - bank after the ECO
+     - +41.3 ps, +2.8 ps
+     - 0.34%
+     - 26,190
+   * - top after the ECO
+     - not built
+     -
+     -
+
+The kit-update ECO of the top stopped in its route stage. Its repair left setup at -60.3 ps at SS on global
+routes (``u_l2_link.response_id_q[4]`` into a request crossbar register), where release 1.1's had left
+-30.1 ps, and the detailed route of its 34,336 changed nets left 29,046 markers, then 22,404 after the
+first round of mending. Most lay in the south strip below the lower banks, between x = 140 and 300 um and
+y = 20 and 40 um (8,214 shorts and 6,136 spacing markers in the first pass). Extraction then refused the
+layout with 4,217 nets touching other nets' metal. The step was started a second time by the make target
+that needs it and was stopped, since the same inputs give the same result at a fixed thread count. The
+cause in the south strip was not found in this session.
 
 What failed or went unchecked
 -----------------------------
 
-- The top before the ECO misses setup on ``l2_req_ready`` at sign-off (layout C). No layout of this
-  session met it together with hold at the inputs.
-- Layouts D, E and F were stopped before sign-off, and only layout C was judged by sign-off's timing.
-- Layout G was not signed off. Its hold misses sit at the east edge, where about 1,190 L2 pins share the
-  lowest 80 um and the response registers stand beside them.
-- The test command at commit ``e2fc30c`` fails three of its fourteen steps: the top's mutant score under
-  the sign-off command, the bank's placed utilization at 55.1% against the 53 to 55% band at four threads
-  (54.7% at eight), and the fault check whose bad inputs need a passing floorplan check first.
+- The top after the ECO has no layout, so its sign-off, its views, the ECO's own checks, the hand-off and
+  ``make release`` on the top did not run. ``signoff/pending`` lists it, and ``runs/signoff.csv`` still holds
+  release 1.1's figures for ``scache_eco``.
+- ``make release`` ran on the bank after the ECO alone.
+- The clock skew that the block allows between ``clk_axi`` and ``clk`` is known before the ECO only.
+- Layouts D, E and F were stopped before sign-off. Layouts C and H were judged by sign-off's timing alone,
+  and layout K by the whole sign-off.
+- The test command at commit ``e2fc30c`` failed three of its fourteen steps: the top's mutant score under
+  the sign-off command (25 of 30), the bank's placed utilization at 55.1% against the 53 to 55% band, and
+  the fault check whose bad inputs need a passing floorplan check first. At ``bfd4644`` all fourteen pass.
