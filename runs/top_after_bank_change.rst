@@ -193,6 +193,10 @@ layout with 4,217 nets touching other nets' metal. The step was started a second
 that needs it and was stopped, since the same inputs give the same result at a fixed thread count. The
 cause in the south strip was not found in this session.
 
+The bench does not depend on the layout, so the configuration of the top after the ECO was run on its
+sources alone (``signoff run signoff/scache_eco.toml --only lock,design,bench`` on the same build): it
+passes, and gives ``bench_bank_atomics_per_cycle`` 0.5 and the other bench figures of the runs above.
+
 What failed or went unchecked
 -----------------------------
 
