@@ -191,7 +191,7 @@ first round of mending. Most lay in the south strip below the lower banks, betwe
 y = 20 and 40 um (8,214 shorts and 6,136 spacing markers in the first pass). Extraction then refused the
 layout with 4,217 nets touching other nets' metal. The step was started a second time by the make target
 that needs it and was stopped, since the same inputs give the same result at a fixed thread count. The
-cause in the south strip was not found in this session.
+cause in the south strip has not been found.
 
 The bench does not depend on the layout, so the configuration of the top after the ECO was run on its
 sources alone (``signoff run signoff/scache_eco.toml --only lock,design,bench`` on the same build): it
