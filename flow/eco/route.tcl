@@ -11,27 +11,44 @@ set reports $::env(ECO_OUT)/reports
 file mkdir $reports
 
 # Changed nets
-# A net needs new wires where a stage changed its pins, their cells or their places. Its old wires are
-# removed inside an incremental session, so that global routing gives it guides of its own and the
-# detailed router starts it afresh.
+# A net needs new wires where a stage changed its pins, their cells or their places. On the bank its old
+# wires are removed inside an incremental session, so that global routing gives it guides of its own and
+# the detailed router starts it afresh around the wires of the unchanged nets.
+# On the top the stages change 34,336 of its 46,131 nets, in every strip and at the banks' pin rows, so every
+# signal net is routed afresh there from a new global route, as in the frozen route stage, and only the clock
+# nets that no stage changed keep their wires. Routed around the wires of the unchanged nets, the changed
+# ones could not reach the pins below the lower banks (runs record, Top after the bank change).
 set touched [dict create]
 foreach stage {remap place repair} {
     dict for {name value} [read_names $::env(ECO_OUT)/${stage}_nets.txt 1] {
         dict set touched $name 1
     }
 }
-global_route -start_incremental
 set cleared 0
-dict for {name value} $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
+if {[eco_level] eq "top"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
     }
+    global_route -congestion_report_file $reports/route_congestion.rpt
+} else {
+    global_route -start_incremental
+    dict for {name value} $touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 }
-global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 puts "route: [dict size $touched] nets changed, wires of $cleared removed"
 
 # Detailed route
@@ -80,13 +97,18 @@ if {[eco_level] eq "top"} {
 # load buffer to a bank's fill input, against the Liberty limit of 320 ps (runs record, Release 1.1's second
 # cut). The top's repair on extracted wires therefore holds data slews to 85% of that limit, which asks for
 # 170 pins of that layout; the clock tree keeps the limit as it was.
+# The same extraction reads the delay of the longest nets slower too. On the top's wires from the sweep engine
+# in the south strip to the request ports in the north strip, six nets of about 2 kohm each, it read the path
+# into u_port0.ready_q 55.5 ps slower than this session's extraction of the same routes (+33.5 against -22.0 ps
+# at SS), where the median endpoint of the 651 worst differs by 0.3 ps (runs record, Top after the bank change).
+# So the top's repair keeps 60 ps of setup in hand.
 set data_slew_aim 272
 if {[eco_level] eq "top"} {
     set_max_transition $data_slew_aim -data_path [all_clocks]
     # Hold of the scan inputs into the banks, which only shift mode times, as in the frozen route stage
     unset_path_exceptions -from [get_ports scan_in*]
     set_false_path -setup -from [get_ports scan_in*]
-    layout_repair_routed 20 20 $::env(ECO_RCX)
+    layout_repair_routed 60 20 $::env(ECO_RCX)
 } else {
     layout_repair_routed 10 5 $::env(ECO_RCX)
 }
