@@ -17,7 +17,8 @@ file mkdir $reports
 # On the top the stages change 34,336 of its 46,131 nets, in every strip and at the banks' pin rows, so every
 # signal net is routed afresh there from a new global route, as in the frozen route stage, and only the clock
 # nets that no stage changed keep their wires. Routed around the wires of the unchanged nets, the changed
-# ones could not reach the pins below the lower banks (runs record, Top after the bank change).
+# ones could not reach the pins below the lower banks (runs record, Layouts after the late-beat change,
+# section Top after the ECO).
 set touched [dict create]
 foreach stage {remap place repair} {
     dict for {name value} [read_names $::env(ECO_OUT)/${stage}_nets.txt 1] {
@@ -97,11 +98,11 @@ if {[eco_level] eq "top"} {
 # load buffer to a bank's fill input, against the Liberty limit of 320 ps (runs record, Release 1.1's second
 # cut). The top's repair on extracted wires therefore holds data slews to 85% of that limit, which asks for
 # 170 pins of that layout; the clock tree keeps the limit as it was.
-# The same extraction reads the delay of the longest nets slower too. On the top's wires from the sweep engine
-# in the south strip to the request ports in the north strip, six nets of about 2 kohm each, it read the path
-# into u_port0.ready_q 55.5 ps slower than this session's extraction of the same routes (+33.5 against -22.0 ps
-# at SS), where the median endpoint of the 651 worst differs by 0.3 ps (runs record, Top after the bank change).
-# So the top's repair keeps 60 ps of setup in hand.
+# The same extraction reads the delay of the longest nets slower too. On the top's path from the sweep engine
+# in the south strip to u_port0.ready_q in the north strip, whose long nets carry about 2 kohm each, it read
+# 55.5 ps more than this session's extraction of the same routes (-22.0 against +33.5 ps of slack at SS),
+# where the median endpoint of the 651 worst differs by 0.3 ps (runs record, Layouts after the late-beat
+# change, section Top after the ECO). So the top's repair keeps 60 ps of setup in hand.
 set data_slew_aim 272
 if {[eco_level] eq "top"} {
     set_max_transition $data_slew_aim -data_path [all_clocks]
