@@ -29,7 +29,7 @@ ECO_TOP_ENV = $(ECO_ENV) ECO_LEVEL=top ECO_START=$(ECO_FROZEN_TOP)/final.odb ECO
     FLOW_COMMON=flow/common TOP_FLOW=flow/top BANK_VIEWS=$(ECO_TOP)/bank TOP_THREADS=$(THREADS) \
     TOP_SDC=constraints/scache.sdc
 
-.PHONY: eco eco-bank eco-top eco-check-table eco-check-table-fails eco-check-lef-fails eq-eco-bank eq-eco-bank-fails eq-eco-top \
+.PHONY: image-top-eco eco eco-bank eco-top eco-check-table eco-check-table-fails eco-check-lef-fails eq-eco-bank eq-eco-bank-fails eq-eco-top \
     eco-inputs
 
 eco: eco-bank eco-top
@@ -193,3 +193,14 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_TOP)/bank/scache_bank.gds flow/
 
 eq-eco-top: $(ECO_TOP)/final.v $(ECO_TOP)/bank/scache_bank_SS.lib
 	@$(call equivalence_netlists,scache,$(realpath build)/scache_eco/equivalence,$(ECO_FROZEN_TOP)/final.v,$(ECO_TOP)/final.v,clk clk_axi,$(ECO_TOP)/bank/scache_bank_SS.lib)
+
+# The routed top after the ECO, drawn as the frozen top's routed picture (flow/top/top.mk)
+image-top-eco: runs/scache_eco_routed.png
+
+runs/scache_eco_routed.png: $(ECO_TOP)/final.def $(ECO_TOP)/bank/scache_bank.lef flow/common/kit.tcl flow/top/picture.tcl
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen FLOW_COMMON=flow/common BANK_VIEWS=$(ECO_TOP)/bank PICTURE_DEF=$< \
+	    PICTURE_PNG=$(ECO_TOP)/routed_full.png PICTURE_LAYERS="M4 M5 M6 M7" openroad -no_init -no_splash -exit \
+	    flow/top/picture.tcl > $(ECO_TOP)/picture_routed.log 2>&1 || { tail -30 $(ECO_TOP)/picture_routed.log; exit 1; }
+	convert $(ECO_TOP)/routed_full.png -resize 800x -colors 64 $@
+	test -s $@ && test $$(stat -c %s $@) -lt 300000
