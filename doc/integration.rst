@@ -22,26 +22,32 @@ Both clocks arrive at the block's pins as if with the same latency. Any skew bet
 straight off the slack of the crossing paths, so the chip's tree should balance the two pins of each copy.
 About 20 registers cross between the clocks as plain synchronous paths, and the hand-off Liberty does not
 carry them, so the chip cannot check them otherwise. The worst setup and hold slack of those paths in the
-flat timing of the delivered layout (``make own-flat-timing`` on the build of commit ``bfd4644``) give the
-skew that the block allows:
+flat timing of the delivered layouts (``make own-flat-timing`` on the build of commit ``bfd4644`` before the
+kit-update ECO, and on the top after the ECO of commit ``e29096a``) give the skew that the block allows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 20 20 20 20 20
 
    * - Corner
-     - ``clk_axi`` later than ``clk``
-     - ``clk_axi`` earlier than ``clk``
+     - ``clk_axi`` later than ``clk``, before the ECO
+     - ``clk_axi`` earlier than ``clk``, before the ECO
+     - ``clk_axi`` later than ``clk``, after the ECO
+     - ``clk_axi`` earlier than ``clk``, after the ECO
    * - SS
      - at most 13.3 ps
      - at most 64.3 ps
+     - at most 48.1 ps
+     - at most 82.9 ps
    * - FF
      - at most 11.3 ps
      - at most 10.5 ps
+     - at most 27.0 ps
+     - at most 21.2 ps
 
-So ``clk_axi`` may arrive at most 11.3 ps later and 10.5 ps earlier than ``clk`` at the pins. These figures
-are for the layout before the kit-update ECO. The top after the ECO has no layout yet, so they were not
-measured there.
+So ``clk_axi`` may arrive at most 11.3 ps later and 10.5 ps earlier than ``clk`` at the pins of the layout
+before the ECO, and at most 27.0 ps later and 21.2 ps earlier at the pins of the layout after it. In each
+case the hold of the crossing paths at FF sets the bound.
 In shift mode both clocks run at 100 MHz and no chain crosses between them.
 
 Resets

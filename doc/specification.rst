@@ -929,9 +929,12 @@ registers, the fastest path is a scan shift, with 33 ps of clock to output at FF
 of uncertainty, which leaves 19 ps. The derate on the clock below a tap takes about 5 ps of it, so skew beyond
 about 14 ps at FF turns into hold buffers. Latency at SS is about 1.5 times that at FF. The L2 link's
 ``line_written`` register is clocked about 50 ps late on purpose and is left out. The routed top meets the
-bound, with its registers from -11.7 to +8.6 ps of their mean at SS and -6.8 to +7.1 ps at FF in release
-1.1's build (runs record, Top: the register bound met, section Layout Q). The kit-update ECO trims the chains again under its new wire values (Technology
-change).
+bound, with its registers from -14.4 to +11.3 ps of their mean at SS and -8.7 to +9.2 ps at FF in the build
+of commit ``bfd4644`` (runs record, Layouts after the late-beat change). The kit-update ECO trims the chains
+again under its new wire values (Technology change), but after it four registers lie outside the bound, one
+at SS (-18.3 ps) and three at FF (up to +13.0 ps): a chain swap moves a tap the same way at both corners,
+and the taps that miss would have to move one way at SS and the other at FF (runs record, Layouts after the
+late-beat change, section Top after the ECO).
 
 Hold at the top is repaired once, on extracted wires after the last balance, with 5 ps of margin and 12 ps
 more on the inputs. Buffers put in before the balances stayed where they were, and a margin of 20 ps on every
@@ -1251,21 +1254,24 @@ at each level, in four stages with a database after each:
    router could not close there.
 #. Repair. Setup at SS and hold at FF are repaired on global routes with the new layer RC, clock tree cells
    held, with allowed cells only.
-#. Route. The changed nets are routed again. On the top, the fine trim of the clock plan (Clock plan) runs
-   again on wires extracted with the new rules, since 8% more wire capacitance moves the taps with more
-   wire later than the others: chain buffers swap between their SLVT and LVT masters, with no new wire, and
-   the swapped buffers are listed in ``clock_trim.txt``. The top then repairs once more on extracted wires
-   as its frozen flow does, with data slews held to 272 ps, 85% of the Liberty limit, since sign-off's
-   extraction reads the far end of a long net up to 16% slower than the layout session's, and the level gets
-   fillers, its netlist, its SPEF from the new rules, GDS and views.
+#. Route. On the bank the changed nets are routed again around the wires of the others. On the top, where
+   the stages change most nets, every signal net is routed again from a new global route, and only the
+   clock nets that no stage changed keep their wires. On the top, the fine trim of the clock plan (Clock
+   plan) then runs again on wires extracted with the new rules, since 8% more wire capacitance moves the
+   taps with more wire later than the others: chain buffers swap between their SLVT and LVT masters, with
+   no new wire, and the swapped buffers are listed in ``clock_trim.txt``. The top then repairs once more on
+   extracted wires as its frozen flow does, with data slews held to 272 ps, 85% of the Liberty limit, since
+   sign-off's extraction reads the far end of a long net up to 16% slower than the layout session's, and
+   with 60 ps of setup in hand, since it also read the delay of the longest nets 55 ps slower on one
+   path. The level then gets fillers, its netlist, its SPEF from the new rules, GDS and views.
 
 Outline, pins, macro placement, bank positions and the clock tree stay fixed, but for the masters of the top's
 chain buffers that the trim swaps, and each level's ECO sign-off configuration has the same limits with the
 new rules at every corner and a ``[frozen]`` table, which excepts those buffers. The
 equivalence checker proves each level's ECO netlist equal to its frozen netlist, register by register.
 
-The ECO of the release (runs record, Release: the frozen layout and the kit-update ECO) left no banned
-instance at either level:
+The ECO of the delivered layouts (``make signoff`` at commit ``e29096a``; runs record, Layouts after the
+late-beat change, section Top after the ECO) left no banned instance at either level:
 
 .. list-table::
    :header-rows: 1
@@ -1275,32 +1281,32 @@ instance at either level:
      - Bank
      - Top
    * - banned instances in the frozen layout
-     - 11,565
-     - 12,218
+     - 11,957
+     - 13,302
    * - swapped to an allowed drive
-     - 9,195
-     - 10,547
+     - 9,572
+     - 11,582
    * - rebuilt from two allowed cells
-     - 2,370
-     - 1,671
+     - 2,385
+     - 1,720
    * - cell area, frozen and after the ECO
-     - 3,696 and 4,276 um\ :sup:`2`
-     - 6,020 and 6,791 um\ :sup:`2`
+     - 3,864 and 4,507 um\ :sup:`2`
+     - 5,246 and 6,423 um\ :sup:`2`
    * - cells added
-     - 6,157
-     - 7,133
+     - 6,528
+     - 8,937
    * - cells removed
-     - 3,108
-     - 2,891
+     - 3,073
+     - 1,755
    * - cells resized
-     - 9,438
-     - 16,894
+     - 10,213
+     - 16,586
    * - cells moved
-     - 389
-     - 771
+     - 302
+     - 420
    * - worst setup at SS and hold at FF after the ECO, sign-off
-     - +35.1 and +1.9 ps
-     - +26.9 and +9.0 ps
+     - +41.3 and +2.8 ps
+     - +2.3 and +10.4 ps
 
 The counts are the ECO's own check of changed instances, with fillers and decaps apart. The repair held
 the clock tree and every port net, so that each switching port keeps its own buffer.

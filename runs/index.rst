@@ -650,3 +650,21 @@ cells' area without fill. The records explain the runs that decided something.
      - 22,404
      - 6,202
      - Layouts after the late-beat change
+   * - Top after the ECO, every signal net routed afresh (on the build of bfd4644)
+     - sign-off's timing: one endpoint short
+     - -22.0
+     - -22.0
+     - +12.5
+     - 0
+     - 0
+     - 6,379
+     - Layouts after the late-beat change, Top after the ECO
+   * - Top after the ECO, 60 ps of setup in hand (make signoff at e29096a)
+     - whole sign-off, PASS
+     - +2.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 6,423
+     - Layouts after the late-beat change, Top after the ECO

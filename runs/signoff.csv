@@ -66,25 +66,26 @@ scache_bank_eco,setup_slack_ns,0.04132
 scache_bank_eco,synth_cells,22735
 scache_bank_eco,timed_endpoints,29922
 scache_bank_eco,wire_length_um,239203
+scache_eco,bench_bank_atomics_per_cycle,0.5
 scache_eco,bench_bank_loads_per_cycle,1
 scache_eco,bench_bank_stores_per_cycle,0.5
 scache_eco,bench_hit_latency_cycles,7
 scache_eco,bench_return_bytes_per_cycle,64
-scache_eco,bench_store_rate_under_misses,0.103
+scache_eco,bench_store_rate_under_misses,0.131
 scache_eco,bench_sweep_cycles,1038
-scache_eco,bench_workload_end_ns,3443
-scache_eco,bench_workload_requests_per_cycle,1.669
-scache_eco,bench_workload_start_ns,447
-scache_eco,cell_area_um2,6453.09
+scache_eco,bench_workload_end_ns,3365
+scache_eco,bench_workload_requests_per_cycle,1.714
+scache_eco,bench_workload_start_ns,446
+scache_eco,cell_area_um2,6423.16
 scache_eco,core_area_um2,149266
 scache_eco,die_area_um2,150947
 scache_eco,excepted_endpoints,168
 scache_eco,exceptions,7
-scache_eco,hold_slack_ns,0.009294
+scache_eco,hold_slack_ns,0.010394
 scache_eco,max_delays_ns,6.5
 scache_eco,period_ns,1
-scache_eco,power_mw,191.413
-scache_eco,setup_slack_ns,0.011701
-scache_eco,synth_cells,42592
-scache_eco,timed_endpoints,29890
-scache_eco,wire_length_um,1.78133e+06
+scache_eco,power_mw,191.407
+scache_eco,setup_slack_ns,0.002286
+scache_eco,synth_cells,41460
+scache_eco,timed_endpoints,29746
+scache_eco,wire_length_um,1.73772e+06
