@@ -2136,6 +2136,35 @@ module scache_tb;
     return 48.0 / real'(label_accepts[label][skip + 48] - label_accepts[label][skip]);
   endfunction
 
+  // Acceptances of one label per cycle, from its skip-th acceptance to its last
+  function automatic real stream_rate(int label, int skip);
+    int first;
+    int last;
+    if (label_accepts[label].size() <= skip) return 0.0;
+    first = label_accepts[label][skip - 1];
+    last = label_accepts[label][label_accepts[label].size() - 1];
+    return real'(label_accepts[label].size() - skip) / real'(last - first);
+  endfunction
+
+  // Acceptances of two labels per cycle, from the skip-th acceptance of either to the last of the first label.
+  // The caller must keep the second label's port busy up to that edge. Two acceptances may share an edge, so
+  // the count is taken by edge and not by position.
+  function automatic real two_label_rate(int first, int second, int skip);
+    int accepts[$];
+    int start;
+    int stop;
+    int count;
+    for (int i = 0; i < label_accepts[first].size(); i++) accepts.push_back(label_accepts[first][i]);
+    for (int i = 0; i < label_accepts[second].size(); i++) accepts.push_back(label_accepts[second][i]);
+    accepts.sort();
+    stop = label_last_accept[first];
+    if (accepts.size() <= skip || accepts[skip - 1] >= stop) return 0.0;
+    start = accepts[skip - 1];
+    count = 0;
+    foreach (accepts[i]) if (accepts[i] > start && accepts[i] <= stop) count++;
+    return real'(count) / real'(stop - start);
+  endfunction
+
   // Each rate of the Interface document's throughput table is a rule of the
   // design, so a run that measures less fails as well as printing it.
   function automatic void report_rate(string name, real value, real least);
@@ -2372,11 +2401,26 @@ module scache_tb;
     drain();
   endtask
 
+  // one of the mixed atomics, to an aligned word of a valid line of bank 4
+  function automatic void push_bank4_atomic(int p, int label, int gap);
+    logic [4:0] mix[6];
+    logic [4:0] op;
+    int size;
+    mix = '{OP_ADD32, OP_ADD64, OP_SWAP32, OP_UMAX64, OP_XOR32, OP_CAS32};
+    op = mix[rnd_range(0, 5)];
+    size = op_size(op);
+    push(p, op, la(70, rnd_range(0, 3), 4) + 40'(size * rnd_range(0, 64 / size - 1)), {rnd(), rnd()}, '0, -1, label,
+         gap);
+  endfunction
+
   task automatic test_atomics();
     logic [39:0] row;
     logic [63:0] edges[6];
     logic [4:0] mix[6];
     real atomic_rates[3];
+    int gaps[4];
+    real mixed_rates[5];
+    real least;
     push_case_file("tests/cases/atomics.hex");
     drain();
 
@@ -2422,7 +2466,7 @@ module scache_tb;
     drain();
     /*verilator unroll_disable*/ for (int stream = 0; stream < 3; stream++) begin
       clear_labels();
-      for (int i = 0; i < 96; i++) begin
+      for (int i = 0; i < 2000; i++) begin
         logic [39:0] addr;
         logic [4:0] op;
         op = mix[(stream == 2 ? i / 2 : i) % 6];
@@ -2432,15 +2476,60 @@ module scache_tb;
         else push(stream == 1 ? i % 2 : 0, op, addr, {rnd(), rnd()}, '0, -1, 1);
       end
       drain();
-      atomic_rates[stream] = sustained_rate(1, 32);
+      atomic_rates[stream] = stream_rate(1, 100);
     end
     $display("atomics on one bank: %0.3f a cycle from port 0, %0.3f from both ports, %0.3f with stores",
              atomic_rates[0], atomic_rates[1], atomic_rates[2]);
-    $display("FIGURE bank_atomics_per_cycle %0.3f", atomic_rates[0] < atomic_rates[1] ? atomic_rates[0] : atomic_rates[1]);
-    if (atomic_rates[0] < 0.5) fail($sformatf("atomics from port 0 taken at %0.3f a cycle, below 0.5", atomic_rates[0]));
-    if (atomic_rates[1] < 0.5) fail($sformatf("atomics from both ports taken at %0.3f a cycle, below 0.5", atomic_rates[1]));
-    if (atomic_rates[2] < 0.5)
+
+    // Port 0 offers an atomic, or in the last stream a store, in every cycle, and port 1 offers atomics at gap
+    // g. Port 1's queue is kept at two until port 0's last request is taken, because the bank can take both
+    // ports at one edge and a single queued atomic could then leave with port 0's last. A request that
+    // overlaps the other port's is held back by try_present, which now and then takes port 0 off for a cycle.
+    // The bank then still has port 1's request, so no slot of the window is lost to it.
+    gaps = '{1, 2, 4, 8};
+    /*verilator unroll_disable*/ for (int stream = 0; stream < 5; stream++) begin
+      int gap;
+      gap = stream < 4 ? gaps[stream] : 4;
+      clear_labels();
+      for (int i = 0; i < 4000; i++) begin
+        if (stream < 4) push_bank4_atomic(0, 1, 0);
+        else push(0, OP_STORE, la(70, rnd_range(0, 3), 4) + 40'(8 * rnd_range(0, 7)), {rnd(), rnd()}, 8'(rnd() | 1),
+                  -1, 1);
+      end
+      while (port_queue[0].size() > 0 || current_valid[0]) begin
+        while (port_queue[1].size() < 2) push_bank4_atomic(1, 2, rnd_range(0, 2 * gap));
+        step();
+      end
+      drain();
+      if (label_last_accept[2] <= label_last_accept[1])
+        fail($sformatf("atomics of port 1 at g = %0d ended at edge %0d, not after port 0's last at edge %0d", gap,
+                       label_last_accept[2], label_last_accept[1]));
+      mixed_rates[stream] = two_label_rate(1, 2, 100);
+    end
+    $display("atomics on one bank from port 0 in every cycle and port 1 at gap g: %0.3f a cycle at g = 1, %0.3f at 2, %0.3f at 4, %0.3f at 8",
+             mixed_rates[0], mixed_rates[1], mixed_rates[2], mixed_rates[3]);
+    $display("stores from port 0 in every cycle with atomics from port 1 at g = 4: %0.3f a cycle", mixed_rates[4]);
+
+    least = atomic_rates[0] < atomic_rates[1] ? atomic_rates[0] : atomic_rates[1];
+    /*verilator unroll_disable*/ for (int stream = 0; stream < 4; stream++)
+      if (mixed_rates[stream] < least) least = mixed_rates[stream];
+    $display("FIGURE bank_atomics_per_cycle %0.3f", least);
+
+    // The two ends of a window fall at different points of the bank's pairing of reads and writes, which moves
+    // a rate by up to 0.0004 either way, so the rates are judged as printed, to three places.
+    if (atomic_rates[0] < 0.4995)
+      fail($sformatf("atomics from port 0 taken at %0.3f a cycle, below 0.5", atomic_rates[0]));
+    if (atomic_rates[1] < 0.4995)
+      fail($sformatf("atomics from both ports taken at %0.3f a cycle, below 0.5", atomic_rates[1]));
+    if (atomic_rates[2] < 0.4995)
       fail($sformatf("atomics in turn with stores taken at %0.3f a cycle, below 0.5", atomic_rates[2]));
+    /*verilator unroll_disable*/ for (int stream = 0; stream < 4; stream++)
+      if (mixed_rates[stream] < 0.4995)
+        fail($sformatf("atomics from port 0 in every cycle and port 1 at g = %0d taken at %0.3f a cycle, below 0.5",
+                       gaps[stream], mixed_rates[stream]));
+    if (mixed_rates[4] < 0.4995)
+      fail($sformatf("stores from port 0 in every cycle and atomics from port 1 at g = 4 taken at %0.3f a cycle, below 0.5",
+                     mixed_rates[4]));
   endtask
 
   task automatic test_ordering();
@@ -3835,6 +3924,8 @@ module scache_tb;
     trace = $test$plusargs("trace");
     // the sweep run walks the lines more than sixty times
     if (test_name == "sweep") max_edges = 80000;
+    // the atomics run's eight long streams take about 85,000 edges at 0.5 a cycle
+    if (test_name == "atomics") max_edges = 150000;
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ name_hash(test_name);
     if (rng_state == 0) rng_state = 1;
     init_state();

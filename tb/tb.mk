@@ -53,7 +53,9 @@ bench-dirty-reads: $(TB_BUILD)/dirty_reads/verilator/scache_tb $(TB_CASES)
 # The queue_room run needs STORE_QUEUE_DEPTH 12 in every bank, and sign-off's bench sets no parameter, so it
 # has a build of its own with the defparams of tests/queue_depth_12.sv. Verilator refuses a defparam that
 # reaches more than one level down, so this build goes through $(VERILATE), which takes the same options.
+# The atomics run goes with it, since the rate of stores and atomics must hold at depth 12 as well as at 5.
 TB_QUEUE_DEPTH := $(TB_BUILD)/queue_depth
+TB_QUEUE_DEPTH_RUNS := queue_room atomics
 
 $(TB_QUEUE_DEPTH)/build/scache_tb: $(TB_SOURCES) tests/queue_depth_12.sv
 	mkdir -p $(TB_QUEUE_DEPTH)
@@ -62,13 +64,18 @@ $(TB_QUEUE_DEPTH)/build/scache_tb: $(TB_SOURCES) tests/queue_depth_12.sv
 	    --Mdir $(TB_QUEUE_DEPTH)/build -o scache_tb $(TB_SOURCES) tests/queue_depth_12.sv \
 	    > $(TB_QUEUE_DEPTH)/build.log 2>&1 || { grep -m 20 -E "%Error|error:" $(TB_QUEUE_DEPTH)/build.log; exit 1; }
 
-bench-queue-depth: $(TB_QUEUE_DEPTH)/build/scache_tb
-	@log=$(TB_QUEUE_DEPTH)/queue_room.log; \
-	$< +test=queue_room +period_ns=1 > $$log 2>&1 || true; \
-	grep "^queue room" $$log || true; \
-	if grep -q "^BENCH PASS$$" $$log && ! grep -q -E "BENCH FAIL|%Error|ERROR" $$log; then \
-	    echo "test=queue_room at STORE_QUEUE_DEPTH 12: PASS"; \
-	else echo "test=queue_room at STORE_QUEUE_DEPTH 12: FAIL"; grep -m 5 "ERROR" $$log || true; exit 1; fi
+bench-queue-depth: $(TB_QUEUE_DEPTH)/build/scache_tb $(TB_CASES)
+	@failed=0; \
+	for run in $(TB_QUEUE_DEPTH_RUNS); do \
+	    log=$(TB_QUEUE_DEPTH)/$$run.log; \
+	    $< +test=$$run +period_ns=1 > $$log 2>&1 || true; \
+	    grep -E "^(queue room|atomics|stores|FIGURE)" $$log || true; \
+	    if grep -q "^BENCH PASS$$" $$log && ! grep -q -E "BENCH FAIL|%Error|ERROR" $$log; then \
+	        echo "test=$$run at STORE_QUEUE_DEPTH 12: PASS"; \
+	    else echo "test=$$run at STORE_QUEUE_DEPTH 12: FAIL"; grep -m 5 "ERROR" $$log || true; \
+	        failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
 
 # Each fault is an edit of a copy of the RTL that must fail the smoke run with its own line.
 # $(call tb_fault,NAME,FILE,EXTRA_SOURCES,PATTERN)

@@ -1,4 +1,4 @@
-// The testbench with STORE_QUEUE_DEPTH 12 in every bank, for the queue_room run of make bench-queue-depth
+// The testbench with STORE_QUEUE_DEPTH 12 in every bank, for the runs of make bench-queue-depth
 `timescale 1ns / 1ps
 
 module queue_depth_12;
