@@ -35,7 +35,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Port groups
-set north_inputs [get_ports {req_valid req_kind* req_port req_op* req_addr* req_data* req_be* req_wave*
+set north_inputs [get_ports {req_valid req_kind* req_port req_share req_op* req_addr* req_data* req_be* req_wave*
                              req_dest* req_line* req_invalidate}]
 set north_outputs [get_ports {req_ready late_valid* done_valid done_wave* stat_hit stat_miss idle}]
 set east_inputs [get_ports {fill_valid fill_entry* fill_half fill_data*}]

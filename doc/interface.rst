@@ -340,9 +340,11 @@ which its queued stores, replays or evictions found no free macro cycle, so that
 starve them, and a load that this delays counts as meeting a conflict too. A queued store delays no load to
 other bytes of its line. Atomics, loads behind a queued store to the same bytes, and
 loads that miss return later than 7 cycles as late beats. A miss has no upper bound, since it waits for L2.
-A late beat for port P goes back in the return slot of a later request of port P to its bank that returns
-nothing on time (a store, an atomic, a miss, or a load behind a queued store to its bytes). A late beat that no such request carries makes the cache withhold one
-acceptance on port P, so that beat costs its port one request slot.
+A late beat for port P goes back in a return slot of port P that would carry nothing: that of a later request
+of port P to its bank that returns nothing on time (a store, an atomic, a miss, or a load behind a queued store
+to its bytes), or that of a cycle in which port P sends nothing while a store or atomic of the other port
+enters the bank. A late beat that no such slot carries makes the cache withhold one acceptance on port P, so
+that beat costs its port one request slot.
 
 .. list-table::
    :header-rows: 1

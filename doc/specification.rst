@@ -310,19 +310,25 @@ half-line row. The other two hold only the doubleword that a beat of 4 or 8 byte
 does, which keeps the bank within its outline (see Bank floorplan). A beat of 16 or 32 bytes takes a whole-row
 entry, and a shorter one a narrow entry while one is free. A beat leaves in a return slot of
 its port that carries nothing on time. One kind is the slot of a later request of port P that the lookup
-sends to the store queue, because that request returns nothing on time. The other is a grant, a kind-3 slot
-naming port P that carries no request. When such a slot reaches S6, three edges after S3, the bank loads the
-oldest late beat for port P into ``rsp_*``, exactly where an on-time load would have been. A slot that finds
-no late beat leaves ``rsp_*`` empty. So the bank has at most one beat for any cycle, and a stream of stores
-or atomics carries its own old values: each atomic's slot takes the beat of an atomic before it.
+sends to the store queue, because that request returns nothing on time. The second is a grant, a kind-3 slot
+naming port P that carries no request. The third is a shared slot: a store or atomic of the other port that
+comes with ``req_share`` high, which the top sets when port P sends nothing in that cycle and no grant names
+it, so port P's return slot of the cycle is free too. A shared slot takes its own port's beat while one is
+left that the S4 slot does not take, and otherwise the other port's. When such a slot reaches S6, three edges
+after S3, the bank loads the oldest late beat of the chosen port into ``rsp_*``, exactly where an on-time load
+would have been. A slot that finds no late beat leaves ``rsp_*`` empty. So the bank has at most one beat for
+any cycle, and a stream of stores or atomics carries its own old values: each atomic's slot takes the beat of
+an atomic before it, of its own port or, when that port has none left, of the other. In a mix where one port
+sends atomics in every cycle and the other with idle gaps, the shared slots carry the beats that the gapped
+port leaves behind, which grants alone, at most one in six edges for a bank and port, could not.
 
 ``late_valid[P]`` is high while the skid holds more beats for port P than the slots of port P in S3 and S4
 that will take one (a grant, or a request that enters the queue), and it follows the skid one edge later. So
 the top sees only the beats that need a grant. A replayed load or an atomic issues from the store queue only
 when the skid has room for its beat, counting the beats already on their way less the one that leaves in the
-same cycle, which the new beat may replace. A load of 16 or 32 bytes also needs a whole-row entry free for
-it after every beat on its way. So a late beat never waits in front of the skid. Four entries let a stream of
-atomics from both ports in turn keep its rate, with beats of both ports waiting at once.
+same cycle and the one that the S4 slot takes in the next, since the new beat arrives two edges later. A load of 16 or 32 bytes also needs a whole-row entry free for
+it after every beat on its way. So a late beat never waits in front of the skid. Four entries let streams of
+atomics from both ports keep their rate, in turn or in any mix, with beats of both ports waiting at once.
 
 Sweep lines
 -----------
@@ -378,6 +384,11 @@ All bank outputs are driven by flops. The bank uses the top's synchronized core 
      - in
      - 1
      - port of a request or a grant
+   * - ``req_share``
+     - in
+     - 1
+     - with a store or atomic: the other port's return slot of this cycle is free, so the slot may carry a late
+       beat of either port
    * - ``req_op``, ``req_addr``, ``req_data``, ``req_be``, ``req_wave``, ``req_dest``
      - in
      - 5, 37, 64, 8, 5, 7
@@ -460,7 +471,7 @@ Request crossbar
 S2 gives each bank one slot a cycle, in this order of priority:
 
 #. a fill beat, booked for the L2 response that has arrived
-#. a late-beat grant
+#. a late-beat grant, unless a store or atomic head takes the slot and the grant is not urgent
 #. a sweep line
 #. the head requests of the ports
 
@@ -469,7 +480,12 @@ waits, and so does everything behind it, which keeps each port in order and so k
 address from one port in order. A head never enters bank *b* while the other port still holds an older request
 for bank *b*, older meaning accepted at an earlier edge, so requests from the two ports reach a bank in
 acceptance order. Two heads accepted at the same edge for one bank take turns, by one tie flag shared by all
-banks. A fill beat or a grant that takes the slot is a bank conflict for the head it displaces. Booking the
+banks. A fill beat or a grant that takes the slot is a bank conflict for the head it displaces. A grant gives
+way to a store or atomic head, whose slot then carries a late beat itself, so a grant costs a bank no store
+or atomic. It never gives way to a load, which may return on time. The S2 register also holds ``req_share``
+for each bank (see Late beats and grants): high for a store or atomic slot when the other port's head cannot
+launch in that cycle (there is none, it is bad or held, or it waits on this same bank) and no grant names the
+other port. Booking the
 fill beat here, rather than at the macro, is what keeps a fill from pushing a hit that is already in the bank
 past seven cycles.
 
@@ -481,18 +497,22 @@ three cycles. That leaves a cycle in which port P launches nothing from S2, and 
 the bank a grant for port P if the bank's slot is free. The beat then takes the return slot that the withheld
 request would have used, so on-time hits are not delayed, and each late beat costs its port one acceptance.
 
-A grant for port P goes out when P's skid is empty or its head is a bad request that leaves anyway. The top
-can also hold, for one more cycle, a head that stalled in the previous cycle and grant in its place. Otherwise
-a port whose head waits on a full bank could keep that bank's late beats from ever leaving. Banks with late
-beats for the same port are served round-robin. A bank and port get at most one grant in six edges, which is
-how long a grant takes to show in ``late_valid``.
+A grant for port P goes out when P's skid is empty or its head is a bad request that leaves anyway, and a grant
+to the bank that P's head waits on goes out at any time, since the head then launches nowhere else and takes
+the slot itself if it can. The top can also hold, for one more cycle, a head that stalled in the previous cycle
+and grant another bank in its place. Otherwise a port whose head waits on a full bank could keep another bank's
+late beats from ever leaving. Banks with late beats for the same port are served round-robin. A bank and port
+get at most one grant in six edges that takes its slot, which is how long a grant takes to show in
+``late_valid``. A grant that gives way to a store or atomic head counts for neither, and the next grant to that
+bank and port is urgent: it goes ahead of every head.
 
-The beats of a store or atomic stream mostly leave in the stream's own slots (see Late beats and grants), so
-the throttle serves the replays of loads and the last beats of a stream.
+The beats of a store or atomic stream mostly leave in the stream's own slots or in shared slots (see Late beats
+and grants), so the throttle serves the replays of loads and the last beats of a stream.
 
-A grant is a slot of the bank's own in S2, ahead of both ports' requests, so the bank's ``rsp_*`` output is
+A grant is a slot of the bank's own in S2, ahead of both ports' loads, so the bank's ``rsp_*`` output is
 free for the late beat three edges later even while the other port sends the bank a hit in every cycle: that
-hit meets a bank conflict and waits a cycle. A late beat therefore leaves within a bound even under two
+hit meets a bank conflict and waits a cycle. A grant that gives way to a store or atomic comes back urgent at
+the port's next free cycle, within the allowance for a missed grant below. A late beat therefore leaves within a bound even under two
 streams. Counted from the edge at which L2's last beat for its line is taken: 3 edges to the valid line, up
 to 7 while its replay waits behind a load stream on its half for the bank's one-cycle ready drop, 4 to the
 late skid and ``late_valid``, up to 5 for the withheld acceptance and the port's skid to drain, 6 from the
@@ -1042,8 +1062,9 @@ it.
 The rate that sets the floor is that of atomics. An atomic holds its entry from S3 until its row is written,
 four or more cycles later, and at one atomic every two cycles the reservation of the ready rule (see Store
 queue) then needs a fifth entry. At depth 4 the bench's streams of atomics to one bank reach 0.5 a cycle from
-one port but settle at 0.40 from both ports in turn. At depth 5 every stream reaches 0.5, so the depth is 5,
-the smallest that meets every rate. The first synthesis gave the cells below, at depths 4, 8 and 12, before
+one port but settle at 0.40 from both ports in turn. At depth 5 every stream reaches 0.5, among them one
+port's atomics in every cycle beside the other's with idle gaps, so the depth is 5, the smallest that meets
+every rate. The bench measures the same 0.500 at depths 8 and 12. The first synthesis gave the cells below, at depths 4, 8 and 12, before
 the late-beat skid grew to four entries.
 
 The bank was synthesized at SS with the flow's script at three depths:
@@ -1158,8 +1179,9 @@ latency and throughput rules of the Interface document.
    * - ``bank_stores_per_cycle``
      - stores one bank accepts per cycle in a hit stream to one half of one bank
    * - ``bank_atomics_per_cycle``
-     - atomics one bank accepts per cycle in a sustained stream to valid lines of the bank, the lower of the
-       rates from one port and from both ports in turn
+     - atomics one bank accepts per cycle in a sustained stream to valid lines of the bank, the lowest of the
+       rates from one port, from both ports in turn, and from one port offering an atomic in every cycle beside
+       the other with idle gaps of up to 2, 4, 8 and 16 cycles
    * - ``sweep_cycles``
      - from the accepting write of a sweep of 512 fully dirty lines to the last beat L2 accepts, with
        ``l2_req_ready`` always high

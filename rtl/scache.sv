@@ -122,6 +122,7 @@ module scache (
   logic [7:0]        bank_req_valid;
   logic [7:0][1:0]   bank_req_kind;
   logic [7:0]        bank_req_port;
+  logic [7:0]        bank_req_share;
   logic [7:0][4:0]   bank_req_op;
   logic [7:0][36:0]  bank_req_addr;
   logic [7:0][63:0]  bank_req_data;
@@ -258,6 +259,8 @@ module scache (
   logic [7:0]      grant_valid;
   logic [7:0]      grant_port;
   logic [1:0]      hold;
+  logic [7:0]      grant_urgent;
+  logic [7:0]      grant_landed;
   logic [7:0]      sweep_want;
   logic [7:0][5:0] sweep_line;
   logic            sweep_invalidate;
@@ -283,6 +286,8 @@ module scache (
     .fill_book           (fill_book),
     .grant_valid         (grant_valid),
     .grant_port          (grant_port),
+    .grant_urgent        (grant_urgent),
+    .grant_landed        (grant_landed),
     .hold                (hold),
     .sweep_want          (sweep_want),
     .sweep_line          (sweep_line),
@@ -292,6 +297,7 @@ module scache (
     .bank_req_valid      (bank_req_valid),
     .bank_req_kind       (bank_req_kind),
     .bank_req_port       (bank_req_port),
+    .bank_req_share      (bank_req_share),
     .bank_req_op         (bank_req_op),
     .bank_req_addr       (bank_req_addr),
     .bank_req_data       (bank_req_data),
@@ -312,10 +318,13 @@ module scache (
     .s1_valid        (s1_valid),
     .s1_bad          (s1_bad),
     .s1_leave        (port_leave),
+    .s1_bank         ({s1_addr[1][8:6], s1_addr[0][8:6]}),
+    .grant_landed    (grant_landed),
     .withhold        (withhold),
     .hold            (hold),
     .grant_valid     (grant_valid),
-    .grant_port      (grant_port)
+    .grant_port      (grant_port),
+    .grant_urgent    (grant_urgent)
   );
 
   // Store counts
@@ -509,6 +518,7 @@ module scache (
     .req_valid      (bank_req_valid[0]),
     .req_kind       (bank_req_kind[0]),
     .req_port       (bank_req_port[0]),
+    .req_share      (bank_req_share[0]),
     .req_op         (bank_req_op[0]),
     .req_addr       (bank_req_addr[0]),
     .req_data       (bank_req_data[0]),
@@ -553,6 +563,7 @@ module scache (
     .req_valid      (bank_req_valid[1]),
     .req_kind       (bank_req_kind[1]),
     .req_port       (bank_req_port[1]),
+    .req_share      (bank_req_share[1]),
     .req_op         (bank_req_op[1]),
     .req_addr       (bank_req_addr[1]),
     .req_data       (bank_req_data[1]),
@@ -597,6 +608,7 @@ module scache (
     .req_valid      (bank_req_valid[2]),
     .req_kind       (bank_req_kind[2]),
     .req_port       (bank_req_port[2]),
+    .req_share      (bank_req_share[2]),
     .req_op         (bank_req_op[2]),
     .req_addr       (bank_req_addr[2]),
     .req_data       (bank_req_data[2]),
@@ -641,6 +653,7 @@ module scache (
     .req_valid      (bank_req_valid[3]),
     .req_kind       (bank_req_kind[3]),
     .req_port       (bank_req_port[3]),
+    .req_share      (bank_req_share[3]),
     .req_op         (bank_req_op[3]),
     .req_addr       (bank_req_addr[3]),
     .req_data       (bank_req_data[3]),
@@ -685,6 +698,7 @@ module scache (
     .req_valid      (bank_req_valid[4]),
     .req_kind       (bank_req_kind[4]),
     .req_port       (bank_req_port[4]),
+    .req_share      (bank_req_share[4]),
     .req_op         (bank_req_op[4]),
     .req_addr       (bank_req_addr[4]),
     .req_data       (bank_req_data[4]),
@@ -729,6 +743,7 @@ module scache (
     .req_valid      (bank_req_valid[5]),
     .req_kind       (bank_req_kind[5]),
     .req_port       (bank_req_port[5]),
+    .req_share      (bank_req_share[5]),
     .req_op         (bank_req_op[5]),
     .req_addr       (bank_req_addr[5]),
     .req_data       (bank_req_data[5]),
@@ -773,6 +788,7 @@ module scache (
     .req_valid      (bank_req_valid[6]),
     .req_kind       (bank_req_kind[6]),
     .req_port       (bank_req_port[6]),
+    .req_share      (bank_req_share[6]),
     .req_op         (bank_req_op[6]),
     .req_addr       (bank_req_addr[6]),
     .req_data       (bank_req_data[6]),
@@ -817,6 +833,7 @@ module scache (
     .req_valid      (bank_req_valid[7]),
     .req_kind       (bank_req_kind[7]),
     .req_port       (bank_req_port[7]),
+    .req_share      (bank_req_share[7]),
     .req_op         (bank_req_op[7]),
     .req_addr       (bank_req_addr[7]),
     .req_data       (bank_req_data[7]),

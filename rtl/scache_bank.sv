@@ -18,6 +18,7 @@ module scache_bank #(
   input  logic                        req_valid,
   input  logic [1:0]                  req_kind,
   input  logic                        req_port,
+  input  logic                        req_share,
   input  logic [4:0]                  req_op,
   input  logic [36:0]                 req_addr,
   input  logic [63:0]                 req_data,
@@ -77,6 +78,10 @@ module scache_bank #(
   logic                  s3_retry;
   logic [INDEX_BITS-1:0] s3_retry_index;
   logic                  s3_port;
+  logic                  s3_share;
+  logic                  carry_port;
+  logic                  skid_next_leaves;
+  logic [1:0][2:0]       skid_beats;
   logic [4:0]            s3_op;
   logic [36:2]           s3_addr;
   logic [15:0]           s3_set_select;
@@ -307,6 +312,7 @@ module scache_bank #(
 
   always_ff @(posedge slot_clk) begin
     s3_port <= req_port;
+    s3_share <= req_share;
     s3_op <= req_op;
     s3_addr <= s3_addr_next;
     s3_set_select <= 16'b1 << s3_addr_next[9:6];
@@ -505,7 +511,9 @@ module scache_bank #(
   end
 
   always_comb begin
-    late_credit = (3'(skid_count) + 3'(engine_late[0]) + 3'(engine_late[1]) - 3'(beat_valid)) < 3'd4;
+    // a beat that the S4 slot takes in the next cycle frees its entry before a beat issued now arrives
+    late_credit = (3'(skid_count) + 3'(engine_late[0]) + 3'(engine_late[1]) - 3'(beat_valid) - 3'(skid_next_leaves))
+                  < 3'd4;
     wide_credit = (3'(skid_wide_count) + 3'(engine_late[0]) + 3'(engine_late[1]) - 3'(skid_wide_leaving)) < 3'd2;
     line_go = line_request && !(|claim) && !(line_sweep && slot_fill);
     write_go = !line_go && write_valid && !claim[write_half] && !slot_fill;
@@ -664,7 +672,17 @@ module scache_bank #(
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       slot_in_s4[port] = s4_grant && (s4_port == 1'(port));
-      slot_in_s3[port] = (slot_grant || enqueue) && (s3_port == 1'(port));
+    end
+    // A shared store or atomic slot (req_share) may take a beat of either port, since the top knows that the
+    // other port's return slot of the same cycle is free. It takes its own port's beat while one is left over
+    // from the S4 slot, else the other port's.
+    carry_port = s3_port;
+    if (slot_request && !slot_load && s3_share
+        && (skid_beats[s3_port] <= 3'(slot_in_s4[s3_port])) && (skid_beats[!s3_port] > 3'(slot_in_s4[!s3_port]))) begin
+      carry_port = !s3_port;
+    end
+    for (int port = 0; port < 2; port++) begin
+      slot_in_s3[port] = (slot_grant || enqueue) && (carry_port == 1'(port));
     end
     covered_one = slot_in_s4 ^ slot_in_s3;
     covered_two = slot_in_s4 & slot_in_s3;
@@ -710,6 +728,9 @@ module scache_bank #(
     .insert_data  (engine_load[1] ? s5_row[engine_half[1]] : old_row),
     .grant        (s5_grant),
     .grant_port   (s5_port),
+    .next_grant   (s4_grant),
+    .next_port    (s4_port),
+    .next_leaves  (skid_next_leaves),
     .covered_one  (covered_one),
     .covered_two  (covered_two),
     .beat_valid   (beat_valid),
@@ -720,7 +741,8 @@ module scache_bank #(
     .count        (skid_count),
     .wide_count   (skid_wide_count),
     .wide_leaving (skid_wide_leaving),
-    .late_valid   (late_valid)
+    .late_valid   (late_valid),
+    .beats        (skid_beats)
   );
 
   // S4 and S5 registers
@@ -740,7 +762,7 @@ module scache_bank #(
   end
 
   always_ff @(posedge clk) begin
-    s4_port <= s3_port;
+    s4_port <= carry_port;
     s4_wave <= s3_wave;
     s4_dest <= s3_dest;
     s4_align <= slot_align;

@@ -1,7 +1,8 @@
 // Skid of late beats at S6, shared by both ports. Entries 0 and 1 hold a whole half-line row, and entries 2
 // and 3 only the doubleword that a beat of 4 or 8 bytes returns, which is every atomic's. A grant takes the
 // oldest beat of its port, which an age matrix finds. A new beat takes an entry that is free after this
-// cycle's grant, a narrow one first when the beat fits.
+// cycle's grant, a narrow one first when the beat fits. The beat counts of each port go back to the bank,
+// which uses them to pick the port whose beat a shared slot takes.
 module scache_bank_late_skid (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,6 +17,9 @@ module scache_bank_late_skid (
 
   input  logic         grant,
   input  logic         grant_port,
+  input  logic         next_grant,
+  input  logic         next_port,
+  output logic         next_leaves,
   input  logic [1:0]   covered_one,
   input  logic [1:0]   covered_two,
   output logic         beat_valid,
@@ -27,7 +31,8 @@ module scache_bank_late_skid (
   output logic [2:0]   count,
   output logic [1:0]   wide_count,
   output logic         wide_leaving,
-  output logic [1:0]   late_valid
+  output logic [1:0]   late_valid,
+  output logic [1:0][2:0] beats
 );
 
   localparam int ENTRIES = 4;
@@ -75,6 +80,7 @@ module scache_bank_late_skid (
       beat_data = beat_data | (entry_data[entry] & {256{oldest[entry]}});
     end
     wide_leaving = |remove[WIDE-1:0];
+    next_leaves = next_grant && (|(entry_valid & ~remove & (next_port ? entry_port : ~entry_port)));
   end
 
   // The credit checks at issue keep an entry free for every beat in flight, and a wide one for every beat in
@@ -130,6 +136,8 @@ module scache_bank_late_skid (
       show_next[port] = port_beats[port] > (3'(covered_one[port]) + 3'({covered_two[port], 1'b0}));
     end
   end
+
+  assign beats = port_beats;
 
   // A new entry is younger than every entry still valid after this cycle
   always_ff @(posedge clk) begin

@@ -2,9 +2,10 @@
 //
 // A late beat for port P can only come back in a cycle where port P sends nothing from S1, because its grant
 // reaches S7 together with the port's own slots of that cycle. While a bank shows late_valid[P] we withhold one
-// acceptance on port P, and when port P's skid is empty we send one such bank a grant. A head that stalled in the
-// last cycle may also be held one cycle more for a grant, so a port stuck on a full bank cannot keep that bank's
-// late beats from leaving.
+// acceptance on port P, and when port P's skid is empty, or its head waits on that very bank, we send the bank a
+// grant. A grant gives way to a store or atomic that takes the bank's slot, and the next grant to the same bank
+// and port then goes first. A head that stalled in the last cycle may also be held one cycle more for a grant to
+// another bank, so a port stuck on a full bank cannot keep that bank's late beats from leaving.
 module scache_late_throttle (
   input  logic            clk,
   input  logic            rst_n,
@@ -15,11 +16,14 @@ module scache_late_throttle (
   input  logic [1:0]      s1_valid,
   input  logic [1:0]      s1_bad,
   input  logic [1:0]      s1_leave,
+  input  logic [1:0][2:0] s1_bank,
+  input  logic [7:0]      grant_landed,
 
   output logic [1:0]      withhold,
   output logic [1:0]      hold,
   output logic [7:0]      grant_valid,
-  output logic [7:0]      grant_port
+  output logic [7:0]      grant_port,
+  output logic [7:0]      grant_urgent
 );
 
   // A grant reaches S3 one edge after S2 and its beat leaves the bank's skid three edges later. late_valid is
@@ -41,6 +45,8 @@ module scache_late_throttle (
   logic [1:0]           stalled_q;
   logic [1:0]           head_live;
   logic [1:0]           port_free;
+  logic [1:0][7:0]      yielded_q;
+  logic [1:0][7:0]      head_at;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 8; bank++) begin
@@ -63,7 +69,9 @@ module scache_late_throttle (
       for (int bank = 0; bank < 8; bank++) begin
         ready_to_grant[port][bank] = late_q[port][bank] & (holdoff[port][bank] == 3'd0);
       end
-      candidates[port] = port_free[port] ? (ready_to_grant[port] & ~fill_book) : 8'd0;
+      // a head waiting on the bank itself launches nothing elsewhere, and it beats the grant if it goes
+      head_at[port] = head_live[port] ? (8'd1 << s1_bank[port]) : 8'd0;
+      candidates[port] = (port_free[port] ? ready_to_grant[port] : (ready_to_grant[port] & head_at[port])) & ~fill_book;
     end
   end
 
@@ -83,8 +91,9 @@ module scache_late_throttle (
     granted[0] = pick[0];
     granted[1] = pick[1] & ~pick[0];
     for (int port = 0; port < 2; port++) begin
-      hold[port] = head_live[port] & (granted[port] != 8'd0);
+      hold[port] = head_live[port] & ((granted[port] & ~head_at[port]) != 8'd0);
     end
+    grant_urgent = (granted[0] & yielded_q[0]) | (granted[1] & yielded_q[1]);
   end
 
   assign grant_valid = granted[0] | granted[1];
@@ -98,17 +107,26 @@ module scache_late_throttle (
     end
   end
 
+  // Only a grant that took its slot counts for the spacing and the round-robin. One that gave way makes the
+  // next grant to its bank and port urgent, ahead of every head, so a store stream cannot starve it.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
       if (!rst_n) begin
         last[port] <= 3'd7;
-      end else if (granted[port] != 8'd0) begin
+      end else if ((granted[port] & grant_landed) != 8'd0) begin
         last[port] <= pick_index[port];
       end
       for (int bank = 0; bank < 8; bank++) begin
         if (!rst_n) begin
-          holdoff[port][bank] <= 3'd0;
+          yielded_q[port][bank] <= 1'b0;
         end else if (granted[port][bank]) begin
+          yielded_q[port][bank] <= ~grant_landed[bank];
+        end else if (!late_q[port][bank]) begin
+          yielded_q[port][bank] <= 1'b0;
+        end
+        if (!rst_n) begin
+          holdoff[port][bank] <= 3'd0;
+        end else if (granted[port][bank] & grant_landed[bank]) begin
           holdoff[port][bank] <= GrantSpacing;
         end else if (holdoff[port][bank] != 3'd0) begin
           holdoff[port][bank] <= holdoff[port][bank] - 3'd1;
