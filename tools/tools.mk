@@ -6,8 +6,9 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 THREADS ?= 8
 export PLATFORM_DIR
 
-# Liberty at SS as synthesis and equivalence read it: LVT first for the units, SLVT, the RVT buffers that
-# the constraints name as drivers, and the macros last.
+# Liberty at SS as equivalence reads it: the libraries of synthesis (LVT first for the units, SLVT, the RVT
+# buffers that the constraints name as drivers), then the RVT sequential cells, among them the clock gate
+# that the top's leaf trim may choose, and the macros last.
 SS_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
           $(wildcard $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_*.lib.gz) \
           $(wildcard $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_*.lib.gz) \
@@ -19,6 +20,7 @@ SS_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
           $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_*.lib.gz) \
           $(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_*.lib.gz) \
           $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz) \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
           $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
 # Synthesis reads its settings from the environment: SYNTH_TOP, SYNTH_OUT, SYNTH_SDC, SYNTH_SOURCES, and
