@@ -935,7 +935,12 @@ and at FF together, against the mean of the top's registers at each corner, and 
 buffer where that brings the farther of them closer in. A fine trim follows: swapping a chain buffer between
 its SLVT and LVT masters, which have the same footprint and pins, moves its tap by about 2.7 ps at SS and
 0.8 ps at FF without a new wire, and each tap gets the number of LVT buffers that brings its farthest register
-closest in. A bank's registers count as the mean arrival at the banks' clock pins plus the insertion delay
+closest in. A leaf trim then takes every leaf that still holds a register beyond 0.9 of the bound. Such a
+leaf is a buffer behind a clock gate copy, early when its few registers sit next to it and late when they lie
+50 um away. The leaf buffer, or the gate copy above it, changes flavour in the direction that its farthest
+register needs (SLVT, LVT or RVT, all of one footprint), and a swap is kept only where it brings that register
+closer in. That moves the leaf's own registers alone, by 1 to 12 ps, again without a new wire.
+A bank's registers count as the mean arrival at the banks' clock pins plus the insertion delay
 that the bank's SS view gives at the pins' slew, less 13 ps. Flat timing of the routed bank in its eight places
 reads the registers that much before the view's latest clock tree path, and without the correction release
 1.0's banks sat 12 to 17 ps before the top's mean. A top register and a bank register then see nearly the

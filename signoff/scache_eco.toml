@@ -24,15 +24,15 @@ rcx = "build/kit_update/rcx_patterns_cap8.rules"
 
 # The ECO remaps cells and repairs timing inside the frozen outline, pins and clock trees. The banks stay
 # where the frozen top placed them, and the top's tree holds no cell that the update bans. The delay chains
-# ahead of the taps are excepted: under the raised wire capacitance the ECO swaps some of their buffers
-# between the SLVT and LVT masters of one footprint, in place and with their wires, to keep the top's
-# registers within the clock plan's bound (Specification, Technology change). The ECO lists the swapped
-# buffers in build/scache_eco/clock_trim.txt.
+# ahead of the taps, the leaf buffers and the clock gates are excepted: under the raised wire capacitance the
+# ECO swaps some of them between Vt flavours of one footprint, in place and with their wires, to keep the
+# top's registers within the clock plan's bound (Specification, Technology change). The ECO lists the swapped
+# cells in build/scache_eco/clock_trim.txt.
 [frozen]
 start = "build/scache/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["clk_tap_*_delay_*"]
-reason = "the chip routes to the top's pins at fixed places, and the ECO leaves the H-tree, the taps, the lockup latches and the banks' clock pins as they were; the taps' delay chains may change master between SLVT and LVT in place, so that the top's registers keep the clock plan's bound under the new wire values"
+except = ["clk_tap_*_delay_*", "clkbuf_*", "*u_icg*"]
+reason = "the chip routes to the top's pins at fixed places, and the ECO leaves the H-tree, the taps, the lockup latches and the banks' clock pins as they were; the taps' delay chains, the leaf buffers and the clock gates may change master between Vt flavours of one footprint in place, with their wires, so that the top's registers keep the clock plan's bound under the new wire values"
 
 [[mode]]
 name = "func"

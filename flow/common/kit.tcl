@@ -25,7 +25,9 @@ proc kit_liberty_files {corner} {
     foreach vt {LVT SLVT} {
         lappend files {*}[glob $lib/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}_${vt}_${corner}_nldm_*.lib*]
     }
+    # RVT buffers, and RVT clock gates for the top's leaf trim. kit_dont_use keeps every RVT cell out of repair.
     lappend files {*}[glob $lib/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
+    lappend files {*}[glob $lib/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*.lib*]
     lappend files $lib/fakeram7_64x256.lib $lib/fakeregfile_64x64.lib
     return $files
 }

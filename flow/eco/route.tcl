@@ -75,10 +75,11 @@ check_antennas -report_file $reports/route_antenna.rpt
 
 # Clock trim on the updated wires
 # The raised wire capacitance slows the taps whose paths carry more wire, and the frozen tree's delay chains
-# were balanced under the old values. On the top each chain may swap buffers between their SLVT and LVT
-# masters of the same footprint (clock_balance.tcl), which moves no wire, so that the top's registers keep
-# the clock plan's bound at both corners. The swapped buffers are listed in clock_trim.txt, and the
-# sign-off's [frozen] table excepts the chain buffers from the frozen clock tree.
+# and leaves were balanced under the old values. On the top each chain may swap buffers between their SLVT
+# and LVT masters of the same footprint, and a leaf buffer or clock gate copy with a register near the bound
+# may change flavour too (clock_balance.tcl). That moves no wire, and keeps the top's registers within the
+# clock plan's bound at both corners. The swapped cells are listed in clock_trim.txt, and the sign-off's
+# [frozen] table excepts the chain buffers, the leaf buffers and the clock gates from the frozen clock tree.
 if {[eco_level] eq "top"} {
     extract_parasitics -ext_model_file $::env(ECO_RCX)
     write_spef $reports/trim.spef
@@ -86,6 +87,7 @@ if {[eco_level] eq "top"} {
     read_spef -corner FF $reports/trim.spef
     source $::env(TOP_FLOW)/clock_balance.tcl
     set trimmed [clock_trim route BUFx4f_ASAP7_75t_L $::delay_cell]
+    lappend trimmed {*}[leaf_trim route 0.9]
     eco_write_names $::env(ECO_OUT)/clock_trim.txt $trimmed
 }
 

@@ -298,3 +298,152 @@ proc clock_trim {tag slow_cell fast_cell} {
         [dict size $swapped]]
     return [dict keys $swapped]
 }
+
+# Leaf trim
+# The chain trim moves whole taps, so a register can still lie outside the bound when its own leaf sits away
+# from its tap's mean. A leaf buffer behind a clock gate copy that drives a few registers close by is early,
+# and one whose registers lie 50 um from it is late. Swapping that leaf buffer, or the gate copy above it,
+# between Vt flavours of one footprint moves only its own registers, by a few ps at both corners, and moves no
+# wire. For every leaf with a register beyond the given share of the bound, the trim tries those swaps in the
+# direction the register needs and keeps each one that brings the leaf's farthest register closer.
+# Returns the swapped cells.
+# The next flavour, slower for a positive direction: SLVT, LVT or RVT, where a timing view of it is read
+proc vt_step {master direction} {
+    set flavours {SL L R}
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch $flavours $flavour] + $direction}]
+    if {$index < 0 || $index >= [llength $flavours]} {
+        return ""
+    }
+    set name $stem[lindex $flavours $index]
+    if {![llength [get_lib_cells -quiet */$name]]} {
+        return ""
+    }
+    return $name
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc clock_driver {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc registers_below {inst} {
+    set registers {}
+    set front [list [output_net $inst]]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend front [output_net $load]
+            } elseif {[string match ICG* $master]} {
+                lappend front [[$load findITerm GCLK] getNet]
+            } else {
+                lappend registers "[$load getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $registers
+}
+
+# The farthest of the registers from their clock's mean, as a share of the bound, and its side
+proc register_cost {pins clock means} {
+    set cost 0.0
+    set side 0
+    foreach pin $pins {
+        foreach corner {SS FF} index {0 1} bound {15.0 10.0} {
+            set offset [expr {([pin_latency $pin $clock $corner] - [dict get $means $clock,$index]) / $bound}]
+            if {abs($offset) > $cost} {
+                set cost [expr {abs($offset)}]
+                set side [expr {$offset > 0 ? 1 : -1}]
+            }
+        }
+    }
+    list $cost $side
+}
+
+proc leaf_trim {tag share} {
+    set db [ord::get_db]
+    lassign [clock_taps] tap_clock tap_members
+    set spreads [tap_spreads $tap_clock $tap_members]
+    set means [clock_means $tap_clock $tap_members $spreads [dict map {tap clock} $tap_clock { list 0.0 0.0 }]]
+
+    # Leaves with a register outside the share of the bound
+    set leaves [dict create]
+    set worst_before 0.0
+    dict for {tap clock} $tap_clock {
+        lassign [lindex [dict get $spreads $tap] 0] ss_mean ss_min ss_max
+        lassign [lindex [dict get $spreads $tap] 1] ff_mean ff_min ff_max
+        if {max(abs($ss_min - [dict get $means $clock,0]), abs($ss_max - [dict get $means $clock,0])) / 15.0 <= $share
+            && max(abs($ff_min - [dict get $means $clock,1]), abs($ff_max - [dict get $means $clock,1])) / 10.0 <= $share} {
+            continue
+        }
+        foreach pin [dict get $tap_members $tap] {
+            lassign [register_cost [list $pin] $clock $means] cost side
+            set worst_before [expr {max($worst_before, $cost)}]
+            if {$cost <= $share} continue
+            lassign [split $pin /] name mterm
+            set driver [clock_driver [[ord::get_db_block] findInst $name] $mterm]
+            dict set leaves [$driver getName] $clock
+        }
+    }
+
+    set swapped [dict create]
+    set block [ord::get_db_block]
+    dict for {leaf clock} $leaves {
+        set driver [$block findInst $leaf]
+        set candidates [list $driver]
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set upstream [clock_driver $driver $input]
+        if {$upstream ne "NULL" && [regexp {^(BUF|INV|ICG)} [[$upstream getMaster] getName]]
+            && ![string match *_delay_* [$upstream getName]] && ![regexp {^clk(_axi)?_tap_} [$upstream getName]]} {
+            lappend candidates $upstream
+        }
+        foreach cell $candidates {
+            set pins [registers_below $cell]
+            for {set step 0} {$step < 2} {incr step} {
+                lassign [register_cost $pins $clock $means] before side
+                if {$before <= $share} break
+                # a late leaf needs a faster flavour, an early one a slower
+                set was [[$cell getMaster] getName]
+                set name [vt_step $was [expr {-$side}]]
+                if {$name eq "" || [$db findMaster $name] eq "NULL"} break
+                swap_master $cell [$db findMaster $name]
+                set after [lindex [register_cost $pins $clock $means] 0]
+                if {$after >= $before - 0.02} {
+                    swap_master $cell [$db findMaster $was]
+                    break
+                }
+                dict set swapped [$cell getName] $name
+            }
+        }
+    }
+
+    set spreads [tap_spreads $tap_clock $tap_members]
+    set worst_after 0.0
+    dict for {tap clock} $tap_clock {
+        set worst_after [expr {max($worst_after, [tap_cost [dict get $spreads $tap] {0.0 0.0} $clock $means])}]
+    }
+    puts [format "%s: leaf trim, %d leaves beyond %.2f of the bound, %d cells swapped, worst register from %.2f to %.2f of the bound" \
+        $tag [dict size $leaves] $share [dict size $swapped] $worst_before $worst_after]
+    dict keys $swapped
+}

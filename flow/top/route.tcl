@@ -347,8 +347,11 @@ for {set round 1} {$round <= 3} {incr round} {
         [tcl::mathop::+ 0 {*}[lmap {tap count} $plan { expr {$count < 0 ? -$count : 0} }]]]
 }
 
-# Fine trim of the chains, on the last round's extraction: only masters change, so no wire moves.
+# Fine trim of the chains, then of the leaves that still hold a register near the bound, on the last round's
+# extraction: only masters change, so no wire moves. The leaves aim at 0.9 of the bound, since sign-off's
+# extraction reads the leaves up to about a picosecond away from this session's.
 set trimmed [clock_trim route BUFx4f_ASAP7_75t_L $::delay_cell]
+set leaves [leaf_trim route 0.9]
 
 # Repair on extracted wires
 # Global-route estimates read the bank-to-L2-link paths up to 30 ps better than extraction, which left
