@@ -38,8 +38,12 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # Register tree
 # Skew is bounded so that the builder does not trade it for slack, and the tree uses buffers alone, so
 # that every net of it carries the clock upright and can feed a macro.
+# The buffers are of whole drive: the ECO keeps the tree, and the coming kit update bans the HB delay cells,
+# which the builder had put on two leaves.
 set tree_skew 20
-clock_tree_synthesis {*}[tool_option PNR_TREE_SKEW $tree_skew] {*}[tool_option PNR_TREE_BUFFERS] -apply_ndr full
+set tree_buffers [lmap cell [get_lib_cells BUFx*_ASAP7_75t_L] { get_name $cell }]
+clock_tree_synthesis {*}[tool_option PNR_TREE_SKEW $tree_skew] {*}[tool_option PNR_TREE_BUFFERS] -apply_ndr full \
+    -buf_list $tree_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
