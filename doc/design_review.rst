@@ -288,7 +288,7 @@ or its checks, and each is covered by a run or a check that was seen to fail on 
        would have passed, and the figure of record was a depth-8 one.
      - low
      - The Specification (Bank floorplan) counts the 54% on the placed bank, cells and taps with the
-       macros over the core, and the check holds it to 53 to 55%. The delivered bank reads 53.9%.
+       macros over the core, and the check holds it to 53 to 55%. The delivered bank reads 54.0%.
      - ``make check-floorplan-bank``, and the fault ``cells-dropped`` in ``make check-faults``.
    * - DR22. Store queue paths that a small depth never uses
      - The allocation retry pick and the wait for a merge buffer were said to be unused at depth 4, with no

@@ -22,8 +22,8 @@ Both clocks arrive at the block's pins as if with the same latency. Any skew bet
 straight off the slack of the crossing paths, so the chip's tree should balance the two pins of each copy.
 About 20 registers cross between the clocks as plain synchronous paths, and the hand-off Liberty does not
 carry them, so the chip cannot check them otherwise. The worst setup and hold slack of those paths in the
-flat timing of the delivered layouts (``make own-flat-timing`` on the build of commit ``bfd4644`` before the
-kit-update ECO, and on the top after the ECO of commit ``e29096a``) give the skew that the block allows:
+flat timing of the delivered layouts (``make own-flat-timing`` on the clean-checkout build of commit
+``8b10ccb``, before and after the kit-update ECO) give the skew that the block allows:
 
 .. list-table::
    :header-rows: 1
@@ -35,18 +35,18 @@ kit-update ECO, and on the top after the ECO of commit ``e29096a``) give the ske
      - ``clk_axi`` later than ``clk``, after the ECO
      - ``clk_axi`` earlier than ``clk``, after the ECO
    * - SS
-     - at most 13.3 ps
-     - at most 64.3 ps
-     - at most 48.1 ps
-     - at most 82.9 ps
+     - at most 20.4 ps
+     - at most 72.3 ps
+     - at most 44.6 ps
+     - at most 93.3 ps
    * - FF
-     - at most 11.3 ps
-     - at most 10.5 ps
-     - at most 27.0 ps
-     - at most 21.2 ps
+     - at most 14.2 ps
+     - at most 15.0 ps
+     - at most 27.3 ps
+     - at most 23.1 ps
 
-So ``clk_axi`` may arrive at most 11.3 ps later and 10.5 ps earlier than ``clk`` at the pins of the layout
-before the ECO, and at most 27.0 ps later and 21.2 ps earlier at the pins of the layout after it. In each
+So ``clk_axi`` may arrive at most 14.2 ps later and 15.0 ps earlier than ``clk`` at the pins of the layout
+before the ECO, and at most 27.3 ps later and 23.1 ps earlier at the pins of the layout after it. In each
 case the hold of the crossing paths at FF sets the bound.
 In shift mode both clocks run at 100 MHz and no chain crosses between them.
 

@@ -25,12 +25,12 @@ the register block.
    * - Partition
      - ``scache_bank``
      - ``u_bank0`` to ``u_bank7``
-     - about 23,000 each (19,027 after synthesis)
+     - about 23,000 each (19,040 after synthesis)
      - two ``fakeram7_64x256``, one ``fakeregfile_64x64``
    * - Top
      - ``scache``
      - one
-     - about 37,000 of its own (20,350 after synthesis)
+     - about 37,000 of its own (20,788 after synthesis)
      - none of its own
 
 Together that is about 210,000 placed cells and 24 macros. The bank's figure is the synthesis at
@@ -790,8 +790,9 @@ buffers add cells after that, and fillers are not counted. The outline above was
 store queue depth 8, where the bank came to 54.3% at floorplan. At depth 5 (see Store queue sizing), with the
 late skid's four entries, the placed bank holds 3,778 um\ :sup:`2` of cells and taps, 55.1% of that core. The
 top is laid out round the die, so the die stays and the core grows instead, to 0.54 um (two rows) of the die
-edge. There the placed bank reads 53.9%, and every pin stays where it was. The floorplan check holds the
-placed figure to 53 to 55%.
+edge. There the placed bank reads 54.0% in the build of commit ``8b10ccb``, and every pin of release 1.1 stays
+where it was, with ``req_share`` added on a free track of the north edge. The floorplan check holds the placed
+figure to 53 to 55%.
 
 The data macros stand one above the other on the west edge, with the dirty macro below them near the south
 edge. The two data macros stand 0.096 um apart (two M4 pitches), because abutted they broke the M4 spacing at
@@ -851,7 +852,7 @@ Each channel is the widest within the 12 um limit that puts every bank origin on
 and 2.16 um in y. On that grid the top's M4 and M5 tracks and its rows meet the bank's own, so the bank's pins
 land on the top's tracks. That gives 11.72 um between columns and 11.88 um between rows.
 
-The strips are sized by routing rather than by cell area. The top's 20,350 cells after synthesis take under
+The strips are sized by routing rather than by cell area. The top's 20,788 cells after synthesis take under
 3,000 um\ :sup:`2`, which would fit in a strip of about 7 um on each side. The south strip, though, gathers
 the eight banks' ``rsp_*`` (269 bits each) into S7 and their ``wb_*`` (182 bits each) into the L2 link. At
 24.8 um the trial routes of the placed top overflowed in the middle of that strip, and at 35.6 um they do not.
@@ -954,18 +955,18 @@ registers, the fastest path is a scan shift, with 33 ps of clock to output at FF
 of uncertainty, which leaves 19 ps. The derate on the clock below a tap takes about 5 ps of it, so skew beyond
 about 14 ps at FF turns into hold buffers. Latency at SS is about 1.5 times that at FF. The L2 link's
 ``line_written`` register is clocked about 50 ps late on purpose and is left out. The routed top meets the
-bound, with its registers from -14.4 to +11.3 ps of their mean at SS and -8.7 to +9.2 ps at FF in the build
-of commit ``bfd4644`` (runs record, Layouts after the late-beat change). The kit-update ECO trims the chains
-again under its new wire values (Technology change), but after it four registers lie outside the bound, one
-at SS (-18.3 ps) and three at FF (up to +13.0 ps): a chain swap moves a tap the same way at both corners,
-and the taps that miss would have to move one way at SS and the other at FF (runs record, Layouts after the
-late-beat change, section Top after the ECO).
+bound, with its registers from -10.9 to +9.4 ps of their mean at SS and -7.8 to +8.5 ps at FF in the build of
+commit ``8b10ccb``. The kit-update ECO runs both trims again under its new wire values (Technology change),
+and after it the registers lie from -12.2 to +10.4 ps at SS and -8.5 to +9.7 ps at FF (runs record, Layouts
+after the atomic-mix change).
 
 Hold at the top is repaired once, on extracted wires after the last balance, with 5 ps of margin and 12 ps
 more on the inputs. Buffers put in before the balances stayed where they were, and a margin of 20 ps on every
 path had given nearly every scan shift path a hold buffer.
 
-Inside the bank the tree is built from the north clock pin with the skew bounded at 20 ps. The clock's routing
+Inside the bank the tree is built from the north clock pin with the skew bounded at 20 ps, from whole-drive
+LVT buffers only: the kit-update ECO keeps the tree, and the update bans the HB delay cells that the builder
+otherwise put on two leaves. The clock's routing
 layers (M2 to M5) and the double-spacing rule on every level above the registers are set before the tree is
 built, because the tree builder prices each trunk by its layers and its rule. With the rule on the upper
 half of the levels alone, the trunks of the gated branches routed with 17% more capacitance than priced, and
@@ -1094,7 +1095,7 @@ the macro taps and 493 hold buffers. Scan swaps flops and adds no cells. Because
 leave no hold buffer on a macro input, the hold buffers are far fewer than the plan's estimate of over 1,300
 for the macro inputs alone. We take 3,640 cells a bank as the placement allowance at every depth.
 
-The top has 20,350 cells of its own after synthesis and about 37,000 once placed, after the repeater work on
+The top has 20,788 cells of its own after synthesis and about 37,000 once placed, after the repeater work on
 its long wires. The runs record of the top's flow gives the final figure, and the totals below take 38,000.
 
 .. list-table::
@@ -1114,8 +1115,8 @@ its long wires. The runs record of the top's flow gives the final figure, and th
      - 8 x (21,754 + 3,640) + 38,000
      - about 241,000
 
-Depth 4 came nearest 210,000. The delivered bank, at depth 5 and with the four-entry late skid, has 19,027
-cells after synthesis, 1,222 more than the table's depth 4, or about 9,800 over the eight banks. At depth 5 the bench
+Depth 4 came nearest 210,000. The delivered bank, at depth 5 and with the four-entry late skid, has 19,040
+cells after synthesis, 1,235 more than the table's depth 4, or about 9,900 over the eight banks. At depth 5 the bench
 measures ``store_rate_under_misses`` at 0.131, and the other figures are ``hit_latency_cycles`` 7,
 ``return_bytes_per_cycle`` 64.0, ``bank_loads_per_cycle`` 1.000, ``bank_stores_per_cycle`` 0.500,
 ``bank_atomics_per_cycle`` 0.500 and ``sweep_cycles`` 1,038. The runs record gives the synthesized and placed
@@ -1220,7 +1221,7 @@ the outlines recorded in the runs record join the limits.
    * - Bank
      - 94.986 x 141.480
      - 93.906 x 140.400
-     - 53.9% placed
+     - 54.0% placed
    * - Top
      - 426.114 x 354.240
      - 423.954 x 352.080
@@ -1258,6 +1259,12 @@ Changes after the freeze, each with its reason:
        stage of the ``clk_axi`` copy of the core reset. Top only.
      - A port test: AXI writes were taken at *e3* and *e4* of a core reset and had no effect, where the
        Interface document allows no transfer while the core domain is in reset.
+   * - A store or atomic slot carries ``req_share``, and the bank's S3 slot may then take the other port's
+       late beat. A grant gives way to a store or atomic head and comes back urgent. The skid credit counts
+       the beat that the S4 slot takes in the next cycle. Bank and top, one new bank pin.
+     - A port test: with one port offering an atomic in every cycle and the other with idle gaps, a bank took
+       0.488 to 0.495 a cycle at depth 5 and 0.491 to 0.497 at depth 12, where the Interface document asks
+       for one every two cycles from one port or from both (Late beats and grants).
 
 Technology change
 =================
@@ -1285,20 +1292,23 @@ at each level, in four stages with a database after each:
    the stages change most nets, every signal net is routed again from a new global route, and only the
    clock nets that no stage changed keep their wires. On the top, the fine trim of the clock plan (Clock
    plan) then runs again on wires extracted with the new rules, since 8% more wire capacitance moves the
-   taps with more wire later than the others: chain buffers swap between their SLVT and LVT masters, with
-   no new wire, and the swapped buffers are listed in ``clock_trim.txt``. The top then repairs once more on
+   taps with more wire later than the others: chain buffers swap between their SLVT and LVT masters, and
+   the leaf trim changes the flavour of the leaf buffers and clock gate copies of the leaves that still
+   hold a register near the bound, with no new wire. The swapped cells are listed in ``clock_trim.txt``.
+   The top then repairs once more on
    extracted wires as its frozen flow does, with data slews held to 272 ps, 85% of the Liberty limit, since
    sign-off's extraction reads the far end of a long net up to 16% slower than the layout session's, and
    with 60 ps of setup in hand, since it also read the delay of the longest nets 55 ps slower on one
    path. The level then gets fillers, its netlist, its SPEF from the new rules, GDS and views.
 
-Outline, pins, macro placement, bank positions and the clock tree stay fixed, but for the masters of the top's
-chain buffers that the trim swaps, and each level's ECO sign-off configuration has the same limits with the
-new rules at every corner and a ``[frozen]`` table, which excepts those buffers. The
+Outline, pins, macro placement and bank positions stay fixed, as the requirements ask, and so does the clock
+tree, but for the masters of the top's chain buffers, leaf buffers and clock gate copies that the trims
+swap. Each level's ECO sign-off configuration has the same limits with the new rules at every corner and a
+``[frozen]`` table, which excepts those cells. The
 equivalence checker proves each level's ECO netlist equal to its frozen netlist, register by register.
 
-The ECO of the delivered layouts (``make signoff`` at commit ``e29096a``; runs record, Layouts after the
-late-beat change, section Top after the ECO) left no banned instance at either level:
+The ECO of the delivered layouts (``make signoff`` at commit ``8b10ccb``; runs record, Layouts after the
+atomic-mix change) left no banned instance at either level:
 
 .. list-table::
    :header-rows: 1
@@ -1308,32 +1318,35 @@ late-beat change, section Top after the ECO) left no banned instance at either l
      - Bank
      - Top
    * - banned instances in the frozen layout
-     - 11,957
-     - 13,302
+     - 12,258
+     - 13,931
    * - swapped to an allowed drive
-     - 9,572
-     - 11,582
+     - 9,676
+     - 12,165
    * - rebuilt from two allowed cells
-     - 2,385
-     - 1,720
+     - 2,582
+     - 1,766
    * - cell area, frozen and after the ECO
-     - 3,864 and 4,507 um\ :sup:`2`
-     - 5,246 and 6,423 um\ :sup:`2`
+     - 3,873 and 4,511 um\ :sup:`2`
+     - 5,213 and 6,245 um\ :sup:`2`
    * - cells added
-     - 6,528
-     - 8,937
+     - 6,721
+     - 10,596
    * - cells removed
-     - 3,073
-     - 1,755
+     - 3,055
+     - 2,362
    * - cells resized
-     - 10,213
-     - 16,586
+     - 10,086
+     - 16,340
    * - cells moved
-     - 302
-     - 420
+     - 408
+     - 885
+   * - clock cells swapped in place
+     - none
+     - 95 chain buffers, 3 leaf buffers, 1 clock gate
    * - worst setup at SS and hold at FF after the ECO, sign-off
-     - +41.3 and +2.8 ps
-     - +2.3 and +10.4 ps
+     - +27.2 and +4.8 ps
+     - +23.7 and +10.0 ps
 
 The counts are the ECO's own check of changed instances, with fillers and decaps apart. The repair held
 the clock tree and every port net, so that each switching port keeps its own buffer.

@@ -668,3 +668,57 @@ cells' area without fill. The records explain the runs that decided something.
      - 0
      - 6,423
      - Layouts after the late-beat change, Top after the ECO
+   * - Top, new RTL, chain trim alone (working build of fdeae36)
+     - route, own clocks: three registers at SS and seven at FF outside the bound
+     - +18.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     -
+     - Layouts after the atomic-mix change, Top and the clock plan
+   * - Bank after the ECO (make signoff at 5dee3fe)
+     - whole sign-off, failed on frozen: two HB cells of the tree remapped
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - Layouts after the atomic-mix change, Bank
+   * - Bank, whole-drive tree buffers (make signoff at 8b10ccb)
+     - whole sign-off, PASS
+     - +71.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 3,873
+     - Layouts after the atomic-mix change
+   * - Top, leaf trim (make signoff at 8b10ccb)
+     - whole sign-off, PASS; own checks pass
+     - +29.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 5,213
+     - Layouts after the atomic-mix change
+   * - Bank after the ECO (make signoff at 8b10ccb)
+     - whole sign-off, PASS
+     - +27.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 4,511
+     - Layouts after the atomic-mix change
+   * - Top after the ECO, leaf trim with RVT gates (make signoff at 8b10ccb)
+     - whole sign-off, PASS; own checks pass
+     - +23.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 6,245
+     - Layouts after the atomic-mix change
